@@ -66,7 +66,7 @@ Normalization
 * ``q = msb(Z) - 21`` for ``Z > 0``, else 0.
 * A shift by ``t`` is ``rnd(x, t)`` for ``t > 0`` and ``x << -t`` otherwise.
 
-The normalized matrix ``Gn`` is 24-bit Q2.21: each part of ``G[i][j]`` with
+The normalized matrix ``Gn`` is 24-bit Q3.21: each part of ``G[i][j]`` with
 ``i >= j`` shifted by ``r`` and passed through ``sat24``. An active diagonal
 is then raised to at least 1. For an inactive user ``u``, ``Gn[u][u] = 2^21``
 and every off-diagonal entry in its row or column is 0. The normalized
@@ -81,12 +81,12 @@ LDL^H factorization
 ``j`` = 0 to 3:
 
 * ``A[i][j] = sat24(rnd(Gn[i][j] << 14 - sum_{k<j} A[i][k] conj(L[j][k]), 14))``
-  for ``i >= j``. ``A`` is Q2.21, and for ``i = j`` only the real part is
+  for ``i >= j``. ``A`` is Q3.21, and for ``i = j`` only the real part is
   kept.
 * ``d[j] = max(A[j][j], 2^(21-K))`` with the pivot clamp ``K = 14``.
-* ``L[i][j] = sat24(rnd(A[i][j] y[j], 9 + p[j]))`` for ``i > j``, in Q9.14.
+* ``L[i][j] = sat24(rnd(A[i][j] y[j], 9 + p[j]))`` for ``i > j``, in Q10.14.
 
-Each product ``A conj(L)`` is Q11.35, so the subtraction lines up
+Each product ``A conj(L)`` has 35 fraction bits, so the subtraction lines up
 ``Gn << 14`` with it. The clamp keeps every pivot at or above 2^-14 of the
 normalized scale, so ``|L| < 2^7.5`` and no entry of ``L`` saturates.
 
@@ -109,7 +109,7 @@ The real reciprocal is ``y 2^-23 2^(21-p)``, with ``p`` from 7 to 22.
 Apply
 -----
 
-``w``, ``v`` and ``x`` are complex, 40-bit Q18.21, and every step saturates
+``w``, ``v`` and ``x`` are complex, 40-bit Q19.21, and every step saturates
 with ``sat40``.
 
 * Forward: ``w[i] = rnd(zn[i] << 14 - sum_{k<i} L[i][k] w[k], 14)``.

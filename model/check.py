@@ -1,0 +1,175 @@
+#!/usr/bin/env python3
+"""Self-test of the model against the floating-point reference and the committed vectors."""
+
+import filecmp
+import os
+import sys
+import tempfile
+
+import numpy as np
+
+import gen_cases
+import pucch_model as model
+import reference
+import scenario
+
+# Limits of the fixed-point model against the exact arithmetic
+IDFT_TOLERANCE = 1.5          # LSB of Q1.15
+RECIP_TOLERANCE = 40          # LSB of Q1.23, one Newton step from an 8-bit seed
+FILTER_SNR_LIMIT = 50.0       # dB, fixed against float per data symbol at 40 dB SNR
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def check_idft():
+    """Precoded QPSK at 0.9 of full scale, with a few LSB of noise, against the exact IDFT."""
+    rng = np.random.default_rng(11)
+    worst = 0.0
+    for _ in range(200):
+        values = 0.9 * scenario.transform_precode(scenario.qpsk(rng, 12))
+        o = np.floor(np.stack([values.real, values.imag], axis=-1) * 2**13 + 0.5).astype(np.int64)
+        o += rng.integers(-4, 5, size=o.shape)
+        pairs = [(int(a), int(b)) for a, b in o]
+        fixed = np.array(model.idft12(pairs), dtype=float)
+        exact = reference.idft12((o[:, 0] + 1j * o[:, 1]) / 2**13) * 2**15
+        error = np.max(np.abs(fixed - np.stack([exact.real, exact.imag], axis=-1)))
+        worst = max(worst, error)
+    if worst > IDFT_TOLERANCE:
+        raise CheckFailed("IDFT error %.2f LSB over %.2f" % (worst, IDFT_TOLERANCE))
+    return "IDFT within %.2f LSB" % worst
+
+
+def check_recip():
+    """Both ends and the middle of every seed interval at three positions."""
+    worst = 0.0
+    for p in (7, 15, 22):
+        for index in range(256):
+            base = (1 << p) + (index << p >> 8)
+            width = max(1 << p >> 8, 1)
+            for d in (base, base + width // 2, base + width - 1):
+                y, position = model.recip(d)
+                exact = 2.0**23 * 2.0**position / d
+                worst = max(worst, abs(y - exact))
+    if worst > RECIP_TOLERANCE:
+        raise CheckFailed("reciprocal error %.1f LSB over %d" % (worst, RECIP_TOLERANCE))
+    return "reciprocal within %.1f LSB" % worst
+
+
+def check_filter():
+    """Filter output o of every data symbol against the float MMSE at 40 dB."""
+    rng = np.random.default_rng(12)
+    worst = np.inf
+    for spreading, mask in ((4, 0xF), (2, 0xF), (2, 0x5), (4, 0x1)):
+        prb = scenario.make_prb(rng, 0, mask, spreading, snr_db=40)
+        traces = []
+        model.process_prb(prb.re, prb.ce, prb.mask, prb.loading, traces)
+        fixed = np.array([trace["o"] for trace in traces], dtype=float)
+        fixed = (fixed[..., 0] + 1j * fixed[..., 1]) / 2**13
+        exact = reference.filter_prb(prb.re, prb.ce, prb.mask, prb.loading)
+        exact = exact.reshape(model.RE_PER_PRB, model.USERS)
+        for symbol in range(model.DATA_SYMBOLS):
+            rows = slice(12 * symbol, 12 * symbol + 12)
+            signal = np.sum(np.abs(exact[rows]) ** 2)
+            error = np.sum(np.abs(fixed[rows] - exact[rows]) ** 2)
+            worst = min(worst, 10 * np.log10(signal / max(error, 1e-30)))
+    if worst < FILTER_SNR_LIMIT:
+        raise CheckFailed("filter output %.1f dB from float, under %.1f dB" % (worst, FILTER_SNR_LIMIT))
+    return "filter output at least %.1f dB above its error" % worst
+
+
+def check_vectors():
+    """The committed sets must be what the model writes now."""
+    committed = gen_cases.DEFAULT_OUTPUT
+    if not os.path.isdir(committed):
+        raise CheckFailed("no committed vectors in %s" % committed)
+    with tempfile.TemporaryDirectory() as fresh:
+        saved = sys.argv
+        sys.argv = ["gen_cases.py", "--output", fresh, "--quiet"]
+        try:
+            gen_cases.main()
+        finally:
+            sys.argv = saved
+        differing = []
+        for folder, _, names in os.walk(fresh):
+            relative = os.path.relpath(folder, fresh)
+            for name in names:
+                theirs = os.path.join(committed, relative, name)
+                if not os.path.exists(theirs) or not filecmp.cmp(os.path.join(folder, name), theirs,
+                                                                 shallow=False):
+                    differing.append(os.path.join(relative, name))
+    if differing:
+        raise CheckFailed("%d vector files differ from the model, first %s"
+                          % (len(differing), sorted(differing)[0]))
+    return "committed vectors match the model"
+
+
+CHECKS = (
+    ("idft", check_idft),
+    ("reciprocal", check_recip),
+    ("filter", check_filter),
+    ("vectors", check_vectors),
+)
+
+
+# Deliberate faults that the checks above must catch
+
+def wrong_seed():
+    table = list(model.SEED)
+    table[100] ^= 1 << 9
+    model.SEED = tuple(table)
+
+
+def wrong_weight():
+    table = [list(row) for row in model.INTERPOLATION]
+    table[4][2] = 10240
+    model.INTERPOLATION = tuple(tuple(row) for row in table)
+
+
+MUTATIONS = (
+    ("seed entry 100 with bit 9 flipped", wrong_seed, ("reciprocal",)),
+    ("weight w0 of data symbol 4 at 10240", wrong_weight, ("filter",)),
+)
+
+
+def run(name, function):
+    try:
+        return True, function()
+    except (CheckFailed, model.SaturationError) as error:
+        return False, str(error)
+
+
+def main():
+    passed = 0
+    failed = 0
+
+    for name, function in CHECKS:
+        ok, message = run(name, function)
+        print("%s %-10s %s" % ("PASS" if ok else "FAIL", name, message))
+        passed += ok
+        failed += not ok
+
+    saved_seed = model.SEED
+    saved_weights = model.INTERPOLATION
+    for label, mutate, expected in MUTATIONS:
+        mutate()
+        try:
+            for name in expected:
+                ok, message = run(name, dict(CHECKS)[name])
+                caught = not ok
+                print("%s %-10s %s: %s" % ("PASS" if caught else "FAIL", name,
+                                          "caught " + label if caught else "missed " + label,
+                                          message))
+                passed += caught
+                failed += not caught
+        finally:
+            model.SEED = saved_seed
+            model.INTERPOLATION = saved_weights
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,207 @@
+# L-shaped outline, RAM placement, pins and taps
+
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design lomnica_pucch
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+# Sizing
+# The outline counts the scan netlist, so every flop is taken at the area of
+# its scan twin. Set outline_cell_area to a number to freeze the outline
+# against later netlists.
+set outline_cell_area ""
+set target_utilization 0.53
+set core_margin 1.08
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set twin [scan_master_of [$master getName]]
+  if {$twin ne ""} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    set area [expr {[um [$twin_master getWidth]] * [um [$twin_master getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+if {$outline_cell_area ne ""} {
+  set cell_area $outline_cell_area
+}
+puts [format "Outline basis: cells %.1f um2 (scan netlist), RAMs %.1f um2" $cell_area $macro_area]
+
+# Die and core
+# The die is a 3:2 box without its northeast corner (0.4 of the width by 0.5
+# of the height). The core is the die less core_margin on every edge, notch
+# edges included. The die height is a multiple of 0.54 um, so that half of
+# it, 0.6 and 0.4 of the width and the margin all land on rows and sites.
+set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set grid 0.54
+set steps [expr {int(ceil(sqrt($core_needed / 1.2) / $grid))}]
+while 1 {
+  set die_height [expr {$steps * $grid}]
+  set die_width [expr {1.5 * $die_height}]
+  set core_l_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - 0.2 * $die_width * $die_height}]
+  if {$core_l_area >= $core_needed} {
+    break
+  }
+  incr steps
+}
+set notch_x [expr {0.6 * $die_width}]
+set notch_y [expr {0.5 * $die_height}]
+
+set x0 $core_margin
+set y0 $core_margin
+set x1 [expr {$die_width - $core_margin}]
+set y1 [expr {$die_height - $core_margin}]
+set xn [expr {$notch_x - $core_margin}]
+set yn [expr {$notch_y - $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+  -core_area [list $x0 $y0 $x1 $y0 $x1 $yn $xn $yn $xn $y1 $x0 $y1]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+puts [format "Die %.2f x %.2f um, notch %.2f x %.2f um" $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+puts [format "L core %.1f um2, utilization %.1f%%" $core_l_area [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+
+# RAMs by name
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {^u_(re|ce|rob)_ram(\d)} [$inst getName] -> kind index]} {
+    error "RAM [$inst getName] belongs to no group of the floorplan"
+  }
+  set rams($kind,$index) $inst
+}
+foreach {kind count} {re 2 ce 4 rob 2} {
+  if {[llength [array names rams $kind,*]] != $count} {
+    error "expected $count RAMs u_${kind}_ram*, found [llength [array names rams $kind,*]]"
+  }
+}
+
+# RAM columns
+# Every fakeram has its pins on its west edge. Each group stands as pairs
+# facing a shared channel: the west RAM mirrored (pins east), the east one
+# as drawn (pins west). A pair's backs carry no pins.
+set ram_width [um [[$rams(ce,0) getMaster] getWidth]]
+set ce_height [um [[$rams(ce,0) getMaster] getHeight]]
+set re_height [um [[$rams(re,0) getMaster] getHeight]]
+set rob_height [um [[$rams(rob,0) getMaster] getHeight]]
+set channel 10.0
+set strip 10.0
+set halo 1.08
+
+proc place_ram {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# Origins go on the 48 nm grid, so that the M4 pins land on tracks
+proc place_pair {west east x y} {
+  global ram_width channel
+  set x [expr {floor($x / 0.048) * 0.048}]
+  set y [expr {floor($y / 0.048) * 0.048}]
+  place_ram $west $x $y MY
+  place_ram $east [expr {ceil(($x + $ram_width + $channel) / 0.048) * 0.048}] $y R0
+}
+
+set pair_width [expr {2 * $ram_width + $channel + 0.048}]
+
+# Channel RAMs: upper leg, against the top edge, ce_ingest strip at the notch
+set ce_top [expr {$y1 - $ce_height}]
+set ce_east_pair [expr {$xn - $strip - $pair_width}]
+set ce_west_pair [expr {$ce_east_pair - $pair_width}]
+place_pair $rams(ce,2) $rams(ce,3) $ce_east_pair $ce_top
+place_pair $rams(ce,0) $rams(ce,1) $ce_west_pair $ce_top
+
+# RE RAMs: lower leg, in the southwest corner
+# re_* arrives on M6 over the west RAM, so re_ingest sits in the channel and
+# needs no strip of its own.
+set re_pair [expr {$x0 + 0.048}]
+place_pair $rams(re,0) $rams(re,1) $re_pair [expr {$y0 + 0.048}]
+if {$y0 + $re_height + $halo > $ce_top && $re_pair + $pair_width + $halo > $ce_west_pair} {
+  error "RE and channel RAM columns overlap: widen the outline"
+}
+
+# Reorder RAMs: under the notch against its lower edge, IDFT and framer below
+set rob_top [expr {$yn - $rob_height}]
+set rob_pair [expr {($xn + $x1 - $pair_width) / 2.0}]
+place_pair $rams(rob,0) $rams(rob,1) $rob_pair $rob_top
+
+# Rows, end caps and taps
+# Rows keep a halo of 1.08 um from every RAM. Every row piece gets a tap at
+# each end, so the short rows in the channels are covered.
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# Channel reserve
+# Each channel gets at most 60% of cells at placement, which leaves room for
+# about five hold buffers on every RAM input (the RAMs need 50 ps of hold).
+# The reserve stops short of the end caps, which a blockage must not cover.
+set tap_width [um [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+set reserve_edge [expr {$halo + 2 * $tap_width}]
+foreach {west east} [list $rams(ce,0) $rams(ce,1) $rams(ce,2) $rams(ce,3) $rams(re,0) $rams(re,1) $rams(rob,0) $rams(rob,1)] {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set region [list \
+    [expr {[um [$west_box xMax]] + $reserve_edge}] [um [$west_box yMin]] \
+    [expr {[um [$east_box xMin]] - $reserve_edge}] [um [$west_box yMax]]]
+  create_blockage -region $region -max_density 60
+}
+
+# Pins
+# ce_* faces the channel estimator across the notch's west-facing edge. The
+# router counts the notch as an obstruction, so these pins stand back two M4
+# pitches from the edge. Everything else goes to the outer edges.
+set pin_length 0.084
+proc m4_track {y} {
+  return [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
+}
+proc m6_track {y} {
+  return [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]
+}
+set ce_pins {}
+foreach port [get_ports ce_*] {
+  lappend ce_pins [get_name $port]
+}
+set ce_pins [lsort -dictionary $ce_pins]
+set ce_first [expr {$notch_y + 2.0}]
+set ce_step [expr {floor(($die_height - 2.0 - $ce_first) / [llength $ce_pins] / 0.048) * 0.048}]
+set ce_x [expr {$notch_x - 2 * 0.048 - $pin_length / 2}]
+set y $ce_first
+foreach pin $ce_pins {
+  place_pin -pin_name $pin -layer M4 -location [list $ce_x [m4_track $y]]
+  set y [expr {$y + $ce_step}]
+}
+
+# The core clock enters at the middle of the west edge, on M6 like the
+# other west pins, which pass over the RE RAM beside them
+place_pin -pin_name core_clk -layer M6 -location [list [expr {$pin_length / 2}] [m6_track [expr {$die_height / 2}]]]
+
+set re_end [expr {$y0 + $re_height}]
+set ring_end [expr {$re_end + 40.0}]
+set_io_pin_constraint -pin_names [get_ports {re_* core_rst_n}] -region left:2-$re_end
+set_io_pin_constraint -pin_names [get_ports ring_*] -region left:[expr {$re_end + 4}]-$ring_end
+set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:[expr {$ring_end + 2}]-[expr {$die_height - 2}]
+set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:[expr {$notch_x + 2}]-[expr {$die_width - 2}]
+place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+write_db $results_dir/1_floorplan.odb
+write_def $results_dir/1_floorplan.def

@@ -1,0 +1,59 @@
+# Layout flow: floorplan, power grid, scan and placement, then the back half
+
+FLOW_RESULTS := $(BUILD)/flow
+FLOW_LOGS := $(FLOW_RESULTS)/logs
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl
+
+.PHONY: floorplan place check-floorplan
+
+floorplan: $(FLOW_RESULTS)/1_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+# $(call flow_stage,STAGE,SCRIPT): one stage in the router, logged with its run time
+define flow_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "layout stage $(1)"
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) \
+	$(PNR) -exit $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; rm -f $(FLOW_RESULTS)/$(1).odb; exit 1; }; \
+	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log
+endef
+
+# Stages rerun when the content of their inputs changes, never on dates
+$(FLOW_RESULTS)/1_floorplan.inputs: FORCE $(FLOW_NETLIST)
+	$(call content_stamp,$@,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST),$(PNR) -version; echo $(FLOW_HOME))
+
+$(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.inputs
+	$(call flow_stage,1_floorplan,flow/floorplan.tcl)
+
+$(FLOW_RESULTS)/2_1_pdn.inputs: FORCE $(FLOW_RESULTS)/1_floorplan.odb
+	$(call content_stamp,$@,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/1_floorplan.odb,$(PNR) -version)
+
+$(FLOW_RESULTS)/2_1_pdn.odb: $(FLOW_RESULTS)/2_1_pdn.inputs
+	$(call flow_stage,2_1_pdn,flow/pdn.tcl)
+
+$(FLOW_RESULTS)/2_2_scan.inputs: FORCE $(FLOW_RESULTS)/2_1_pdn.odb
+	$(call content_stamp,$@,flow/scan.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_1_pdn.odb,$(PNR) -version)
+
+$(FLOW_RESULTS)/2_2_scan.odb: $(FLOW_RESULTS)/2_2_scan.inputs
+	$(call flow_stage,2_2_scan,flow/scan.tcl)
+
+# The constraints source the sign-off helper, so it counts as an input
+$(FLOW_RESULTS)/3_place.inputs: FORCE $(FLOW_RESULTS)/2_2_scan.odb
+	$(call content_stamp,$@,flow/place.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_2_scan.odb $(FLOW_SDC) /opt/signoff/sdc.tcl,$(PNR) -version)
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.inputs
+	$(call flow_stage,3_place,flow/place.tcl)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	@mkdir -p $(FLOW_LOGS)
+	@RESULTS_DIR=$(FLOW_RESULTS) CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
+	$(PNR) -exit flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E "^  (pass|FAIL)|^ +chain|FLOORPLAN CHECK" $(FLOW_LOGS)/check_floorplan.log; \
+	grep -q "FLOORPLAN CHECK PASSED" $(FLOW_LOGS)/check_floorplan.log && test $$status -eq 0
+
+-include flow/back.mk

@@ -1,0 +1,179 @@
+lomnica-pucch specification
+===========================
+
+lomnica-pucch separates up to four PUCCH format 4 users that share one
+resource block. For every data RE it builds the joint MMSE filter across
+eight antennas, applies it, and once a data symbol is complete it removes
+each user's transform precoding with a 12-point IDFT. Cover-code
+despreading and UCI decoding happen downstream. The block is one flat ASAP7
+hard macro, ``lomnica_pucch``, on a 1105.92 MHz core clock (904.22 ps, nine
+times the 122.88 MHz sample rate) and a 100 MHz register-ring clock. The SoC
+carries four instances, one per 100 MHz carrier.
+
+The ports, streams and registers are specified in the interface document,
+the arithmetic bit by bit in the arithmetic document, and the connections
+between units in the units document. This page covers the data flow, the
+schedule, memories, clocks, floorplan, power and test.
+
+Data flow
+---------
+
+A PRB of 14 symbols carries DMRS in symbols 1, 5, 8 and 12 (TS 38.211,
+section 6.4.1.3.3.2, 14 symbols with additional DMRS), so it has 10 data
+symbols, 120 data REs and 4 x 12 x 4 = 192 channel vectors. The two input
+streams are independent and are paired by the PRB sequence number that each
+carries on ``tuser``.
+
+============  ==================  ===========================================================
+Unit          Module              Work
+============  ==================  ===========================================================
+RE ingest     ``re_ingest``       Writes each 256-bit beat as two words into the RE bank of its PRB
+CE ingest     ``ce_ingest``       Writes each vector into a bank's low and high RAM in one cycle, keeps the noise variance and number per bank
+Sequencer     ``pucch_seq``       Pairs halves, snapshots settings, issues one RE every ``ISSUE_CYCLES`` cycles, counts status
+Filter lanes  ``filter_lanes``,   Interpolation, Gram matrix with noise loading, matched filter on complex MAC lanes
+              ``cmac_lane``
+Normalizer    ``gram_norm``       Power-of-two shifts of the Gram matrix and of the matched filter to 24 bits
+Inversion     ``ldl_inv``,        LDL^H with clamped pivots, seed-table reciprocal with one Newton step, two REs interleaved
+              ``recip_unit``
+Apply         ``mmse_apply``      Forward substitution, scaling, back substitution, exponent correction to Q3.13
+Reorder       ``deprecode_buf``   Holds filter outputs until a data symbol is complete
+De-precoding  ``idft12``          3 x 4 prime-factor IDFT with 1/sqrt(12) scaling, four users per symbol
+Framer        ``out_framer``      128-bit AXI4-Stream master, one beat per time sample of four users
+Ring          ``ring_node``,      Ring stop with the registers, and the crossings of settings and status
+              ``cfg_sync``
+============  ==================  ===========================================================
+
+Every issued RE carries a context (``re_ctx_t``) with its PRB's sequence
+number, RE index, slot, user mask and noise loading, so every unit works on
+the values of the PRB it belongs to, even while the next PRB's settings are
+already in the ring (review finding R2).
+
+Schedule and sizing
+-------------------
+
+The sizing parameter is ``ISSUE_CYCLES``, planned at 64 and allowed from 48
+to 96. A PRB takes 120 x ``ISSUE_CYCLES`` cycles (7,680 at 64, or 6.94 us).
+
+Per RE the lanes perform 64 complex-by-real MACs of interpolation (32 values
+of two taps), 80 complex MACs for the ten distinct Gram entries and 32 for
+the four matched-filter entries. Work goes to lanes in whole entries, so
+the busiest of N lanes needs ``2 ceil(32/N) + 8 ceil(14/N)`` cycles, plus 10
+cycles of operand reads and pipeline fill. ``FILTER_LANES`` is the smallest N
+for which this fits in ``ISSUE_CYCLES``:
+
+==============  =======  ====================  =======================
+ISSUE_CYCLES    Lanes    Busiest lane (cycles)  PRB cycles
+==============  =======  ====================  =======================
+48              5        48                     5,760
+64              4        58                     7,680
+96              3        72                     11,520
+==============  =======  ====================  =======================
+
+The inversion holds two REs at a time, so each column's pivot, reciprocal
+and update finish within ``ISSUE_CYCLES``/2 cycles. The IDFT must finish
+four users of a data symbol within 12 x ``ISSUE_CYCLES`` cycles, less the
+reads lost to reorder-buffer writes (one in every ``ISSUE_CYCLES`` cycles).
+
+Memories
+--------
+
+All eight RAMs are the kit's ``fakeram`` macros at full size, each behind a
+wrapper that registers its read data beside the macro. Each has one
+read-write port, and the banking keeps a bank from being written and read
+in the same cycle.
+
+=========================  =================  =========================================  ===========================
+Instances                  Macro              Contents                                   Address
+=========================  =================  =========================================  ===========================
+u_re_ram0, u_re_ram1       fakeram_256x128    Received REs of one PRB per RAM            2 n + half, 240 words
+u_ce_ram0 to u_ce_ram3     fakeram_256x128    Channel estimates, two RAMs per bank       4 (12 m + k) + u, 192 words
+u_rob_ram0, u_rob_ram1     fakeram_256x64     Filter outputs, users 0 and 1, 2 and 3     128 slot + n, two slots
+=========================  =================  =========================================  ===========================
+
+The reorder RAMs are written by the apply stage once per RE and read by the
+IDFT. The write cannot wait, so it has priority, and a read that meets it
+waits one cycle (review finding R6).
+
+Clocks, resets and modes
+------------------------
+
+=========  ======  ============  ==========  ===============================
+Clock      Source  func          shift       Domain
+=========  ======  ============  ==========  ===============================
+core_clk   port    904.22 ps     10 ns       Everything but the ring stop
+ring_clk   port    10 ns         10 ns       Ring stop, registers, ring side of the crossings
+=========  ======  ============  ==========  ===============================
+
+The two clocks are asynchronous. Settings and status cross as held buses
+with a four-phase request and acknowledge through two-flop synchronizers,
+repeated continuously, so a reset of either side recovers on the next
+transfer (review finding R3). Each held bus is bounded in the SDC by a
+maximum delay of 0.9 ns. Each domain has its own reset synchronizer, and
+``test_mode`` bypasses both so that scan controls the resets. Minimum reset
+lengths are given in the interface document.
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
+are 1 and both clocks run at 100 MHz. Setup uncertainty is 27 ps and hold
+uncertainty 8 ps on every clock in both modes. Setup is timed at SS (0.63 V,
+100 C) and hold at SS and FF, with 5% derates on cells and nets and 10% on
+the RAMs, whose views are typical only.
+
+Floorplan
+---------
+
+The outline is an L: a 3:2 bounding box whose northeast corner, 40% of the
+width by half the height, is cut out for the uplink channel estimator's
+macro. The core follows from 53% utilization, counted as the standard-cell
+area of the scan netlist plus 9,831 um2 of RAMs over the area of the L.
+
+.. code-block:: text
+
+    y=H  +----------------------------------+
+         | filter lanes | CE RAM pairs |ce_ |<- ce_* pins on the notch edge
+         |              | facing their |in- |     notch (channel estimator)
+         |              | channels     |gest|
+    H/2  |              +--------------+----+----------------------------+
+   re_* >| RE RAM x2 | lanes | normalizer,   | apply | reorder RAM x2,    |
+   ring >| ring, CDC |       | LDL^H (elbow) |       | IDFT, framer       |
+    y=0  +---------------------------------------------------------------+
+                                                        out_* pins (south)
+
+The channel RAMs stand in two pairs facing a shared channel in the upper leg
+near the notch edge, with a strip of about 10 um for ``ce_ingest`` between
+the notch edge and the first RAM. The lanes sit west of the channel RAMs,
+since they take eight channel vectors but only one received vector per RE,
+and continue into the lower leg. The elbow stays free of macros and holds
+the normalizer and the inversion. Every ``fakeram`` has its pins on its left
+edge, so each RAM is oriented to face the logic that reads and writes it.
+
+Power and clock
+---------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+that also cross the RAMs' M4 supply pins, and M7, M8 and M9 straps, with
+the block's supply pins on M9. The static drop budget is 3% of the supply
+per rail at the workload's power, with 2 mW per 256x128 RAM and 1.2 mW per
+256x64 RAM. These RAM figures are estimates, since the RAMs are abstract.
+
+The core clock enters at the middle of the west edge and is built as a
+balanced tree over both legs. Every unit has a clock gate with a test
+enable, and the first register of each input stream stays on an ungated
+clock so that no beat is lost while a gate opens. The RAM clock pins join
+the register tree after it is built. The ring clock has its own small tree
+at the west edge.
+
+Test
+----
+
+The design has full scan, with seven chains on ``core_clk`` and one on
+``ring_clk``, stitched by location after the first placement. The kit's scan
+flops have no asynchronous reset, so every register uses a synchronous reset
+behind the reset synchronizers.
+
+Vt use
+------
+
+Synthesis maps to RVT and LVT cells. SLVT is used only where timing repair
+needs it, and stays at or below 35% of cells at every stage. After closure a
+leakage-recovery ECO on the closed database moves cells to RVT until at
+least 30% of cells are RVT, with setup and hold still met at both corners.

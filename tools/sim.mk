@@ -1,0 +1,34 @@
+# Poppy runs: the four-state reset check and one run of the top-level bench
+
+SIM_DIR := $(BUILD)/sim
+SIM_SEED ?= 1
+SIM_OPTIONS := --timescale 1ns/1ps --seed $(SIM_SEED)
+
+.PHONY: xcheck bench-four-state
+
+# The design's files, from the same list as the Verilator bench
+$(SIM_DIR)/design.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "// design files, written by tools/sim.mk" $(BENCH_RTL) $(BENCH_MODELS) > $@
+
+# Fails on an unknown control output, which the bench reports with $error
+xcheck: $(SIM_DIR)/design.f
+	@$(SIM4) sim -f $< tb/reset_xcheck_tb.sv --top reset_xcheck_tb $(SIM_OPTIONS) > $(SIM_DIR)/xcheck.log 2>&1; \
+	status=$$?; \
+	tail -n 1 $(SIM_DIR)/xcheck.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(SIM_DIR)/xcheck.log; then \
+	  grep -m 10 -e '^ERROR' $(SIM_DIR)/xcheck.log; \
+	  echo "xcheck: FAIL, see $(SIM_DIR)/xcheck.log"; exit 1; \
+	fi
+
+bench-four-state: $(SIM_DIR)/design.f
+	@$(SIM4) sim -f $< tb/lomnica_pucch_tb.sv --top lomnica_pucch_tb $(SIM_OPTIONS) \
+	  +test=workload $(BENCH_PERIOD) > $(SIM_DIR)/bench-workload.log 2>&1; \
+	status=$$?; \
+	grep -h '^FIGURE ' $(SIM_DIR)/bench-workload.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(SIM_DIR)/bench-workload.log \
+	  || grep -q 'BENCH FAIL' $(SIM_DIR)/bench-workload.log; then \
+	  grep -m 10 -e '^ERROR' -e 'BENCH FAIL' $(SIM_DIR)/bench-workload.log; \
+	  echo "bench workload in four states: FAIL, see $(SIM_DIR)/bench-workload.log"; exit 1; \
+	fi; \
+	echo "bench workload in four states: pass"

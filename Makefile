@@ -26,3 +26,15 @@ help:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Checks run by CI on every landing
+CI := $(BUILD)/ci
+
+test: ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI)/function
+
+ci-flow: place check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(CI)/early
+	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(BUILD)/flow/3_place.v

@@ -57,3 +57,4 @@ global_connect
 
 write_db $::env(RESULTS_DIR)/3_place.odb
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -220,13 +220,25 @@ module deprecode_buf
   assign out_symbol = pop_symbol;
   assign out_index = pop_index;
 
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every apply write reaches the RAM in the next cycle, and a read never
   // shares a cycle with it or finds the queue full
-  write_taken: assert property (@(posedge clk) disable iff (rst) in_valid |=> rob_ce && rob_we);
-  read_after_write: assert property (@(posedge clk) disable iff (rst) !(read_issue && in_valid));
-  queue_room: assert property (@(posedge clk) disable iff (rst) read_arrive |-> count != 2'(DEPTH) || pop);
-  write_to_claimed: assert property (@(posedge clk) disable iff (rst) in_valid |-> claimed[in_ctx.slot]);
-  symbols_in_order: assert property (@(posedge clk) disable iff (rst)
+  // A write strobe without the chip enable would be lost by the macro silently
+  no_dropped_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(rob_we && !rob_ce));
+  write_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) in_valid |=> rob_ce && rob_we);
+  read_after_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(read_issue && in_valid));
+  queue_room: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) read_arrive |-> count != 2'(DEPTH) || pop);
+  write_to_claimed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) in_valid |-> claimed[in_ctx.slot]);
+  symbols_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
                                      in_valid && in_ctx.subcarrier == 4'd11 |-> in_ctx.symbol == complete[in_ctx.slot]);
 
 endmodule

@@ -167,7 +167,17 @@ module filter_lanes
     end
   end
 
-  no_issue_while_busy: assert property (@(posedge clk) disable iff (rst) issue_valid |-> !busy || finish);
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_issue_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) issue_valid |-> !busy || finish);
 
   // Context of the RE in progress
   logic    ctx_clk;
@@ -475,7 +485,7 @@ module filter_lanes
     end
   end
 
-  no_lane_collision: assert property (@(posedge clk) disable iff (rst) !(present_valid && gram_active));
+  no_lane_collision: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(present_valid && gram_active));
 
   // Lanes, each on its own clock while it has products in flight
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane

@@ -287,8 +287,18 @@ module gram_norm
     end
   end
 
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst && in_valid) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && checks_armed && in_valid) begin
       assert (!prepare && !turning)
         else $error("gram_norm: RE arrives while the ring turns");
     end

@@ -174,7 +174,17 @@ module idft12
     end
   end
 
-  no_take_while_busy: assert property (@(posedge clk) disable iff (rst) !(take && (preparing || issuing || out_valid)));
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_take_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) !(take && (preparing || issuing || out_valid)));
 
   // The first-stage sums of the next user are taken while the last term of
   // the current one issues, and those of the first user before the first beat.

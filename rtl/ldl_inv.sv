@@ -753,9 +753,19 @@ module ldl_inv
     out_p[3] = pivot_result[3][28:24];
   end
 
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Run-time checks of the schedule
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b0 && checks_armed) begin
       assert (!(first_term.mac && second_term.mac))
         else $error("ldl_inv: both halves issue to the datapath");
       assert (!(first_request && second_request))

@@ -511,12 +511,22 @@ module lomnica_pucch
   );
 
   // Port checks
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (core_rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A bank is written only while it fills and read only while it is full.
   for (genvar bank = 0; bank < 2; bank++) begin : g_port_check
-    re_write_filling: assert property (@(posedge core_clk) disable iff (core_rst) re_ram_write[bank] |-> !re_bank_full[bank]);
-    re_read_full: assert property (@(posedge core_clk) disable iff (core_rst) re_ram_read[bank] |-> re_bank_full[bank]);
-    ce_write_filling: assert property (@(posedge core_clk) disable iff (core_rst) ce_ram_write[bank] |-> !ce_bank_full[bank]);
-    ce_read_full: assert property (@(posedge core_clk) disable iff (core_rst) ce_ram_read[bank] |-> ce_bank_full[bank]);
+    re_write_filling: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !checks_armed) re_ram_write[bank] |-> !re_bank_full[bank]);
+    re_read_full: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !checks_armed) re_ram_read[bank] |-> re_bank_full[bank]);
+    ce_write_filling: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !checks_armed) ce_ram_write[bank] |-> !ce_bank_full[bank]);
+    ce_read_full: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !checks_armed) ce_ram_read[bank] |-> ce_bank_full[bank]);
   end
 
 endmodule

@@ -570,6 +570,16 @@ module mmse_apply
 
   assign back_issue_tag = {back_term.output_x, back_term.output_index, back_term.dest};
 
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   if (SHARED_MAC) begin : g_one_mac
     logic                      mac_valid;
     logic signed [APPLY_W-1:0] mac_value;
@@ -611,7 +621,7 @@ module mmse_apply
     assign back_tag = mac_tag;
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (rst === 1'b0 && checks_armed) begin
         assert (!(forward_term.mac && back_term.mac))
           else $error("mmse_apply: both halves issue to the shared datapath");
       end
@@ -778,7 +788,7 @@ module mmse_apply
 
   // Run-time checks of the schedule
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b0 && checks_armed) begin
       assert (!forward_term.output_x && forward_term.output_index == 3'd0)
         else $error("mmse_apply: forward half sends a result to the output shift");
       if (in_valid) begin

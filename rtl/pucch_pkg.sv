@@ -3,7 +3,7 @@ package pucch_pkg;
 
   // Issue interval, cycles per RE; the build may override it between 48 and 96
 `ifndef PUCCH_ISSUE_CYCLES
-`define PUCCH_ISSUE_CYCLES 64
+`define PUCCH_ISSUE_CYCLES 96
 `endif
   localparam int ISSUE_CYCLES = `PUCCH_ISSUE_CYCLES;
 

@@ -340,8 +340,18 @@ module pucch_seq
 
   assign status = {prbs_sent, ce_errors, re_errors, pair_drops};
 
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
-  start_on_free_banks: assert property (@(posedge clk) disable iff (rst) start |-> !re_busy[re_head] && !ce_busy[ce_head]);
-  start_when_idle: assert property (@(posedge clk) disable iff (rst) start |-> !starting);
+  start_on_free_banks: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) start |-> !re_busy[re_head] && !ce_busy[ce_head]);
+  start_when_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) start |-> !starting);
 
 endmodule

@@ -213,7 +213,17 @@ module re_ingest
     end
   end
 
-  error_backlog: assert property (@(posedge clk) disable iff (rst) error_total != 2'd3);
-  release_of_full_bank: assert property (@(posedge clk) disable iff (rst) (bank_release & ~bank_full) == 2'b00);
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  error_backlog: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) error_total != 2'd3);
+  release_of_full_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (bank_release & ~bank_full) == 2'b00);
 
 endmodule

@@ -125,9 +125,19 @@ module recip_unit (
     out_y <= 24'((38'({high_q, 7'b0}) + 38'(low_q) + 38'h2000) >> 14);
   end
 
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Input rules
   always_ff @(posedge clk) begin
-    if (!rst && in_valid) begin
+    if (rst === 1'b0 && checks_armed && in_valid) begin
       assert (in_d >= 24'd128 && in_d < 24'h800000)
         else $error("recip_unit: pivot %0d out of range", in_d);
       assert (!valid_q[1])

@@ -160,9 +160,19 @@ module round_mac #(
   assign out_valid = valid2_q && last2_q;
   assign out_tag = tag2_q;
 
+  // Checks start once a reset has been seen, since the state is arbitrary
+  // before that in a run from a random start
+  logic checks_armed;
+  initial checks_armed = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A base and a rounding bit above the base shift would overlap
   always_ff @(posedge clk) begin
-    if (!rst && valid1_q && first1_q) begin
+    if (rst === 1'b0 && checks_armed && valid1_q && first1_q) begin
       assert (base1_q == '0 || SHIFT_MIN + int'(delta1_q) <= BASE_SHIFT)
         else $error("round_mac: base given with a shift of %0d", SHIFT_MIN + int'(delta1_q));
     end

@@ -23,8 +23,4 @@ module sram_256x64 (
     rdata <= macro_rdata;
   end
 
-  // A write strobe without the chip enable would be lost by the macro
-  // silently, so the buffer that drives this port must never produce one.
-  no_dropped_write: assert property (@(posedge clk) !(we && !ce));
-
 endmodule

@@ -124,7 +124,9 @@ set pair_width [expr {2 * $ram_width + $channel + 0.048}]
 # Channel RAMs: upper leg, against the top edge, ce_ingest strip at the notch
 set ce_top [expr {$y1 - $ce_height}]
 set ce_east_pair [expr {$xn - $strip - $pair_width}]
-set ce_west_pair [expr {$ce_east_pair - $pair_width}]
+# The two pairs stand back to back with one halo between them, since the
+# macros' M4 shapes at touching edges break the M4 spacing rule.
+set ce_west_pair [expr {$ce_east_pair - $pair_width - $halo}]
 place_pair $rams(ce,2) $rams(ce,3) $ce_east_pair $ce_top
 place_pair $rams(ce,0) $rams(ce,1) $ce_west_pair $ce_top
 

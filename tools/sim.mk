@@ -15,7 +15,7 @@ $(SIM_DIR)/design.f: FORCE
 xcheck: $(SIM_DIR)/design.f
 	@$(SIM4) sim -f $< tb/reset_xcheck_tb.sv --top reset_xcheck_tb $(SIM_OPTIONS) > $(SIM_DIR)/xcheck.log 2>&1; \
 	status=$$?; \
-	tail -n 1 $(SIM_DIR)/xcheck.log; \
+	grep -h -e '^XCHECK' $(SIM_DIR)/xcheck.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^XCHECK PASS' $(SIM_DIR)/xcheck.log; then \
 	  grep -m 10 -e '^ERROR' $(SIM_DIR)/xcheck.log; \
 	  echo "xcheck: FAIL, see $(SIM_DIR)/xcheck.log"; exit 1; \

@@ -342,9 +342,11 @@ proc buffer_tree {port_name} {
     set next {}
     set index 0
     foreach group [split_groups $loads $leaf_fanout] {
+      # Buffer and net get different names: a netlist reader refuses a cell
+      # and a wire of one name
       set name ${port_name}_tree_${level}_$index
       set inst [odb::dbInst_create $block $tree_buffer $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       set sum_x 0
       set sum_y 0
       foreach load $group {

@@ -34,6 +34,10 @@ module lomnica_pucch_tb;
   // The pin reaches the logic through a two-flop synchronizer and then a
   // registered ready, so ready may still be high on three edges after it falls.
   localparam int RESET_ENTRY_EDGES = 3;
+  // The pin rises just after an edge, so the first whole cycle after it ends
+  // on the second edge that sees it high. At least one synchronizer flop and
+  // the registered ready keep ready low on both of these edges.
+  localparam int RESET_EXIT_EDGES = 2;
   // An access offered when a reset ends must be taken within this many cycles.
   localparam int RESET_EXIT_CYCLES = 16;
 
@@ -450,6 +454,10 @@ module lomnica_pucch_tb;
   int    model_errors [2];
   int    model_sent;
 
+  // The core's state is random until its first reset reaches the ports, so
+  // nothing it puts out before then is judged
+  bit core_reset_acted;
+
   // Output checker state
   bit     out_active;
   bit     out_ignore;
@@ -582,7 +590,7 @@ module lomnica_pucch_tb;
     logic [127:0] expected_data;
     logic [16:0]  expected_user;
     bit           expected_last;
-    if (!(out_tvalid === 1'b1 && out_tready === 1'b1)) begin
+    if (!(out_tvalid === 1'b1 && out_tready === 1'b1) || !core_reset_acted) begin
       return;
     end
     if (!out_active) begin
@@ -639,6 +647,7 @@ module lomnica_pucch_tb;
   int core_reset_request;
   int core_offer_slot;
   int core_low_edges;
+  int core_high_edges;
   int core_exit_wait;
 
   // Longest wait of a stream's sop beat, for the backpressure runs
@@ -691,14 +700,21 @@ module lomnica_pucch_tb;
   task automatic core_reset_checks();
     if (core_rst_n !== 1'b1) begin
       core_low_edges++;
+      core_high_edges = 0;
       if (core_low_edges > RESET_ENTRY_EDGES) begin
+        core_reset_acted = 1'b1;
         core_quiet_check("during core reset");
       end
-    end else if (core_low_edges > 0) begin
-      core_quiet_check("in the first cycle after core reset");
+      return;
+    end
+    if (core_low_edges > 0) begin
       clear_core_model();
       core_low_edges = 0;
       core_exit_wait = 1;
+    end
+    if (core_high_edges < RESET_EXIT_EDGES) begin
+      core_high_edges++;
+      core_quiet_check($sformatf("on edge %0d after the core reset pin rises", core_high_edges));
     end else if (core_exit_wait > 0) begin
       if ((re_tvalid === 1'b1 && re_tready === 1'b1) || (ce_tvalid === 1'b1 && ce_tready === 1'b1)) begin
         core_exit_wait = 0;
@@ -789,6 +805,7 @@ module lomnica_pucch_tb;
   int ring_reset_request;
   bit ring_releasing;
   int ring_low_edges;
+  int ring_high_edges;
 
   function automatic logic [31:0] ring_header(logic [1:0] command, logic [1:0] node, logic [7:0] address);
     return {command, node, 20'($urandom), address};
@@ -899,13 +916,19 @@ module lomnica_pucch_tb;
   task automatic ring_reset_checks();
     if (ring_rst_n !== 1'b1) begin
       ring_low_edges++;
+      ring_high_edges = 0;
       if (ring_low_edges > RESET_ENTRY_EDGES) begin
         ring_quiet_check("during ring reset");
       end
-    end else if (ring_low_edges > 0) begin
-      ring_quiet_check("in the first cycle after ring reset");
+      return;
+    end
+    if (ring_low_edges > 0) begin
       ring_mark_lost();
       ring_low_edges = 0;
+    end
+    if (ring_high_edges < RESET_EXIT_EDGES) begin
+      ring_high_edges++;
+      ring_quiet_check($sformatf("on edge %0d after the ring reset pin rises", ring_high_edges));
     end
   endtask
 
@@ -1670,7 +1693,9 @@ module lomnica_pucch_tb;
     core_reset_request = 0;
     core_offer_slot = -1;
     core_low_edges = 0;
+    core_high_edges = 0;
     core_exit_wait = 0;
+    core_reset_acted = 1'b0;
     ring_busy = 1'b0;
     ring_beat = 0;
     ring_gap = 0;
@@ -1683,6 +1708,7 @@ module lomnica_pucch_tb;
     ring_reset_request = 0;
     ring_releasing = 1'b0;
     ring_low_edges = 0;
+    ring_high_edges = 0;
     ring_checks_done = 1'b0;
     shadow_users = CFG_USERS_RESET;
     shadow_floor = CFG_NOISE_FLOOR_RESET;

@@ -221,8 +221,14 @@ ring_rst_n     4 ``ring_clk`` cycles             Ring stop, registers (to their 
 =============  ================================  =====================================================
 
 Both clocks run during a reset. A reset of one domain alone leaves the other
-running. During a core reset and until the core's synchronizer releases it,
-``re_tready`` and ``ce_tready`` are low and ``out_tvalid`` is low. A PRB that
+running. Each reset acts through two synchronizer flops and the registered
+ports, so ready and valid outputs of a domain fall within three edges of its
+clock after the pin falls, stay low while the pin is low, and rise at the
+earliest on the fourth edge after the pin rises. So ``re_tready``,
+``ce_tready`` and ``out_tvalid`` are low from the fourth ``core_clk`` edge of
+a core reset until its release, and ``ring_i_ready`` and ``ring_o_valid``
+likewise on ``ring_clk``. Outputs before the first reset after power-up are
+undefined. A PRB that
 was partly received, computed or sent is lost, and each ingest then discards
 beats until the next ``sop``. During a ring reset ``ring_i_ready`` and
 ``ring_o_valid`` are low, and a frame that was inside the stop is lost. The

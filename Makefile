@@ -16,6 +16,8 @@ include tools/tools.mk
 -include tests/unit/lanes/lanes.mk
 -include tests/unit/control/control.mk
 -include checks/checks.mk
+-include flow/views.mk
+-include eco/eco.mk
 
 .PHONY: help test ci-flow signoff signoff-only views clean
 

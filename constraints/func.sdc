@@ -98,7 +98,11 @@ set_false_path -hold -from [get_ports {ring_node_id[*]}]
 # not checked between the unrelated edges of the two clocks.
 set ring_to_core [get_cells {u_cfg_sync.u_settings_request_sync.meta* u_cfg_sync.core_mask* u_cfg_sync.core_floor* u_cfg_sync.u_status_ack_sync.meta*}]
 set core_to_ring [get_cells {u_cfg_sync.u_status_request_sync.meta* u_cfg_sync.ring_status* u_cfg_sync.u_settings_ack_sync.meta*}]
+# Settings bus and its request, ring to core, within one core cycle
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+# No hold between the unrelated edges of the two clocks
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+# Status bus and its request, core to ring, within one core cycle
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
+# No hold between the unrelated edges of the two clocks
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring

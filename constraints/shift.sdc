@@ -59,6 +59,12 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 
+# Reset pins in shift
+# While scan_en is high every scan flop takes SI and ignores D, so the path
+# from a reset pin to the D pin of its synchronizer's first flop is never
+# captured in this mode. Its hold check is cut. Setup keeps the 4 ns budget.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to [get_pins {u_core_reset.meta*/D u_ring_reset.meta*/D}]
+
 # Asynchronous inputs
 # The ring address strap never changes while the ring runs, so it gets the
 # same bound as an asynchronous input and no hold check.
@@ -70,7 +76,11 @@ set_false_path -hold -from [get_ports {ring_node_id[*]}]
 # since both clocks still run apart during shift.
 set ring_to_core [get_cells {u_cfg_sync.u_settings_request_sync.meta* u_cfg_sync.core_mask* u_cfg_sync.core_floor* u_cfg_sync.u_status_ack_sync.meta*}]
 set core_to_ring [get_cells {u_cfg_sync.u_status_request_sync.meta* u_cfg_sync.ring_status* u_cfg_sync.u_settings_ack_sync.meta*}]
+# Settings bus and its request, ring to core, within one core cycle
 set_max_delay 900 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+# No hold between the unrelated edges of the two clocks
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+# Status bus and its request, core to ring, within one core cycle
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
+# No hold between the unrelated edges of the two clocks
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring

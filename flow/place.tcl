@@ -24,6 +24,12 @@ check_setup -verbose -unconstrained_endpoints > $results_dir/3_place_unconstrain
 # the whole SLVT allowance
 set_dont_use $slvt_cells
 
+# Port buffers
+# Every switching port gets its own buffer, so that the outside driver and
+# load see one known pin. The test pins under case analysis already have
+# their trees from the scan stage.
+buffer_ports -inputs -outputs
+
 set density 0.6
 
 global_placement -density $density

@@ -1,0 +1,75 @@
+# Clock tree, routing, filler, ECO, GDS and picture of the layout flow
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+BACK_COMMON := $(FLOW_COMMON) $(FLOW_SDC) /opt/signoff/sdc.tcl
+
+.PHONY: cts route finish eco gds picture clock-report
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/5_fill.odb
+eco: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+picture: $(FLOW_RESULTS)/$(TOP).png
+
+$(FLOW_RESULTS)/4_cts.inputs: FORCE $(FLOW_RESULTS)/3_place.odb
+	$(call content_stamp,$@,flow/cts.tcl flow/clock_report.tcl tools/hooks/back_cts.tcl $(BACK_COMMON) $(FLOW_RESULTS)/3_place.odb,$(PNR) -version)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts.inputs
+	$(call flow_stage,4_cts,flow/cts.tcl)
+
+$(FLOW_RESULTS)/5_route.inputs: FORCE $(FLOW_RESULTS)/4_cts.odb
+	$(call content_stamp,$@,flow/route.tcl $(BACK_COMMON) $(FLOW_RESULTS)/4_cts.odb,$(PNR) -version)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.inputs
+	$(call flow_stage,5_route,flow/route.tcl)
+
+$(FLOW_RESULTS)/5_fill.inputs: FORCE $(FLOW_RESULTS)/5_route.odb
+	$(call content_stamp,$@,flow/finish.tcl flow/clock_report.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_route.odb,$(PNR) -version)
+
+$(FLOW_RESULTS)/5_fill.odb: $(FLOW_RESULTS)/5_fill.inputs
+	$(call flow_stage,5_fill,flow/finish.tcl)
+
+# The ECO reads sign-off's own extraction of the last final database when
+# there is one newer than 5_fill.odb, so a new sign-off run counts as input.
+ECO_SPEF := $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/*.spef)
+
+$(FLOW_RESULTS)/6_final.inputs: FORCE $(FLOW_RESULTS)/5_fill.odb
+	$(call content_stamp,$@,flow/eco.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version)
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/final.v &: $(FLOW_RESULTS)/6_final.inputs
+	$(call flow_stage,6_final,flow/eco.tcl)
+
+# GDS
+# The cells stay instances of the platform's layouts. The RAMs have no
+# layout and stay empty, as black boxes.
+BACK_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BACK_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/gds.py
+	@mkdir -p $(FLOW_LOGS)
+	$(PYTHON) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(BACK_LEFS)) $(addprefix --gds ,$(BACK_GDS)) \
+	  --allow-empty 'fakeram_.*' --out $@ > $(FLOW_LOGS)/6_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(FLOW_LOGS)/6_gds.log
+
+$(FLOW_RESULTS)/$(TOP).png: $(FLOW_RESULTS)/6_final.def flow/picture.tcl
+	@mkdir -p $(FLOW_LOGS)
+	QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(FLOW_RESULTS) FLOW_HOME=$(FLOW_HOME) PICTURE=$@ \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/6_picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/6_picture.log; rm -f $@; exit 1; }
+	@test -s $@
+
+# Clock latency and skew at any stage, by default the final one
+CLOCK_REPORT_DB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_REPORT := $(FLOW_LOGS)/clock_$(basename $(notdir $(CLOCK_REPORT_DB))).rpt
+
+clock-report: $(CLOCK_REPORT_DB)
+	@mkdir -p $(FLOW_LOGS)
+	RESULTS_DIR=$(FLOW_RESULTS) FUNC_SDC=$(FLOW_SDC) CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) \
+	  $(PNR) -exit flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || { tail -n 20 $(CLOCK_REPORT); exit 1; }
+	@sed -n '/^clock  /,$$p' $(CLOCK_REPORT)

@@ -1,0 +1,89 @@
+# lomnica_pucch after leakage recovery, an ECO on the closed database
+include = "signoff/lomnica_pucch.limits.toml"
+design = "design.json"
+
+# About 50,000 cells and eight RAMs: every tool gets twice its usual time
+patience = 2
+
+[files]
+synth = "build/synth/lomnica_pucch.v"
+def = "build/eco/recovered.def"
+gds = "build/eco/recovered.gds"
+
+# The ECO changes only thresholds
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "recovery swaps LVT and SLVT cells for their RVT or LVT twins, which have the same function, footprint and pins, so every swapped cell counts in cells_resized while nothing is added, removed, moved or rerouted"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Scan flops and chains are put in by the layout flow after floorplanning
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses both reset synchronizers so that the reset pins drive the resets directly during scan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop reset synchronizer on its own clock"
+
+# Settings and status copies between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.settings_request", "u_cfg_sync.settings_ack", "u_cfg_sync.status_request", "u_cfg_sync.status_ack"]
+reason = "four-phase request and acknowledge of each copy, every one into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.settings_bus", "u_cfg_sync.status_bus"]
+reason = "held buses, taken only while the synchronized request is high and the receiver's acknowledge is still low"
+
+# Ring address strap
+[[crossing]]
+scheme = "static"
+from = ["ring_node_id"]
+reason = "strap tied at the SoC level that never changes while the ring runs"
+
+[power]
+workload = "test=workload"

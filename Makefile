@@ -19,7 +19,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include eco/eco.mk
 
-.PHONY: help test ci-flow signoff signoff-only views clean
+.PHONY: help test ci-function ci-flow signoff signoff-closed own-checks clean
 
 help:
 	@echo "make test      checks run by CI (bench through sign-off, placement, equivalence, floorplan)"
@@ -40,3 +40,28 @@ ci-function:
 ci-flow: place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(CI)/early
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(BUILD)/flow/3_place.v
+
+# Whole sign-off: layout to GDS, the command's whole run, the project's own
+# checks, the recovery ECO with its own run, and the hand-off views. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered views
+
+signoff: gds picture
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-closed:
+	signoff run $(SIGNOFF_CONFIG)
+
+own-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/flow/final.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(BUILD)/flow/6_final.def || failed="$$failed vt-mix"; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

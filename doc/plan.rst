@@ -51,28 +51,77 @@ already in the ring (review finding R2).
 Schedule and sizing
 -------------------
 
-The sizing parameter is ``ISSUE_CYCLES``, planned at 64 and allowed from 48
-to 96. A PRB takes 120 x ``ISSUE_CYCLES`` cycles (7,680 at 64, or 6.94 us).
+The sizing parameter is ``ISSUE_CYCLES``, allowed from 48 to 96 and set in
+``pucch_pkg``. A PRB takes 120 x ``ISSUE_CYCLES`` cycles. Trial synthesis
+of the full RTL gave 64,015 cells at 48, 53,118 at 64 and 49,657 at 96, so
+the design runs at 96, the end of the range nearest the planned 50,000
+cells. A PRB then takes 11,520 cycles (10.4 us), and the block issues one RE
+of all users every 96 cycles.
 
 Per RE the lanes perform 64 complex-by-real MACs of interpolation (32 values
 of two taps), 80 complex MACs for the ten distinct Gram entries and 32 for
 the four matched-filter entries. Work goes to lanes in whole entries, so
 the busiest of N lanes needs ``2 ceil(32/N) + 8 ceil(14/N)`` cycles, plus 10
 cycles of operand reads and pipeline fill. ``FILTER_LANES`` is the smallest N
-for which this fits in ``ISSUE_CYCLES``:
+for which this fits in ``ISSUE_CYCLES``, and an elaboration-time check fails
+the build otherwise:
 
-==============  =======  ====================  =======================
-ISSUE_CYCLES    Lanes    Busiest lane (cycles)  PRB cycles
-==============  =======  ====================  =======================
-48              5        48                     5,760
-64              4        58                     7,680
-96              3        72                     11,520
-==============  =======  ====================  =======================
+==============  =======  =====================  ==================  ===========
+ISSUE_CYCLES    Lanes    Formula (cycles)       Schedule (cycles)   PRB cycles
+==============  =======  =====================  ==================  ===========
+48              5        48                     48                  5,760
+64              4        58                     56                  7,680
+96              3        72                     72                  11,520
+==============  =======  =====================  ==================  ===========
 
-The inversion holds two REs at a time, so each column's pivot, reciprocal
-and update finish within ``ISSUE_CYCLES``/2 cycles. The IDFT must finish
-four users of a data symbol within 12 x ``ISSUE_CYCLES`` cycles, less the
-reads lost to reorder-buffer writes (one in every ``ISSUE_CYCLES`` cycles).
+The lanes read the two RE words in the first two steps after an issue and
+each channel word once per pass of the lanes, user by user and DMRS ``m0``
+before ``m1``. Every read of an RE is made within ``ISSUE_CYCLES`` cycles of
+its issue, so the sequencer releases a PRB's banks ``ISSUE_CYCLES`` cycles
+after its last issue. Each lane is one complex 16x16 multiplier of two
+stages feeding two 40-bit accumulators, and the first product of an entry
+loads a preset (zero, the rounding constant or the noise loading) in place
+of the old sum, so no cycle is lost between entries.
+
+The normalizer takes 28 cycles, the inversion 62 and the apply stage 61,
+each from its input to its output and the same at every interval. The
+inversion holds at most two REs and works in two halves (columns 0 and 1,
+then 2 and 3) on one shared multiply-accumulate datapath and one reciprocal
+unit. Each column's pivot, reciprocal and update fit in 19 cycles, within
+``ISSUE_CYCLES``/2 at 48:
+
+======  =============  ============  ==============  ===========  =======
+Column  Pivot request  Reciprocal    Products        Last write   Span
+======  =============  ============  ==============  ===========  =======
+0       1              1 to 8        9 to 14         17           1 to 17
+1       19             19 to 26      15 to 29        32           15 to 32
+2       36             36 to 43      30 to 45        48           30 to 48
+3       54             54 to 61      46 to 51        61           46 to 61
+======  =============  ============  ==============  ===========  =======
+
+Cycles count from the RE's arrival at the inversion. Columns overlap, since
+products that a later pivot needs are formed as soon as their operands
+exist.
+
+The IDFT runs the 3 x 4 prime-factor form on one real multiplier. A symbol
+of four users takes 297 cycles, and through the reorder buffer its last
+sample leaves 317 cycles after its last write, against the 12 x
+``ISSUE_CYCLES`` (576 at 48) that the next symbol allows.
+
+Accuracy
+--------
+
+The arithmetic is given bit by bit in the arithmetic document, and the RTL
+matches the model in ``model/`` exactly. Against a floating-point MMSE on the
+same inputs, over 0 to 30 dB SNR per antenna (the noise variance field
+carries the noise power in units of 2^-28), one to four users and spreading factors 2 and 4, the output
+error grows by at most 0.01 dB from 15 dB up. Below 15 dB the Q1.15 output
+clips the noisiest samples (5.5% of values at 0 dB with four users, none
+from 20 dB up), which lowers the error but cuts soft values at 1.41 times
+the QPSK level. No value saturates at the reorder-buffer input, whose
+largest part in 60 PRBs per case at 0 to 10 dB was 3.76 against the Q3.13
+limit of 4. The table is in the model's notes and comes from ``make
+model-loss``.
 
 Memories
 --------

@@ -34,12 +34,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
 
 # Resets
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses both reset synchronizers so that the reset pins drive the resets directly during scan"
-
+# In shift mode both reset pins are timed as inputs of their own clocks,
+# since test mode bypasses the synchronizers, so they cross nothing there.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]

@@ -57,12 +57,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # Resets
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses both reset synchronizers so that the reset pins drive the resets directly during scan"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]

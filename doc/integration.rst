@@ -1,0 +1,97 @@
+lomnica-pucch integration notes
+===============================
+
+These notes are for the SoC team that places four ``lomnica_pucch`` macros,
+one per carrier. Ports, streams and registers are specified in the interface
+document, and the numbers below are the frozen outline's.
+
+Outline
+-------
+
+The macro is an L. Its bounding box is 259.20 x 172.80 um (3:2), and the
+northeast corner, 103.68 x 86.40 um (40% of the width by half the height), is
+cut out for the uplink channel estimator's macro.
+
+==============  ================================================================
+Item            Value
+==============  ================================================================
+Die polygon     (0, 0), (259.20, 0), (259.20, 86.40), (155.52, 86.40), (155.52, 172.80), (0, 172.80)
+Die area        35,831.8 um2 (44,789.8 um2 of bounding box)
+Core            The die less 1.08 um on every edge, notch edges included
+Routing         Signals on M2 to M7, supply on M8 and M9, supply pins on M9
+==============  ================================================================
+
+The LEF abstract carries the L as an OVERLAP polygon and blocks M1 to M8
+only inside the L, so the channel estimator can sit in the notch. The kit's
+technology LEF has no OVERLAP layer, so a top that needs the L for placement
+must declare one. A placer or checker that compares bounding boxes will see
+the estimator overlap this macro, and that overlap is expected. The Liberty
+``area`` is the standard-cell and RAM area, not the footprint of the L.
+
+Pins
+----
+
+==================================  ============================================================
+Pins                                Edge
+==================================  ============================================================
+``ce_*``                            The notch's west-facing edge (x = 155.52 um), on M4, set back
+                                    0.096 um from the edge
+``out_*``                           South edge, under the notch
+``core_clk``                        West edge, at mid-height
+``re_*``, ``ring_*``, test, resets   West edge
+Supply                              M9 straps over the whole L
+==================================  ============================================================
+
+The channel-estimate pins face the estimator across the notch, so the 291
+channel wires stay short, as the 360 ps budget assumes. The RE stream has
+450 ps outside the block because it crosses the die from the fronthaul
+block.
+
+Clocks and timing
+-----------------
+
+Both clocks enter as ports and have their own trees inside the macro. The
+Liberty views give each port's timing against ``core_clk`` or ``ring_clk``
+and are written one corner at a time from the functional constraints without
+the driving-cell lines. The budgets the macro was closed to are:
+
+==============================  ===========================  ==========
+Ports                           Outside delay, in and out    Clock
+==============================  ===========================  ==========
+``re_*``                        450 ps                       core_clk
+``ce_*``                        360 ps                       core_clk
+``out_*``                       410 ps                       core_clk
+``ring_*``                      4 ns                         ring_clk
+==============================  ===========================  ==========
+
+Port delays count from the mean clock arrival at the macro's registers. The
+delivered constraints compute that arrival with the ``at_mean_arrival``
+procedure of the sign-off installation, which a top must provide or replace
+by its own latency figures.
+
+Ring, resets and test
+---------------------
+
+The four instances form one ring: ``ring_o_*`` of instance n drives
+``ring_i_*`` of instance n+1, and the ring controller closes the loop. Tie
+``ring_node_id`` of each instance to its own address, 0 to 3. Each stop adds
+at least one ``ring_clk`` cycle and holds a frame while the next stop's
+``ring_i_ready`` is low.
+
+Each reset has its own synchronizer, so a carrier can be reset alone. Hold
+``core_rst_n`` low for 16 ``core_clk`` cycles and ``ring_rst_n`` for 4
+``ring_clk`` cycles. After scan, apply both resets before functional use.
+
+Scan has eight chains, seven on ``core_clk`` and one on ``ring_clk``, with
+``scan_in[i]`` to ``scan_out[i]``. The kit's scan flops have only an
+inverted output, so a chain inverts its data an odd or even number of times
+depending on its length, and the pattern generator must take that from the
+delivered chain list.
+
+Power
+-----
+
+The static drop budget is 3% of the supply per rail at the workload's power.
+A top's own grid adds its drop to the macro's, so the two levels share the
+3%. The RAM power figures used for the grid (2 mW per 256x128 and 1.2 mW per
+256x64) are estimates, because the RAMs are abstract views.

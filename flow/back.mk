@@ -31,9 +31,10 @@ $(FLOW_RESULTS)/5_fill.inputs: FORCE $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_fill.odb: $(FLOW_RESULTS)/5_fill.inputs
 	$(call flow_stage,5_fill,flow/finish.tcl)
 
-# The ECO reads sign-off's own extraction of the last final database when
-# there is one newer than 5_fill.odb, so a new sign-off run counts as input.
-ECO_SPEF := $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/*.spef)
+# The ECO extracts the block itself, or reads sign-off's extraction from
+# ECO_SPEF_DIR when one is given for a second round
+ECO_SPEF_DIR ?=
+ECO_SPEF := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
 
 $(FLOW_RESULTS)/6_final.inputs: FORCE $(FLOW_RESULTS)/5_fill.odb
 	$(call content_stamp,$@,flow/eco.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version)

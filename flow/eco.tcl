@@ -8,25 +8,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # Parasitics
-# Sign-off's own extraction is used where it is newer than the routed
-# database, so that its last misses are the ones repaired. Otherwise the
-# block is extracted here.
-set spef_dir [file dirname $results]/signoff/lomnica_pucch/parasitics
-if {[info exists ::env(ECO_SPEF_DIR)]} {
+# The block is extracted here. A second round may repair against sign-off's
+# own extraction instead, given as ECO_SPEF_DIR, so that its last misses are
+# the ones repaired. A plain rebuild never reads it, so the same checkout
+# always gives the same database.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   set spef_dir $::env(ECO_SPEF_DIR)
-}
-set spef_slow [lindex [glob -nocomplain $spef_dir/SS.spef $spef_dir/WC.spef] 0]
-set spef_fast [lindex [glob -nocomplain $spef_dir/FF.spef $spef_dir/BC.spef] 0]
-set fresh 0
-if {$spef_slow ne "" && $spef_fast ne ""} {
-  set fresh [expr {[file mtime $spef_slow] > [file mtime $results/5_fill.odb] && [file mtime $spef_fast] > [file mtime $results/5_fill.odb]}]
-}
-if {$fresh} {
-  puts "parasitics from sign-off: $spef_slow $spef_fast"
-  read_spef -corner slow $spef_slow
-  read_spef -corner fast $spef_fast
+  puts "parasitics from sign-off: $spef_dir"
+  read_spef -corner slow $spef_dir/SS.spef
+  read_spef -corner fast $spef_dir/FF.spef
 } else {
-  puts "parasitics from own extraction: no sign-off SPEF newer than 5_fill.odb in $spef_dir"
+  puts "parasitics from own extraction"
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $results/6_eco_input.spef
   read_spef $results/6_eco_input.spef

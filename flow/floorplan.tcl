@@ -14,9 +14,9 @@ proc um {value} {
 
 # Sizing
 # The outline counts the scan netlist, so every flop is taken at the area of
-# its scan twin. Set outline_cell_area to a number to freeze the outline
-# against later netlists.
-set outline_cell_area ""
+# its scan twin. It was computed from the netlist at RTL freeze and is fixed
+# here, so that no later netlist moves it. An empty value computes it again.
+set outline_cell_area 8654.8
 set target_utilization 0.53
 set core_margin 1.08
 

@@ -20,7 +20,8 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds \
               $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
               $(VIEWS_DIR)/$(TOP).v \
               $(VIEWS_DIR)/func.sdc \
-              $(VIEWS_DIR)/shift.sdc
+              $(VIEWS_DIR)/shift.sdc \
+              $(VIEWS_DIR)/model/pucch_model.py
 
 .PHONY: views
 
@@ -89,3 +90,8 @@ $(VIEWS_DIR)/model.sdc: $(FLOW_SDC)
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/layout.inputs $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/model.sdc | kit-libs
 	$(call view_session,liberty,$@,VIEW_CORNER=$* VIEW_TOP=$(TOP) VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef \
 	  VIEW_SDC=$(VIEWS_DIR)/model.sdc VIEW_LIBS="$(call kit_libs,$*,RVT LVT SLVT) $(MACRO_LIBS)")
+
+# Bit-exact model
+$(VIEWS_DIR)/model/pucch_model.py: model/pucch_model.py model/reference.py
+	@mkdir -p $(@D)
+	cp model/pucch_model.py model/reference.py $(@D)/

@@ -35,7 +35,7 @@ CI := $(BUILD)/ci
 test: ci-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI)/function
 
 ci-flow: place check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(CI)/early

@@ -195,6 +195,27 @@ and continue into the lower leg. The elbow stays free of macros and holds
 the normalizer and the inversion. Every ``fakeram`` has its pins on its left
 edge, so each RAM is oriented to face the logic that reads and writes it.
 
+The outline was fixed at RTL freeze from the scan netlist: 8,654.8 um2 of
+standard cells (each flop counted at its scan twin's area) and 9,831.4 um2
+of RAMs at 53% of the L-shaped core give a die of 259.20 x 172.80 um with a
+notch of 103.68 x 86.40 um. The core is the die less 1.08 um on every edge,
+34,903 um2 of L. The two channel-RAM pairs stand one halo (1.08 um) apart,
+because touching macro edges break the M4 spacing rule. The floorplan check
+holds each region to at most 60% of its row area after placement:
+
+========================  ====================  ==================
+Region                    Row area (um2)        Cell density
+========================  ====================  ==================
+RE RAM column             979                   28.9%
+Upper leg, lanes          4,644                 35.7%
+Channel RAMs and strip    2,060                 11.2%
+Lower leg, elbow          9,078                 45.7%
+Under the notch           7,008                 39.6%
+========================  ====================  ==================
+
+Densities are from the placement of run 6, before the clock tree and hold
+repair. Cells, taps and RAMs then fill 54.2% of the L.
+
 Power and clock
 ---------------
 
@@ -203,6 +224,40 @@ that also cross the RAMs' M4 supply pins, and M7, M8 and M9 straps, with
 the block's supply pins on M9. The static drop budget is 3% of the supply
 per rail at the workload's power, with 2 mW per 256x128 RAM and 1.2 mW per
 256x64 RAM. These RAM figures are estimates, since the RAMs are abstract.
+
+==========  =========  ===========  ==========================================
+Layer       Width      Pitch        Role
+==========  =========  ===========  ==========================================
+M1, M2      0.018 um   0.54 um      Rails on every row
+M5          0.216 um   5.4 um       Pairs, also across the RAMs' M4 supply bars
+M6          0.288 um   5.4 um       Pairs
+M7          0.544 um   10.8 um      Pairs, one over the ce_ingest strip
+M8          1.6 um     21.6 um      Pairs
+M9          1.6 um     21.6 um      Pairs, the block's supply pins
+==========  =========  ===========  ==========================================
+
+The drop is mostly in the rails between M5 straps and in the via stacks from
+M2 to M5, so M5 and M6 are dense and M7 to M9 only spread the current from
+the pins. At the workload's 54.4 mW (TT, RAMs at the figures above) the
+sign-off drop analysis, fed at the M9 pins, gives 1.22% (8.5 mV) on the
+worst rail. A top adds its own drop to this, and the two share the 3%.
+
+The core-clock tree is built with the RAMs attached, because taking them off
+left the builder 110 ps of register skew against 24 ps. Afterwards each RAM
+clock pin moves to its own buffer from the leaf nearest to it, so the RAMs
+are clocked 0 to 24 ps before the register mean and hold into the RAMs needs
+fewer buffers. Clock wires are estimated on M5. On the final layout:
+
+===========  ======  =======  ==========  ==========  =======  ============================
+Clock        Corner  Sinks    Mean (ps)   Max (ps)    Skew     RAM pins from register mean
+===========  ======  =======  ==========  ==========  =======  ============================
+core_clk     SS      12,910   274.3       313.8       66.3     -24.2 to -8.9 ps
+core_clk     FF      12,910   164.5       189.6       39.6     -19.0 to +2.7 ps
+ring_clk     SS      262      90.9        91.8        1.9      --
+ring_clk     FF      262      54.4        55.1        1.7      --
+===========  ======  =======  ==========  ==========  =======  ============================
+
+The figures are from ``make clock-report`` on the layout of run 6.
 
 The core clock enters at the middle of the west edge and is built as a
 balanced tree over both legs. Every unit has a clock gate with a test

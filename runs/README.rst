@@ -11,12 +11,19 @@ so every path that touches a RAM is an estimate.
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 Run    Commit     Stage reached           WNS        TNS         Hold WNS     Overflow  DRC    Area      Record
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
-R1     f4f93c5    synthesis at 48/64/96   --         --          --           --        --     7,695     `sizing <sizing.rst>`_
-R2     402aea3    placement at 64         +24.1      0           --           --        --     9,042     `sizing <sizing.rst>`_ (flow)
-R3     341391d    routed, ECO             +20.3      0           +4.5         0         1      9,782     `r3_macro_spacing <r3_macro_spacing.rst>`_ (flow)
-R4     c9d0007    whole sign-off          +27.7      0           -41.0        0         0      9,612     `r4_first_signoff <r4_first_signoff.rst>`_
+1      f4f93c5    synthesis at 48/64/96   --         --          --           --        --     7,695     `sizing <sizing.rst>`_
+2      402aea3    placement at 64         +24.1      0           --           --        --     9,042     `sizing <sizing.rst>`_ (flow)
+3      341391d    routed, ECO             +20.3      0           +4.5         --         1      9,782     `r3_macro_spacing <r3_macro_spacing.rst>`_ (flow)
+4      c9d0007    whole sign-off          +27.7      0           -41.0        --         0      9,612     `r4_first_signoff <r4_first_signoff.rst>`_
+5      5a459eb    whole sign-off          +47.1      0           +13.4        19         0      9,700     `r5_second_signoff <r5_second_signoff.rst>`_
+6      c35972a    whole sign-off, PASS    +47.1      0           +13.4        19         0      9,700     `r6_signoff_pass <r6_signoff_pass.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
-For R1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
-96. For R2 and R3 it is the flow's design area less the RAMs, buffers and
-the tree included. For R4 it is sign-off's ``cell_area_um2``.
+For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
+96. For runs 2 and 3 it is the flow's design area less the RAMs, buffers and
+the tree included. For runs 4 and later it is sign-off's ``cell_area_um2``.
+
+Overflow is the global router's count of gcell edges over their derated
+capacity after its last pass. In runs 5 and 6 all 19 such edges still had
+free tracks, and detailed routing finished with no violation. It was not
+kept for runs 3 and 4.

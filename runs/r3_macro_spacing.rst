@@ -1,4 +1,4 @@
-R3: one router violation between the channel RAMs
+Run 3: one router violation between the channel RAMs
 =================================================
 
 The first run through routing at ``ISSUE_CYCLES`` 96 (commit 341391d) closed

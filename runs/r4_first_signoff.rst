@@ -1,4 +1,4 @@
-R4: the first whole sign-off run
+Run 4: the first whole sign-off run
 ================================
 
 The first whole run of the sign-off command (commit c9d0007, layout built

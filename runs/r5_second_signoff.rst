@@ -1,7 +1,7 @@
-R5: the second whole sign-off run
+Run 5: the second whole sign-off run
 =================================
 
-The second whole run (commit 5a459eb, with the fixes of R4) passed 27
+The second whole run (commit 5a459eb, with the fixes of run 4) passed 27
 checks and failed one:
 
 .. code-block:: text
@@ -13,7 +13,7 @@ checks and failed one:
          fail other/core_rst_n: ring_rst_n: matches no crossing that an
          earlier entry has not taken
 
-Every netlist check that R4 could not run passed: equivalence, the RTL
+Every netlist check that run 4 could not run passed: equivalence, the RTL
 check, structure, gate-level simulation from random starts, power and the
 drop. The failure was in the configuration. In shift mode test mode bypasses
 both reset synchronizers and the shift constraints time both reset pins as
@@ -22,7 +22,7 @@ entry that listed them for shift matched nothing. The entry is gone, and the
 functional-mode reset entry stays.
 
 =====================  ===========  ===========
-Figure                 R4           R5
+Figure                 Run 4        Run 5
 =====================  ===========  ===========
 Setup, func SS         +27.7 ps     +47.1 ps
 Hold, func SS          +19.7 ps     +21.4 ps

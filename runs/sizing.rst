@@ -1,4 +1,4 @@
-R1 and R2: sizing the issue interval
+Runs 1 and 2: sizing the issue interval
 ====================================
 
 The plan sets ``ISSUE_CYCLES`` within 48 to 96 so that the placed design
@@ -24,7 +24,7 @@ built once and time-shared at every interval, and registers are a quarter of
 the cells, each with an inverter, since the kit's flops have only QN and the
 netlist keeps every register's polarity.
 
-An earlier placement at 64 (R2, commit 402aea3, RTL before the last unit
+An earlier placement at 64 (run 2, commit 402aea3, RTL before the last unit
 changes) gave 63,651 placed cells for 60,683 synthesized, so placement with
 repair added about 5% before the clock tree and hold repair. The plan's
 review expected 15 to 30% in all. From 49,657 that projects to 57,000 to
@@ -34,4 +34,4 @@ Decision: ``ISSUE_CYCLES`` is 96, the end of the range nearest the planned
 size, with three lanes and 11,520 cycles per PRB. The throughput goal in the
 limits (at most 11,520 cycles) follows from it. The design is still above
 the plan's estimate of 50,000 cells, and nothing is added or removed to
-change that. R4 placed 60,868 cells, inside the projection.
+change that. Run 4 placed 60,868 cells, inside the projection.

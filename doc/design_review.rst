@@ -55,10 +55,11 @@ S4    serious   The apply stage's format was given as Q1.15 and as Q3.13, so    
                 a peak of 3.46 could clip before the reorder buffer                                                                           the floating-point model)
 ====  ========  ===============================================================  ===========================================================  ==========================================
 
-R9 was measured on the signed-off layout: hold repair added buffers at the
-clock-tree stage, after routing and in the closure ECO, and the design
-placed 62,071 cells for 49,529 synthesized, 25% more, inside the 15 to 30%
-the review expected. Each RAM's pin side kept room for them, and no region
+R9 was measured on the signed-off layout: hold repair added 4,800 buffers at
+the clock-tree stage, 2,072 after routing and 1,020 in the closure ECO,
+7,892 in all and above the review's 1,000 to 4,900, because the ECO holds
+every hold path to a 15 ps margin. The design placed 62,071 cells for 49,529
+synthesized, 25% more, inside the 15 to 30% the review expected. Each RAM's pin side kept room for them, and no region
 went above 46% after placement.
 
 S3 changes the port list of the plan, so it went through the same review as

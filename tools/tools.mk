@@ -86,3 +86,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@test -s $@
 
 include tools/eqcheck/equiv.mk
+
+# Every tool of this folder must be on the path, or the build stops here
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(SIM4) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done

@@ -152,14 +152,14 @@ The four instances of a SoC are daisy-chained, ``ring_o_*`` of one into
 two beats, a header and a data word. The first beat after a ring reset is a
 header, and headers and data words then alternate.
 
-==========  =======================================================
-Header bits Field
-==========  =======================================================
-[31:30]     Command: 01 write, 10 read, 11 response, 00 reserved
-[29:28]     Node address, compared with ``ring_node_id``
-[27:8]      Reserved, passed on unchanged
-[7:0]       Register address
-==========  =======================================================
+===========  =======================================================
+Header bits  Field
+===========  =======================================================
+[31:30]      Command: 01 write, 10 read, 11 response, 00 reserved
+[29:28]      Node address, compared with ``ring_node_id``
+[27:8]       Reserved, passed on unchanged
+[7:0]        Register address
+===========  =======================================================
 
 A ring stop passes every frame on, in order, through a two-entry buffer per
 direction, so a beat takes at least one ``ring_clk`` cycle from
@@ -241,18 +241,18 @@ accepted normally.
 Requests that meet
 ------------------
 
-=============================================  ===================================================================
-Case                                           Outcome
-=============================================  ===================================================================
-Ring write and read of one register            Frames are served in ring order. A read after a write returns the written value
-Ring write against a PRB start                 The PRB uses the old or the new value, never a mix (see Registers)
-Apply write against IDFT read of a reorder RAM The write goes first and the read waits one cycle. Nothing is lost
-Stream beat against two full buffers           ``tready`` stays low on the ``sop`` beat until a buffer frees
-Halves with different sequence numbers         The one behind is dropped and counted (see Pairing)
-Core reset against a PRB in flight             The PRB is lost, with no partial output after the reset
-Ring reset against a frame in the stop         The frame is lost, the core keeps its copy
-Reset of either domain during a crossing       The handshake recovers, and the next copy arrives complete
-=============================================  ===================================================================
+==============================================  ===================================================================
+Case                                            Outcome
+==============================================  ===================================================================
+Ring write and read of one register             Frames are served in ring order. A read after a write returns the written value
+Ring write against a PRB start                  The PRB uses the old or the new value, never a mix (see Registers)
+Apply write against IDFT read of a reorder RAM  The write goes first and the read waits one cycle. Nothing is lost
+Stream beat against two full buffers            ``tready`` stays low on the ``sop`` beat until a buffer frees
+Halves with different sequence numbers          The one behind is dropped and counted (see Pairing)
+Core reset against a PRB in flight              The PRB is lost, with no partial output after the reset
+Ring reset against a frame in the stop          The frame is lost, the core keeps its copy
+Reset of either domain during a crossing        The handshake recovers, and the next copy arrives complete
+==============================================  ===================================================================
 
 Test pins
 ---------

@@ -1,5 +1,5 @@
 Run 3: one router violation between the channel RAMs
-=================================================
+====================================================
 
 The first run through routing at ``ISSUE_CYCLES`` 96 (commit 341391d) closed
 timing in the flow's own figures (setup +20.3 ps, hold +4.5 ps after the

@@ -1,5 +1,5 @@
 Run 4: the first whole sign-off run
-================================
+===================================
 
 The first whole run of the sign-off command (commit c9d0007, layout built
 from it) passed 17 checks, among them placement, routing, LVS, DRC (no

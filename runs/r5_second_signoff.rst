@@ -1,5 +1,5 @@
 Run 5: the second whole sign-off run
-=================================
+====================================
 
 The second whole run (commit 5a459eb, with the fixes of run 4) passed 27
 checks and failed one:

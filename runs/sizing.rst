@@ -1,5 +1,5 @@
 Runs 1 and 2: sizing the issue interval
-====================================
+=======================================
 
 The plan sets ``ISSUE_CYCLES`` within 48 to 96 so that the placed design
 comes nearest to 50,000 cells, and never pads the design to get there. We

@@ -11,8 +11,9 @@ carries four instances, one per 100 MHz carrier, chained on a register ring.
 ![Routed layout](runs/layout.png)
 
 **Status.** The closed design is signed off: the whole sign-off run of run 6
-(commit c35972a) ended in SIGNOFF PASS. The leakage-recovery ECO is signed
-off separately (see below). The RTL has been frozen since commit 341391d.
+(commit c35972a) ended in SIGNOFF PASS, and so did the whole run of the
+leakage-recovery ECO on that database (run 7), whose layout gives the
+hand-off views. The RTL has been frozen since commit 341391d.
 
 ## Targets and results
 
@@ -36,7 +37,7 @@ their abstract, typical-only views and are estimates.
 | Static IR drop within 3% per rail (2 mW and 1.2 mW per RAM) | 1.22% (8.5 mV) at 54.4 mW | run 6, ir | met (estimate, abstract RAMs) |
 | SLVT at most 35% of cells | 4.5% closed, 0.9% recovered | `make vt-mix` | met |
 | RVT at least 30% after recovery | 83.4% (77.4% before) | `make recover` | met |
-| Setup and hold met after recovery at both corners | see the recovered run | RECOVERED_RUN | RECOVERED_STATE |
+| Setup and hold met after recovery at both corners, no new violations | setup +22.2 ps at SS, hold +21.3 ps at SS and +13.4 ps at FF; SIGNOFF PASS with the closed database frozen | run 7 (`runs/signoff_recovered.txt`) | met |
 | About 50,000 placed cells | 62,071 placed, 49,529 logic cells at synthesis | run 6, placement and size | above the estimate, see below |
 | Throughput, PRB within 120 x `ISSUE_CYCLES` (at most 11,520) | 11,520 cycles at `ISSUE_CYCLES` 96 | run 6, bench | met |
 | Bit-exact against the model | every output beat of 12 runs | run 6, bench and gatesim | met |

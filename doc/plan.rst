@@ -281,3 +281,8 @@ Synthesis maps to RVT and LVT cells. SLVT is used only where timing repair
 needs it, and stays at or below 35% of cells at every stage. After closure a
 leakage-recovery ECO on the closed database moves cells to RVT until at
 least 30% of cells are RVT, with setup and hold still met at both corners.
+
+On the signed-off layout the closed design has 77.4% RVT, 18.1% LVT and
+4.5% SLVT of its 62,071 cells. The recovery ECO moves 5,470 cells by slack,
+to 83.4% RVT, 15.7% LVT and 0.9% SLVT, with setup at +22.2 ps and hold
+unchanged, and the hand-off views are written from that database.

@@ -1,6 +1,11 @@
 Runs
 ====
 
+The RTL was frozen at commit 341391d, after the runs of the sizing trial,
+and the outline with it (commit c35972a fixes its cell area in the
+floorplan script). Later changes are to constraints, the flow and the
+bench only.
+
 One row per run that decided something. Slack figures are in ps, at SS for
 setup and at the worst of SS and FF for hold, and come from the sign-off
 command where a whole run was made, otherwise from the flow's own reports

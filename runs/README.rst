@@ -23,6 +23,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 5      5a459eb    whole sign-off          +47.1      0           +13.4        19         0      9,700     `r5_second_signoff <r5_second_signoff.rst>`_
 6      c35972a    whole sign-off, PASS    +47.1      0           +13.4        19         0      9,700     `r6_signoff_pass <r6_signoff_pass.rst>`_
 7      c35972a    recovery ECO, PASS      +22.2      0           +13.4        19         0      9,700     `r7_recovery <r7_recovery.rst>`_
+8      0a6868a    make signoff, clean     +47.1      0           +13.4        19         0      9,700     `r8_clean_rebuild <r8_clean_rebuild.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``

@@ -13,7 +13,9 @@ carries four instances, one per 100 MHz carrier, chained on a register ring.
 **Status.** The closed design is signed off: the whole sign-off run of run 6
 (commit c35972a) ended in SIGNOFF PASS, and so did the whole run of the
 leakage-recovery ECO on that database (run 7), whose layout gives the
-hand-off views. The RTL has been frozen since commit 341391d.
+hand-off views. `make signoff` from a clean checkout of commit 0a6868a
+rebuilt both and passed again with the same figures (run 8). The RTL has
+been frozen since commit 341391d.
 
 ## Targets and results
 

@@ -88,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_prb_cycles"
 max = 11520
+
+# Outline fixed at RTL freeze: the L's 259.20 x 172.80 um bounding box, sized
+# for 53% utilization of the L core. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 44789.8

@@ -29,20 +29,32 @@ if {$view eq "abstract"} {
 }
 
 # Parasitics
+# The kit's via resistances are given only to the placement estimates
+# (set_layer_rc in its RC script), and the extraction rules have none, so
+# vias would count as shorts. They are set on the cut layers first.
 if {$view eq "parasitics"} {
+  if {[info exists ::env(VIEW_VIA_RC)]} {
+    set rc_script [read [open $::env(VIEW_VIA_RC)]]
+    set vias [regexp -all -inline {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $rc_script]
+    if {![llength $vias]} {
+      error "$::env(VIEW_VIA_RC) gives no via resistance"
+    }
+    foreach {line layer kilohms} $vias {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+      puts "via $layer: [expr {$kilohms * 1000.0}] ohm"
+    }
+  }
   extract_parasitics -ext_model_file $::env(VIEW_RULES)
   write_spef $output
 }
 
 # Timing model
 # One corner is loaded in each session, so that every model carries its own
-# corner's clock-to-output. The constraints come without set_driving_cell,
-# because the model would otherwise count the clock port's driver into every
-# arc. The parasitics are read ahead of the constraints, which take the port
-# budgets from the built tree's mean clock arrival.
+# corner's clock-to-output. The constraints are the hand-off copy without
+# set_driving_cell, because the model would otherwise count the clock port's
+# driver into every arc.
 if {$view eq "liberty"} {
   read_spef $::env(VIEW_SPEF)
-  set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

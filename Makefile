@@ -17,9 +17,10 @@ include tools/tools.mk
 -include tests/unit/control/control.mk
 -include checks/checks.mk
 -include flow/views.mk
+-include flow/picture.mk
 -include eco/eco.mk
 
-.PHONY: help test ci-function ci-flow signoff signoff-closed own-checks clean
+.PHONY: help test ci-function ci-flow signoff signoff-closed own-checks own-checks-recovered clean
 
 help:
 	@echo "make test      checks run by CI (bench through sign-off, placement, equivalence, floorplan)"
@@ -44,9 +45,12 @@ ci-flow: place check-floorplan
 # Whole sign-off: layout to GDS, the command's whole run, the project's own
 # checks, the recovery ECO with its own run, and the hand-off views. Every
 # step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered views
+SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered own-checks-recovered views handoff-timing
 
-signoff: gds picture
+# Whole runs apply the release bars, so nothing may be left open
+SIGNOFF_FLAGS ?= --release
+
+signoff: gds picture placement-picture
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -55,7 +59,7 @@ signoff: gds picture
 	echo "make signoff: every step passed"
 
 signoff-closed:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@failed=""; \
@@ -64,4 +68,12 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
+	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_NETLIST=$(BUILD)/flow/final.v || failed="$$failed equiv-layout"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# The recovery's Vt mix is checked by the recover target itself
+own-checks-recovered:
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/eco/recovered.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_NETLIST=$(BUILD)/eco/recovered.v || failed="$$failed equiv-layout"; \
+	if [ -n "$$failed" ]; then echo "own checks of the recovered layout failed:$$failed"; exit 1; fi

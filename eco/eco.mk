@@ -52,4 +52,4 @@ $(ECO_RESULTS)/recovered.gds: $(ECO_RESULTS)/recovered.def flow/gds.py
 
 # Sign-off of the recovered block, against the closed one as its start
 signoff-recovered: recover
-	signoff run signoff/$(TOP)_recovered.toml
+	signoff run signoff/$(TOP)_recovered.toml $(SIGNOFF_FLAGS)

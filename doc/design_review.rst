@@ -62,7 +62,15 @@ every hold path to a 15 ps margin. The design placed 62,071 cells for 49,529
 synthesized, 25% more, inside the 15 to 30% the review expected. Each RAM's pin side kept room for them, and no region
 went above 46% after placement.
 
-S3 changes the port list of the plan, so it went through the same review as
-the plan. The two new ports fall under the ring's ``ring_*`` budget of 4 ns,
-and a stop's ready is registered, so no combinational path runs through an
-instance from ``ring_o_ready`` to ``ring_i_ready``.
+S3 changes the plan's port list. The change was not put through a review
+by reading of its own, and no list of worked cases exists for it. It was
+checked as follows. In the RTL, a stop's ``ring_i_ready`` is the output of a
+register that is cleared by the ring reset, so no combinational path runs
+through an instance from ``ring_o_ready`` to ``ring_i_ready``.
+``test=reset_ring`` offers an access in the first ``ring_clk`` cycle after
+``ring_rst_n`` rises and holds it until ``ring_i_ready`` is high, and the
+bench checks that ``ring_i_ready`` stays low while the ring reset is
+asserted. Sign-off's ``sdc``
+and ``constrained`` checks of run 6 time both new ports against the ring's
+4 ns budget, and its ``structure`` check found neither port unread or
+undriven.

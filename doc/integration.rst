@@ -65,9 +65,20 @@ Ports                           Outside delay, in and out    Clock
 ==============================  ===========================  ==========
 
 Port delays count from the mean clock arrival at the macro's registers. The
-delivered constraints compute that arrival with the ``at_mean_arrival``
-procedure of the sign-off installation, which a top must provide or replace
-by its own latency figures.
+project's own constraints find that arrival with a procedure of the sign-off
+installation. The hand-off copies (``func.sdc`` and ``shift.sdc``) name the
+register whose clock pin is nearest that mean at all three corners, and give
+it as ``-reference_pin`` of every port delay, so they read in a plain
+OpenSTA or OpenROAD session with the kit's Liberty, the netlist and the
+SPEF. On the release layout the mean ``core_clk`` arrival is 279.8 ps at SS
+and 169.1 ps at FF.
+
+The kit's Liberty gives the clock gate (``ICGx*``) its clock arcs only under
+``when`` conditions, and OpenSTA passes no rising edge through a gate whose
+SE pin is held at 1. In shift mode ``test_mode`` holds SE at 1, so a session
+with the stock Liberty leaves the registers behind the gates without a clock
+and reports fewer paths than sign-off, which times them. Functional mode is
+not affected.
 
 Ring, resets and test
 ---------------------
@@ -95,3 +106,37 @@ The static drop budget is 3% of the supply per rail at the workload's power.
 A top's own grid adds its drop to the macro's, so the two levels share the
 3%. The RAM power figures used for the grid (2 mW per 256x128 and 1.2 mW per
 256x64) are estimates, because the RAMs are abstract views.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``build/views`` from the recovered
+layout (``build/eco/recovered.def`` and its netlist). Each view is rewritten
+when the layout's content changes, and ``make signoff`` rebuilds the layout
+and the views from the committed files.
+
+==================================  =================================================  ==============================
+View                                Written from                                       By
+==================================  =================================================  ==============================
+``lomnica_pucch.gds``               The recovered layout's GDS, merged with the kit's  The recovery ECO (copy)
+                                    cell layouts; the RAMs are empty
+``lomnica_pucch.lef``               An abstract of the DEF, cut to the L, with the     ``flow/views.tcl``,
+                                    inside closed on M1 to M8                          ``flow/lef_outline.py``
+``lomnica_pucch.v``                 The recovered netlist, scan included               Copy
+``lomnica_pucch_all_corners.spef``  One extraction of the DEF with the kit's rules     ``flow/views.tcl`` in OpenROAD
+                                    and via resistances
+``lomnica_pucch_SS.lib``,           A timing model of each corner in a session of      ``flow/views.tcl``
+``_TT.lib``, ``_FF.lib``            its own, from the SPEF and ``model.sdc``
+``func.sdc``, ``shift.sdc``         ``constraints/`` with the reference pins written   ``flow/reference_pins.tcl``,
+                                    out                                                ``flow/handoff_sdc.py``
+``model.sdc``                       ``func.sdc`` without ``set_driving_cell``          ``flow/views.mk``
+``model/``                          The bit-exact model                                Copy
+==================================  =================================================  ==============================
+
+The kit has one set of extraction rules, so one SPEF serves the slow, typical
+and fast corners alike. Sign-off extracts the layout the same way.
+
+``make handoff-timing`` loads the netlist, the SPEF and each hand-off SDC in
+OpenSTA with only the kit's Liberty, one mode and corner a session, and sets
+the worst setup and hold slack beside the recovered layout's sign-off
+figures (``build/views/timing/comparison.txt``).

@@ -24,6 +24,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 6      c35972a    whole sign-off, PASS    +47.1      0           +13.4        19         0      9,700     `r6_signoff_pass <r6_signoff_pass.rst>`_
 7      c35972a    recovery ECO, PASS      +22.2      0           +13.4        19         0      9,700     `r7_recovery <r7_recovery.rst>`_
 8      0a6868a    make signoff, clean     +47.1      0           +13.4        19         0      9,700     `r8_clean_rebuild <r8_clean_rebuild.rst>`_
+9      49c1570    release 1.0, clean      +47.1      0           +13.4        19         0      9,700     `r9_release <r9_release.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -34,3 +35,10 @@ Overflow is the global router's count of gcell edges over their derated
 capacity after its last pass. In runs 5 and 6 all 19 such edges still had
 free tracks, and detailed routing finished with no violation. It was not
 kept for runs 3 and 4.
+
+``layout.png`` is the placement of the release layout, drawn by
+``flow/placement_picture.py`` (``make placement-picture``), and
+``layout_routed.png`` the routed layout, drawn by ``flow/picture.tcl``
+(``make picture``). ``signoff_closed.txt`` and ``signoff_recovered.txt``
+are excerpts of run 9, and ``signoff.csv`` holds the figures of runs 6 and
+7, written by the sign-off command's ``--record``.

@@ -18,6 +18,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 -include flow/picture.mk
+-include flow/reports.mk
 -include eco/eco.mk
 
 .PHONY: help test ci-function ci-flow signoff signoff-closed own-checks own-checks-recovered clean

@@ -1,0 +1,101 @@
+# Cause reports of hold repair and of the clock tree
+
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# The reports time REPORT_STEM (.odb, with its .def for extraction) on its
+# own extraction, and the tree stage on placement estimates. Hold buffers
+# are assigned to the first stage whose DEF holds them.
+REPORTS_DIR ?= $(BUILD)/reports_hold
+REPORT_STEM ?= $(BUILD)/flow/6_final
+REPORT_TREE_STEM ?= $(BUILD)/flow/4_cts
+REPORT_ROUTE_STEM ?= $(BUILD)/flow/5_route
+REPORT_SDC ?= constraints/func.sdc
+REPORT_CORNERS := SS FF
+REPORT_SKEW ?= 20
+
+REPORT_NAME := $(notdir $(REPORT_STEM))
+REPORT_TREE_NAME := $(notdir $(REPORT_TREE_STEM))
+REPORT_SPEF ?= $(REPORTS_DIR)/$(REPORT_NAME).spef
+REPORT_LOGS := $(REPORTS_DIR)/logs
+REPORT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+REPORT_INPUTS := $(REPORT_SDC) /opt/signoff/sdc.tcl
+
+.PHONY: hold-report tree-report
+
+# Parasitics
+# The same extraction as the hand-off SPEF, with the kit's via resistances
+$(REPORT_SPEF): $(REPORT_STEM).def flow/views.tcl
+	@mkdir -p $(REPORT_LOGS)
+	@echo "extraction: $@"
+	@VIEW=parasitics VIEW_OUT=$@ VIEW_DEF=$< VIEW_LEFS="$(REPORT_LEFS)" \
+	  VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_VIA_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  $(OPENROAD) -exit flow/views.tcl > $(REPORT_LOGS)/$(notdir $@).log 2>&1 \
+	  || { tail -n 20 $(REPORT_LOGS)/$(notdir $@).log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+
+# $(call report_session,SCRIPT,DATABASE,SPEF,CORNER,TAG): one corner of one layout
+define report_session
+	@mkdir -p $(REPORT_LOGS)
+	@echo "$(1) report: $(5)"
+	@start=$$(date +%s); \
+	REPORT_DB=$(2) REPORT_SPEF=$(3) REPORT_SDC=$(REPORT_SDC) \
+	  REPORT_LIBS="$(call kit_libs,$(4),RVT LVT SLVT) $(MACRO_LIBS)" REPORT_CORNER=$(4) \
+	  REPORT_PLATFORM=$(PLATFORM_DIR) REPORT_OUT=$(REPORTS_DIR) REPORT_TAG=$(5) \
+	  $(PNR) -exit flow/$(1)_report.tcl > $(REPORT_LOGS)/$(1)_$(5).log 2>&1 \
+	  || { tail -n 20 $(REPORT_LOGS)/$(1)_$(5).log; exit 1; }; \
+	echo "$(1) report $(5) took $$(( $$(date +%s) - start )) s" | tee -a $(REPORT_LOGS)/$(1)_$(5).log
+endef
+
+# Hold buffers
+$(REPORTS_DIR)/hold_paths_$(REPORT_NAME)_%.tsv: $(REPORT_STEM).odb $(REPORT_SPEF) flow/hold_report.tcl $(REPORT_INPUTS) | kit-libs
+	$(call report_session,hold,$(REPORT_STEM).odb,$(REPORT_SPEF),$*,$(REPORT_NAME)_$*)
+
+$(REPORTS_DIR)/hold_paths_$(REPORT_TREE_NAME)_%.tsv: $(REPORT_TREE_STEM).odb flow/hold_report.tcl $(REPORT_INPUTS) | kit-libs
+	$(call report_session,hold,$(REPORT_TREE_STEM).odb,,$*,$(REPORT_TREE_NAME)_$*)
+
+HOLD_PATHS := $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/hold_paths_$(REPORT_NAME)_$(corner).tsv)
+HOLD_TREE_PATHS := $(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/hold_paths_$(REPORT_TREE_NAME)_$(corner).tsv)
+HOLD_STAGE_DEFS := $(REPORT_TREE_STEM).def $(REPORT_ROUTE_STEM).def $(REPORT_STEM).def
+
+$(REPORTS_DIR)/hold_classes.txt: $(HOLD_PATHS) $(HOLD_TREE_PATHS) $(HOLD_STAGE_DEFS) flow/hold_classes.py
+	$(PYTHON) flow/hold_classes.py \
+	  $(foreach corner,$(REPORT_CORNERS),--paths $(corner)=$(REPORTS_DIR)/hold_paths_$(REPORT_NAME)_$(corner).tsv) \
+	  $(foreach corner,$(REPORT_CORNERS),--tree-paths $(corner)=$(REPORTS_DIR)/hold_paths_$(REPORT_TREE_NAME)_$(corner).tsv) \
+	  --stage tree=$(REPORT_TREE_STEM).def --stage route=$(REPORT_ROUTE_STEM).def --stage eco=$(REPORT_STEM).def \
+	  --skew $(REPORT_SKEW) --out $(REPORTS_DIR) > $(REPORT_LOGS)/hold_classes.log \
+	  || { cat $(REPORT_LOGS)/hold_classes.log; exit 1; }
+	@echo "hold classes: $@"
+
+hold-report: $(REPORTS_DIR)/hold_classes.txt
+
+# Clock tree, final and tree stage
+$(REPORTS_DIR)/tree_$(REPORT_NAME)_%.txt: $(REPORT_STEM).odb $(REPORT_SPEF) flow/tree_report.tcl $(REPORT_INPUTS) | kit-libs
+	$(call report_session,tree,$(REPORT_STEM).odb,$(REPORT_SPEF),$*,$(REPORT_NAME)_$*)
+
+$(REPORTS_DIR)/tree_$(REPORT_TREE_NAME)_%.txt: $(REPORT_TREE_STEM).odb flow/tree_report.tcl $(REPORT_INPUTS) | kit-libs
+	$(call report_session,tree,$(REPORT_TREE_STEM).odb,,$*,$(REPORT_TREE_NAME)_$*)
+
+tree-report: $(foreach name,$(REPORT_NAME) $(REPORT_TREE_NAME),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/tree_$(name)_$(corner).txt))
+
+# Power by group, clock tree and leakage, at TT and at SS
+# The hand-off netlist and SPEF by default; POWER_NETLIST and POWER_SPEF
+# name another layout's.
+STA ?= sta
+POWER_NETLIST ?= $(BUILD)/views/$(TOP).v
+POWER_SPEF ?= $(BUILD)/views/$(TOP)_all_corners.spef
+POWER_CORNERS := TT SS
+
+.PHONY: power-report
+
+power-report: $(foreach corner,$(POWER_CORNERS),$(REPORTS_DIR)/power_$(corner).txt)
+	@cat $^
+
+$(REPORTS_DIR)/power_%.txt: $(POWER_NETLIST) $(POWER_SPEF) flow/power_report.tcl $(REPORT_INPUTS) | kit-libs
+	@mkdir -p $(REPORT_LOGS)
+	@POWER_LIBS="$(call kit_libs,$*,RVT LVT SLVT) $(MACRO_LIBS)" POWER_NETLIST=$(POWER_NETLIST) POWER_TOP=$(TOP) \
+	  POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(REPORT_SDC) POWER_CORNER=$* POWER_OUT=$@ \
+	  $(STA) -no_splash -exit flow/power_report.tcl > $(REPORT_LOGS)/power_$*.log 2>&1 \
+	  || { tail -n 20 $(REPORT_LOGS)/power_$*.log; rm -f $@; exit 1; }

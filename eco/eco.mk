@@ -13,15 +13,17 @@ recover: $(ECO_RESULTS)/recovered.gds $(ECO_RESULTS)/recovered.v
 	@$(MAKE) --no-print-directory vt-mix VT_MIX_INPUT=$(ECO_RESULTS)/recovered.def VT_MIX_RECOVERED=1
 
 # Parasitics of the closed block
-# A swap keeps every wire, so one extraction serves every pass.
+# A swap keeps every wire, so one extraction serves every pass. It is
+# OpenROAD's with the kit's via resistances, as sign-off's and the closure
+# ECO's are.
 $(ECO_RESULTS)/closed.inputs: FORCE $(RECOVER_FROM).def
-	$(call content_stamp,$@,flow/views.tcl $(RECOVER_FROM).def,$(PNR) -version)
+	$(call content_stamp,$@,flow/views.tcl $(RECOVER_FROM).def $(PLATFORM_DIR)/setRC.tcl,$(OPENROAD) -version)
 
 $(ECO_RESULTS)/closed.spef: $(ECO_RESULTS)/closed.inputs
 	@mkdir -p $(ECO_LOGS)
 	@echo "extraction of $(RECOVER_FROM).def"
 	@VIEW=parasitics VIEW_OUT=$@ VIEW_DEF=$(RECOVER_FROM).def VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_RULES=$(EXTRACTION_RULES) \
-	  $(PNR) -exit flow/views.tcl > $(ECO_LOGS)/closed_spef.log 2>&1 \
+	  VIEW_VIA_RC=$(PLATFORM_DIR)/setRC.tcl $(OPENROAD) -exit flow/views.tcl > $(ECO_LOGS)/closed_spef.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/closed_spef.log; rm -f $@; exit 1; }
 
 # Recovery

@@ -20,7 +20,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_cts.inputs
 	$(call flow_stage,4_cts,flow/cts.tcl)
 
 $(FLOW_RESULTS)/5_route.inputs: FORCE $(FLOW_RESULTS)/4_cts.odb
-	$(call content_stamp,$@,flow/route.tcl $(BACK_COMMON) $(FLOW_RESULTS)/4_cts.odb,$(PNR) -version)
+	$(call content_stamp,$@,flow/route.tcl tools/hooks/back_route.tcl $(BACK_COMMON) $(FLOW_RESULTS)/4_cts.odb,$(PNR) -version)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.inputs
 	$(call flow_stage,5_route,flow/route.tcl)
@@ -31,12 +31,21 @@ $(FLOW_RESULTS)/5_fill.inputs: FORCE $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_fill.odb: $(FLOW_RESULTS)/5_fill.inputs
 	$(call flow_stage,5_fill,flow/finish.tcl)
 
-# The ECO extracts the block itself, or reads sign-off's extraction from
-# ECO_SPEF_DIR when one is given for a second round
-ECO_SPEF_DIR ?=
-ECO_SPEF := $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/SS.spef $(ECO_SPEF_DIR)/FF.spef)
+# Parasitics for the ECO
+# OpenROAD extracts the filled layout with the kit's via resistances, as
+# sign-off does, because the router's own extraction reads other values.
+ECO_SPEF := $(FLOW_RESULTS)/5_fill.spef
+export ECO_SPEF
 
-$(FLOW_RESULTS)/6_final.inputs: FORCE $(FLOW_RESULTS)/5_fill.odb
+$(ECO_SPEF): $(FLOW_RESULTS)/5_fill.odb flow/views.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@echo "extraction of $(FLOW_RESULTS)/5_fill.def"
+	@VIEW=parasitics VIEW_OUT=$@ VIEW_DEF=$(FLOW_RESULTS)/5_fill.def VIEW_LEFS="$(BACK_LEFS)" \
+	  VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_VIA_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  $(OPENROAD) -exit flow/views.tcl > $(FLOW_LOGS)/5_fill_spef.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_fill_spef.log; rm -f $@; exit 1; }
+
+$(FLOW_RESULTS)/6_final.inputs: FORCE $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF)
 	$(call content_stamp,$@,flow/eco.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version)
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/final.v &: $(FLOW_RESULTS)/6_final.inputs

@@ -53,16 +53,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Clock gates
+# Synthesis leaves each gate as the RTL's ICGx1, which then drives a whole
+# subtree of 16 to 1,548 registers through one more buffer. Each gate is
+# swapped for the x4 cell in the tree's threshold, which took 24 ps off the
+# tree's latency on the placement of release 1.0.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates resized: $gates"
+detailed_placement
+
 # Tree
 # Clock wires are estimated on M5 (setup), where the trunks are routed. The
-# router's own bounds on skew and slew come from its hook.
+# tree stays in LVT. SLVT took another 29 ps off its latency in a trial, but
+# added 0.17 mW of leakage at SS and 0.2 mW of clock power at TT. Clusters
+# of up to 32 sinks over 60 um need fewer leaf buffers, and keep more
+# neighbouring registers on one leaf. The router's own bounds on skew and
+# slew come from its hook.
 source [file dirname $flow_dir]/tools/hooks/back_cts.tcl
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list $clock_buffers \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 32 \
+  -sink_clustering_max_diameter 60 \
   {*}$tree_bounds
 
 # Hang the RAMs on the tree
@@ -208,12 +228,15 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # Hold cells come from RVT and LVT only, so they neither add to the SLVT
-# share nor hide their own delay behind a fast threshold.
+# share nor hide their own delay behind a fast threshold. Hold is repaired
+# to 0 here, where the wires are estimates, and only at ends that miss it
+# (hook). Routing and the ECO on extracted wires repair what the wires
+# change.
 set before [llength [[ord::get_db_block] getInsts]]
 repair_timing -setup -setup_margin 10
 set after_setup [llength [[ord::get_db_block] getInsts]]
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0 {*}$cts_hold_options
 set after_hold [llength [[ord::get_db_block] getInsts]]
 detailed_placement
 check_placement

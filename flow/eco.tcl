@@ -8,31 +8,27 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # Parasitics
-# The block is extracted here. A second round may repair against sign-off's
-# own extraction instead, given as ECO_SPEF_DIR, so that its last misses are
-# the ones repaired. A plain rebuild never reads it, so the same checkout
-# always gives the same database.
-if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
-  set spef_dir $::env(ECO_SPEF_DIR)
-  puts "parasitics from sign-off: $spef_dir"
-  read_spef -corner slow $spef_dir/SS.spef
-  read_spef -corner fast $spef_dir/FF.spef
-} else {
-  puts "parasitics from own extraction"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/6_eco_input.spef
-  read_spef $results/6_eco_input.spef
-}
+# The repair times the filled layout on OpenROAD's extraction with the kit's
+# via resistances, made ahead of this stage as sign-off makes its own. The
+# router's extraction read 5.6 ps less setup and 4.5 ps more hold slack than
+# sign-off at SS on the release 1.0 layout, which would steer the repair.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
 foreach corner {slow fast} {
   report_checks -path_delay min_max -scenes $corner -format end
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Hold margin
+# With both corners loaded, the port budgets count from one register's
+# clock pin at both, where sign-off takes the pin nearest each corner's own
+# mean. This session read hold 0.8 to 4.6 ps kinder than timing one corner
+# at a time on the same extraction, over the trial layouts of release 1.1,
+# so hold is repaired to 5 ps. With 8 ps the repair added three times the
+# buffers and left one port end of the release layout unrepaired.
+set hold_margin 5
+
 # Edits only where something misses
-# Hold is held to a margin, because the port budgets of this session, with
-# both corners loaded, read up to 7 ps kinder than sign-off's, one corner at
-# a time.
-set hold_margin 15
 with_output_to_variable setup_text {report_worst_slack -max -digits 3}
 with_output_to_variable hold_text {report_worst_slack -min -digits 3}
 with_output_to_variable limit_text {report_check_types -max_slew -max_capacitance -max_fanout -violators}

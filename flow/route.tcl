@@ -27,7 +27,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 set_dont_use $slvt_cells
-repair_timing -hold -hold_margin 10
+source [file dirname $flow_dir]/tools/hooks/back_route.tcl
+repair_timing -hold -hold_margin 0 {*}$route_hold_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -55,12 +55,16 @@ S4    serious   The apply stage's format was given as Q1.15 and as Q3.13, so    
                 a peak of 3.46 could clip before the reorder buffer                                                                           the floating-point model)
 ====  ========  ===============================================================  ===========================================================  ==========================================
 
-R9 was measured on the signed-off layout: hold repair added 4,800 buffers at
-the clock-tree stage, 2,072 after routing and 1,020 in the closure ECO,
-7,892 in all and above the review's 1,000 to 4,900, because the ECO holds
-every hold path to a 15 ps margin. The design placed 62,071 cells for 49,529
-synthesized, 25% more, inside the 15 to 30% the review expected. Each RAM's pin side kept room for them, and no region
-went above 46% after placement.
+R9 was measured on the signed-off layouts. In release 1.0 hold repair
+added 4,800 buffers at the clock-tree stage, 2,072 after routing and 1,020
+in the closure ECO, 7,892 in all and above the review's 1,000 to 4,900,
+because every stage padded hold to a 10 or 15 ps margin. More than half of
+them sat on paths that met hold without them. Release 1.1 repairs hold to
+0 ps at the tree and route stages, and to 5 ps in the ECO on an extraction
+that matches sign-off's, and places 1,477 hold buffers. The design then
+placed 55,230 cells for 49,529 synthesized, 12% more, under the 15 to 30%
+the review expected. Each RAM's pin side kept room for the buffers, and no
+region went above 46% after placement.
 
 S3 changes the plan's port list. The change was not put through a review
 by reading of its own, and no list of worked cases exists for it. It was

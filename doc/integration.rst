@@ -70,8 +70,8 @@ installation. The hand-off copies (``func.sdc`` and ``shift.sdc``) name the
 register whose clock pin is nearest that mean at all three corners, and give
 it as ``-reference_pin`` of every port delay, so they read in a plain
 OpenSTA or OpenROAD session with the kit's Liberty, the netlist and the
-SPEF. On the release layout the mean ``core_clk`` arrival is 279.8 ps at SS
-and 169.1 ps at FF.
+SPEF. On the layout of release 1.1 the mean ``core_clk`` arrival is
+248.1 ps at SS and 153.0 ps at FF.
 
 The kit's Liberty gives the clock gate (``ICGx*``) its clock arcs only under
 ``when`` conditions, and OpenSTA passes no rising edge through a gate whose

@@ -245,19 +245,31 @@ worst rail. A top adds its own drop to this, and the two share the 3%.
 The core-clock tree is built with the RAMs attached, because taking them off
 left the builder 110 ps of register skew against 24 ps. Afterwards each RAM
 clock pin moves to its own buffer from the leaf nearest to it, so the RAMs
-are clocked 0 to 24 ps before the register mean and hold into the RAMs needs
-fewer buffers. Clock wires are estimated on M5. On the final layout:
+are clocked ahead of the register mean and hold into the RAMs needs no
+buffers. Before the tree, each clock gate is resized from the RTL's ICGx1
+to ICGx4. The gate was the slowest stage of every gated branch, and 10,676
+of the 12,910 registers sit behind one of the 84 gates. Leaf clusters take
+up to 32 sinks over 60 um and aim at 55 ps of slew at SS, so more
+neighbouring registers share a leaf. Clock wires are estimated on M5, and
+the tree is LVT. Hold is repaired to 0 ps at the tree and route stages, and
+to 5 ps in the closure ECO on an extraction that matches sign-off's. On the
+final layout:
 
 ===========  ======  =======  ==========  ==========  =======  ============================
 Clock        Corner  Sinks    Mean (ps)   Max (ps)    Skew     RAM pins from register mean
 ===========  ======  =======  ==========  ==========  =======  ============================
-core_clk     SS      12,910   274.3       313.8       66.3     -24.2 to -8.9 ps
-core_clk     FF      12,910   164.5       189.6       39.6     -19.0 to +2.7 ps
-ring_clk     SS      262      90.9        91.8        1.9      --
-ring_clk     FF      262      54.4        55.1        1.7      --
+core_clk     SS      12,910   248.1       287.9       54.3     -30.7 to -12.8 ps
+core_clk     FF      12,910   153.0       174.6       32.3     -16.8 to -6.1 ps
+ring_clk     SS      262      92.1        92.9        1.5      --
+ring_clk     FF      262      56.4        57.3        1.8      --
 ===========  ======  =======  ==========  ==========  =======  ============================
 
-The figures are from ``make clock-report`` on the layout of run 6.
+The core_clk figures are from ``make tree-report`` on the closed layout of
+release 1.1, on OpenROAD's extraction, and the ring_clk figures from the
+ECO stage's clock report. Registers sit 5 to 7 buffer levels below the
+port. The tree's mean latency is above the 200 ps that was aimed at: an
+SLVT tree reached 219 ps but added 0.17 mW of leakage at SS, and was not
+taken (``runs/r11_tree_hold.rst``).
 
 The core clock enters at the middle of the west edge and is built as a
 balanced tree over both legs. Every unit has a clock gate with a test
@@ -282,7 +294,8 @@ needs it, and stays at or below 35% of cells at every stage. After closure a
 leakage-recovery ECO on the closed database moves cells to RVT until at
 least 30% of cells are RVT, with setup and hold still met at both corners.
 
-On the signed-off layout the closed design has 77.4% RVT, 18.1% LVT and
-4.5% SLVT of its 62,071 cells. The recovery ECO moves 5,470 cells by slack,
-to 83.4% RVT, 15.7% LVT and 0.9% SLVT, with setup at +22.2 ps and hold
-unchanged, and the hand-off views are written from that database.
+On the signed-off layout of release 1.1 the closed design has 75.1% RVT,
+20.0% LVT and 4.8% SLVT of its 55,230 cells. The recovery ECO moves 5,907
+cells by slack, to 83.1% RVT, 16.0% LVT and 0.9% SLVT, with setup at
++15.7 ps and hold unchanged, and the hand-off views are written from that
+database.

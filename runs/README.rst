@@ -25,6 +25,9 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 7      c35972a    recovery ECO, PASS      +22.2      0           +13.4        19         0      9,700     `r7_recovery <r7_recovery.rst>`_
 8      0a6868a    make signoff, clean     +47.1      0           +13.4        19         0      9,700     `r8_clean_rebuild <r8_clean_rebuild.rst>`_
 9      49c1570    release 1.0, clean      +47.1      0           +13.4        19         0      9,700     `r9_release <r9_release.rst>`_
+10     49c1570    causes of hold repair   --         --          --           --        --     --        `r10_causes <r10_causes.rst>`_
+11     a7cf2e3    tree and hold trials    +33.7      0           +2.1         --        --     --        `r11_tree_hold <r11_tree_hold.rst>`_ (flow)
+12     a7cf2e3    whole sign-off, record  +33.7      0           +2.1         11         0      9,159     `r12_release_1_1 <r12_release_1_1.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``

@@ -28,6 +28,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 10     49c1570    causes of hold repair   --         --          --           --        --     --        `r10_causes <r10_causes.rst>`_
 11     a7cf2e3    tree and hold trials    +33.7      0           +2.1         --        --     --        `r11_tree_hold <r11_tree_hold.rst>`_ (flow)
 12     a7cf2e3    whole sign-off, record  +33.7      0           +2.1         11         0      9,159     `r12_release_1_1 <r12_release_1_1.rst>`_
+13     dfde78d    release 1.1, clean      +33.7      0           +2.1         11         0      9,159     `r13_release_1_1 <r13_release_1_1.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -39,9 +40,9 @@ capacity after its last pass. In runs 5 and 6 all 19 such edges still had
 free tracks, and detailed routing finished with no violation. It was not
 kept for runs 3 and 4.
 
-``layout.png`` is the placement of the release layout, drawn by
+``layout.png`` is the placement of the release 1.1 layout, drawn by
 ``flow/placement_picture.py`` (``make placement-picture``), and
 ``layout_routed.png`` the routed layout, drawn by ``flow/picture.tcl``
-(``make picture``). ``signoff_closed.txt`` and ``signoff_recovered.txt``
-are excerpts of run 9, and ``signoff.csv`` holds the figures of runs 6 and
-7, written by the sign-off command's ``--record``.
+(``make picture``), both from run 13. ``signoff_closed.txt`` and
+``signoff_recovered.txt`` are excerpts of run 13, and ``signoff.csv`` holds
+the figures of run 12, written by the sign-off command's ``--record``.

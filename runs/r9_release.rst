@@ -31,8 +31,8 @@ items. The new ``die_area_um2`` goal (at most 44,789.8 um2) passed in
 found every main figure within 2% of ``runs/signoff.csv``. The layout is
 the one of runs 6 and 7: the DEFs of the closed and the recovered layout
 are byte for byte those of the working build (sha256 295855b7 and
-99a915cb). Excerpts are in ``signoff_closed.txt`` and
-``signoff_recovered.txt``.
+99a915cb). Excerpts of this run are ``signoff_closed.txt`` and
+``signoff_recovered.txt`` as committed in ccba99d.
 
 Hand-off constraints
 --------------------

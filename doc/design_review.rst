@@ -60,8 +60,8 @@ added 4,800 buffers at the clock-tree stage, 2,072 after routing and 1,020
 in the closure ECO, 7,892 in all and above the review's 1,000 to 4,900,
 because every stage padded hold to a 10 or 15 ps margin. More than half of
 them sat on paths that met hold without them. Release 1.1 repairs hold to
-0 ps at the tree and route stages, and to 5 ps in the ECO on an extraction
-that matches sign-off's, and places 1,477 hold buffers. The design then
+0 ps at the tree and route stages, and to 5 ps in the ECO, and places
+1,477 hold buffers. The design then
 placed 55,230 cells for 49,529 synthesized, 12% more, under the 15 to 30%
 the review expected. Each RAM's pin side kept room for the buffers, and no
 region went above 46% after placement.

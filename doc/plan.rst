@@ -252,7 +252,7 @@ of the 12,910 registers sit behind one of the 84 gates. Leaf clusters take
 up to 32 sinks over 60 um and aim at 55 ps of slew at SS, so more
 neighbouring registers share a leaf. Clock wires are estimated on M5, and
 the tree is LVT. Hold is repaired to 0 ps at the tree and route stages, and
-to 5 ps in the closure ECO on an extraction that matches sign-off's. On the
+to 5 ps in the closure ECO. On the
 final layout:
 
 ===========  ======  =======  ==========  ==========  =======  ============================

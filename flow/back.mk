@@ -28,22 +28,14 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.inputs
 $(FLOW_RESULTS)/5_fill.inputs: FORCE $(FLOW_RESULTS)/5_route.odb
 	$(call content_stamp,$@,flow/finish.tcl flow/clock_report.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_route.odb,$(PNR) -version)
 
-$(FLOW_RESULTS)/5_fill.odb: $(FLOW_RESULTS)/5_fill.inputs
+$(FLOW_RESULTS)/5_fill.odb $(FLOW_RESULTS)/5_fill.spef &: $(FLOW_RESULTS)/5_fill.inputs
 	$(call flow_stage,5_fill,flow/finish.tcl)
 
 # Parasitics for the ECO
-# OpenROAD extracts the filled layout with the kit's via resistances, as
-# sign-off does, because the router's own extraction reads other values.
+# The finish stage writes the router's extraction of the filled layout,
+# and the ECO times that.
 ECO_SPEF := $(FLOW_RESULTS)/5_fill.spef
 export ECO_SPEF
-
-$(ECO_SPEF): $(FLOW_RESULTS)/5_fill.odb flow/views.tcl
-	@mkdir -p $(FLOW_LOGS)
-	@echo "extraction of $(FLOW_RESULTS)/5_fill.def"
-	@VIEW=parasitics VIEW_OUT=$@ VIEW_DEF=$(FLOW_RESULTS)/5_fill.def VIEW_LEFS="$(BACK_LEFS)" \
-	  VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_VIA_RC=$(PLATFORM_DIR)/setRC.tcl \
-	  $(OPENROAD) -exit flow/views.tcl > $(FLOW_LOGS)/5_fill_spef.log 2>&1 \
-	  || { tail -n 20 $(FLOW_LOGS)/5_fill_spef.log; rm -f $@; exit 1; }
 
 $(FLOW_RESULTS)/6_final.inputs: FORCE $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF)
 	$(call content_stamp,$@,flow/eco.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version)

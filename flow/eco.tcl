@@ -8,10 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
 # Parasitics
-# The repair times the filled layout on OpenROAD's extraction with the kit's
-# via resistances, made ahead of this stage as sign-off makes its own. The
-# router's extraction read 5.6 ps less setup and 4.5 ps more hold slack than
-# sign-off at SS on the release 1.0 layout, which would steer the repair.
+# The repair times the router's extraction of the filled layout, written by
+# the finish stage.
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 foreach corner {slow fast} {
@@ -22,10 +20,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Hold margin
 # With both corners loaded, the port budgets count from one register's
 # clock pin at both, where sign-off takes the pin nearest each corner's own
-# mean. This session read hold 0.8 to 4.6 ps kinder than timing one corner
-# at a time on the same extraction, over the trial layouts of release 1.1,
-# so hold is repaired to 5 ps. With 8 ps the repair added three times the
-# buffers and left one port end of the release layout unrepaired.
+# mean, and the router's extraction differs from sign-off's. On the layout
+# of release 1.1 this session read hold 2.9 ps kinder than sign-off, so hold
+# is repaired to 5 ps. With 8 ps the repair added three times the buffers
+# and left one port end unrepaired.
 set hold_margin 5
 
 # Edits only where something misses

@@ -12,23 +12,28 @@ Hold repair
 -----------
 
 Run 10 showed that 4,438 of the 7,892 hold buffers padded paths that met
-hold without them. Three changes took them out:
+hold without them. Two changes took them out:
 
 - The tree stage and the route stage repair hold to 0 ps and only at ends
   that miss it (the router's hook), where they repaired to 10 ps and padded
   every narrow end. Their wires are estimates, and the ECO repairs what the
   extracted wires change.
-- The closure ECO times an OpenROAD extraction of the filled layout with
-  the kit's via resistances, made by ``flow/back.mk``. The router's own
-  extraction read 5.6 ps less setup and 4.5 ps more hold slack than
-  sign-off on the release 1.0 layout.
-- The ECO repairs hold to 5 ps, where it was 15. On the trial layouts its
-  session, with both corners loaded and one reference pin for the port
-  budgets, read hold 0.8 to 4.6 ps kinder than timing one corner at a time.
-  With 8 ps it added three times the buffers and left one port end of the
-  release layout unrepaired.
+- The closure ECO repairs hold to 5 ps, where it was 15. Its session, with
+  both corners loaded and one reference pin for the port budgets, read
+  hold kinder than timing one corner at a time on OpenROAD's extraction:
+  by 0.8 to 4.6 ps in the trials below and by 2.9 ps on the released
+  layout. With 8 ps it added three times the buffers and left one port end
+  of the release layout unrepaired.
 
-The leakage-recovery ECO times the same kind of extraction.
+In the trials the closure ECO timed an OpenROAD extraction of the filled
+layout, and the leakage-recovery ECO does so in the release. The release's
+closure ECO times the router's own extraction, which the finish stage
+writes. A rule in ``flow/back.mk`` was meant to replace that file with
+OpenROAD's extraction, but the finish stage wrote the same file first, so
+make never ran the rule, and runs 12 and 13 were built so. The rule was
+taken out after run 13, and the flow without it rebuilt both DEFs of
+release 1.1 byte for byte. The router's extraction read 5.6 ps less setup
+and 4.5 ps more hold slack at SS than sign-off's on the release 1.0 layout.
 
 Clock tree
 ----------

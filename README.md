@@ -89,8 +89,13 @@ are in `runs/r12_release_1_1.rst`.
 - DRC was run on part of the die's 468 windows only (see the table). The
   other windows were not checked.
 - Hold slack at FF is 2.1 ps, at the channel-estimate input ports. The
-  closure ECO repairs hold to 5 ps on its own session, which reads port
-  paths up to 4.6 ps kinder than sign-off (`runs/r11_tree_hold.rst`).
+  closure ECO repairs hold to 5 ps on its own session, which read hold
+  2.9 ps kinder than sign-off on this layout (`runs/r11_tree_hold.rst`).
+- The closure ECO times the router's own extraction, not OpenROAD's as its
+  script's comment said at the release commit: a make rule meant to write
+  OpenROAD's extraction was shadowed by the finish stage's file. The rule
+  and the comment were corrected after run 13, and the corrected flow
+  rebuilt the release 1.1 layout byte for byte from its placement.
 - 700 hold buffers still serve the channel and RE input ports, whose
   capture registers are clocked about 10 ps after the register mean at FF
   against a 0 ps input minimum. Asking the tree builder for earlier

@@ -75,3 +75,16 @@ seed 303    94       22           0                   60,188
 199 different windows of the 468 were drawn, and none had a marker
 beyond the rules that stock blocks break too. The other windows of this
 layout were not checked.
+
+After the run
+-------------
+
+The closure ECO of this release times the router's extraction of the
+filled layout, which the finish stage writes. A rule in ``flow/back.mk``
+meant to put OpenROAD's extraction in that file never ran, because the file
+was already there, and the ECO's comment said the opposite. Commit 467ba87
+takes the rule out and corrects the comments. ``make gds recover`` with
+that commit, from the placement of this run in a scratch build folder,
+wrote closed and recovered DEFs identical to this run's (sha256 6f232129
+and e0ca4fc3). The whole flow from the RTL and the sign-off runs were not
+repeated for that commit.

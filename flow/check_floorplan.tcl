@@ -174,18 +174,34 @@ foreach inst $cells {
 }
 result keep_outs [expr {$intruders == 0}] "$intruders cells in a RAM halo or the notch"
 
+# Channel reserves
+# The spare islands in a channel cut its reserve into pieces, so a channel
+# counts when its pieces and islands together span the RAMs' height.
 set reserves 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach pair $pairs {
-    lassign $pair west east
+set pieces 0
+foreach pair $pairs {
+  lassign $pair west east
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
     if {[$box xMin] >= [[$west getBBox] xMax] && [$box xMax] <= [[$east getBBox] xMin]
         && [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] <= 60} {
-      incr reserves
+      incr covered [expr {[$box yMax] - [$box yMin]}]
+      incr pieces
     }
   }
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[string match spare_* [$inst getName]] && [$box xMin] >= [[$west getBBox] xMax] && [$box xMax] <= [[$east getBBox] xMin]
+        && [string match TIELO* [[$inst getMaster] getName]]} {
+      incr covered [expr {3 * ([$box yMax] - [$box yMin])}]
+    }
+  }
+  if {$covered >= [[$west getBBox] yMax] - [[$west getBBox] yMin]} {
+    incr reserves
+  }
 }
-result channel_reserve [expr {$reserves == [llength $pairs]}] "$reserves of [llength $pairs] channels hold at most 60% of cells"
+result channel_reserve [expr {$reserves == [llength $pairs]}] "$reserves of [llength $pairs] channels hold at most 60% of cells ($pieces pieces)"
 
 # Region density
 # Cell area over the row area of each region of the floorplan.
@@ -363,12 +379,27 @@ proc clock_port {net} {
   return ""
 }
 
+# Spare flops stay off the chains, with SE and SI tied low
 set scan_flops 0
+set spare_flops 0
+set spare_faults 0
 foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match spare_* [$inst getName]]} {
     incr scan_flops
+    continue
+  }
+  incr spare_flops
+  foreach pin {SE SI D} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match spare_*_tielo [$net getName]]} {
+      incr spare_faults
+    }
   }
 }
+result spare_flops [expr {$spare_flops > 0 && $spare_faults == 0}] "$spare_flops spare flops, $spare_faults of their D, SE and SI pins not tied low"
 
 set chain_faults {}
 set core_lengths {}

@@ -43,7 +43,7 @@ $(FLOW_RESULTS)/2_2_scan.odb: $(FLOW_RESULTS)/2_2_scan.inputs
 
 # The constraints source the sign-off helper, so it counts as an input
 $(FLOW_RESULTS)/3_place.inputs: FORCE $(FLOW_RESULTS)/2_2_scan.odb
-	$(call content_stamp,$@,flow/place.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_2_scan.odb $(FLOW_SDC) /opt/signoff/sdc.tcl,$(PNR) -version)
+	$(call content_stamp,$@,flow/place.tcl flow/spares.tcl flow/spare_plan.txt $(FLOW_COMMON) $(FLOW_RESULTS)/2_2_scan.odb $(FLOW_SDC) /opt/signoff/sdc.tcl,$(PNR) -version)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.inputs
 	$(call flow_stage,3_place,flow/place.tcl)
@@ -57,3 +57,32 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	grep -q "FLOORPLAN CHECK PASSED" $(FLOW_LOGS)/check_floorplan.log && test $$status -eq 0
 
 -include flow/back.mk
+
+# Spare cells
+# The report holds a layout to the spare plan: every island complete, tied
+# and clear of the RAM halos, and every logic cell within reach of one.
+# The test target feeds it a placement with one cell taken out of an
+# island, and passes only if the report fails on that.
+SPARE_REPORT_DEF ?= $(FLOW_RESULTS)/6_final.def
+SPARE_REPORT_OPTIONS ?=
+SPARE_LEFS = $(LAYOUT_LEFS)
+SPARE_TEST := $(FLOW_RESULTS)/spare_test
+
+.PHONY: spare-report spare-report-test
+
+spare-report: $(SPARE_REPORT_DEF)
+	@mkdir -p $(FLOW_LOGS)
+	@python3 flow/spare_report.py --def $< --plan flow/spare_plan.txt $(addprefix --lef ,$(SPARE_LEFS)) \
+	  $(SPARE_REPORT_OPTIONS) > $(FLOW_LOGS)/spares_$(notdir $(basename $<)).rpt; \
+	status=$$?; sed -n '/^islands:/,$$p' $(FLOW_LOGS)/spares_$(notdir $(basename $<)).rpt; exit $$status
+
+spare-report-test: $(FLOW_RESULTS)/3_place.def
+	@mkdir -p $(SPARE_TEST)
+	@grep -v -e '^ *- spare_07_xor2x1_r_0 ' $< > $(SPARE_TEST)/island_short.def
+	@if python3 flow/spare_report.py --def $(SPARE_TEST)/island_short.def --plan flow/spare_plan.txt \
+	    $(addprefix --lef ,$(SPARE_LEFS)) > $(SPARE_TEST)/island_short.rpt; then \
+	  echo "spare report passed a layout with an incomplete island"; exit 1; fi
+	@grep -q '^FAIL island 07: mix differs' $(SPARE_TEST)/island_short.rpt \
+	  || { echo "spare report failed, but not on the incomplete island"; exit 1; }
+	@grep '^FAIL' $(SPARE_TEST)/island_short.rpt
+	@echo "spare report test: the report fails on an island without its XOR2"

@@ -30,6 +30,11 @@ set_dont_use $slvt_cells
 # their trees from the scan stage.
 buffer_ports -inputs -outputs
 
+# Spare cells
+# The islands are fixed before global placement, so that the logic is
+# spread around them rather than pushed aside by legalisation.
+source [file dirname [info script]]/spares.tcl
+
 set density 0.6
 
 global_placement -density $density
@@ -47,6 +52,7 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+cut_channel_reserves
 check_placement
 
 # Results

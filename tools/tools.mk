@@ -13,10 +13,12 @@ FLOW_HOME ?= /opt/orfs/flow
 FORCE:
 
 # Design sources, read from design.json
-design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")).get("$(1)") or []; print(" ".join(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))')
+# Another description (a trial copy's) can be given as DESIGN_JSON.
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(" ".join(d if isinstance(d, list) else [f"{k}={v}" for k, v in d.items()]))')
 DESIGN_FILES = $(call design_field,files)
 DESIGN_DEFINES = $(call design_field,defines)
-DESIGN_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+DESIGN_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 # Kit views
 # Liberty files are unpacked once into the build folder, because every run

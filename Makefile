@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/reports.mk
 -include eco/eco.mk
 -include eco/trial.mk
+-include eco/patch.mk
 
 .PHONY: help test ci-function ci-flow signoff signoff-closed own-checks own-checks-recovered clean
 

@@ -22,6 +22,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/trial.mk
 -include eco/patch.mk
+-include eco/metal.mk
 
 .PHONY: help test ci-function ci-flow signoff signoff-closed own-checks own-checks-recovered clean
 

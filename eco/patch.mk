@@ -10,10 +10,13 @@ YOSYS ?= yosys
 
 # Masters of the spare islands. The ECO takes the nearest spare of the same
 # function in either threshold, so the patch is mapped onto RVT alone.
-SPARE_MASTERS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
-                 AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R AO21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R \
-                 AOI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
-                 XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
+# Functions that ran short near the patch in an earlier round are barred
+# (PATCH_BARRED, function names such as OR2x2).
+PATCH_BARRED ?=
+SPARE_MASTERS = $(filter-out $(addsuffix _ASAP7_75t_R,$(PATCH_BARRED)),$(SPARE_MAP_MASTERS))
+SPARE_MAP_MASTERS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R \
+                     AOI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+                     XOR2x1_ASAP7_75t_R XNOR2x1_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
 
 .PHONY: eco-patch
 

@@ -42,8 +42,13 @@ $(TRIAL)/cases.done: $(TRIAL_SOURCE)/design.json
 	touch $@
 
 # Synthesis by the project's own rule and settings
-eco-trial-synth: $(TRIAL_SOURCE)/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(TRIAL)/synth DESIGN_JSON=$(TRIAL_SOURCE)/design.json
+eco-trial-synth: $(TRIAL)/synth.done
+
+# The sub-make builds the netlist by the synthesis rule, whose target has
+# the same name, so the stamp here stands for it
+$(TRIAL)/synth.done: $(TRIAL_SOURCE)/design.json FORCE
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(TRIAL)/synth DESIGN_JSON=$(TRIAL_SOURCE)/design.json
+	@touch $@
 
 # Locked testbench on the trial RTL and cases
 # The bench opens tests/cases below the folder that the sign-off command

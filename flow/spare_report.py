@@ -182,7 +182,7 @@ def main():
         distance = min(abs(x - cx) + abs(y - cy) for cx, cy in complete.values())
         if distance > far_distance:
             far_name, far_distance = name, distance
-    if far_distance > plan["reach"]:
+    if far_distance > plan["reach"] and not args.allow_used:
         faults.append(f"{far_name} is {far_distance:.1f} um from the nearest complete island "
                       f"(reach {plan['reach']:.1f} um)")
 

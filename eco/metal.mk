@@ -1,0 +1,69 @@
+# Metal-only ECO: a changed RTL's patch on the spares of the released layout
+
+METAL_START ?= $(ECO_RESULTS)/recovered
+METAL_OUT ?= $(BUILD)/eco_trial/layout
+METAL_ROUNDS ?= 6
+
+.PHONY: eco-metal
+
+eco-metal: $(METAL_OUT)/eco.gds
+	@$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(METAL_OUT)/eco.def SPARE_REPORT_OPTIONS=--allow-used
+	@grep -h '^ECO:' $(METAL_OUT)/logs/eco.log
+	@grep -h '^worst slack' $(METAL_OUT)/logs/eco.log
+
+# Patch and spares
+# Each round maps the patch, then puts every gate on the nearest free spare
+# of its function. A function whose nearest free spare lies beyond the reach
+# of the spare plan is barred in the next round, so the mapping moves to
+# functions that the islands near the patch still hold. The last round takes
+# what it gets, and fails only where a spare lies beyond twice the reach.
+$(METAL_OUT)/assign.inputs: FORCE $(METAL_START).def $(TRIAL)/synth.done
+	$(call content_stamp,$@,eco/spare_assign.py eco/find_patch.py eco/patch.mk tools/eco/map.tcl tools/eco/map.mk flow/spare_plan.txt $(METAL_START).def $(PATCH_NEW),python3 --version; echo "rounds $(METAL_ROUNDS)")
+
+$(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
+	@mkdir -p $(METAL_OUT)/logs
+	@rm -f $@ $(METAL_OUT)/edits_*.tcl
+	@reach=$$(awk '$$1 == "reach" {print $$2}' flow/spare_plan.txt); \
+	barred=""; best=""; \
+	for round in $$(seq 1 $(METAL_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco-patch PATCH_BARRED="$$barred" > $(METAL_OUT)/logs/patch_$$round.log 2>&1 \
+	    || { tail -n 20 $(METAL_OUT)/logs/patch_$$round.log; exit 1; }; \
+	  python3 eco/spare_assign.py --def $(METAL_START).def --patch $(PATCH_OUT) --reach $$reach --final \
+	    --edits $(METAL_OUT)/edits_$$round.tcl > $(METAL_OUT)/logs/assign_$$round.log; \
+	  status=$$?; \
+	  cp $(PATCH_OUT)/patch_mapped.v $(METAL_OUT)/logs/patch_mapped_$$round.v; \
+	  detour=$$(sed -n 's/^largest detour: \([0-9.]*\).*/\1/p' $(METAL_OUT)/logs/assign_$$round.log); \
+	  echo "round $$round, barred:$${barred:- none}: $$(grep -h '^patch gates' $(METAL_OUT)/logs/assign_$$round.log), largest detour $$detour um"; \
+	  if [ $$status -eq 0 ] && { [ -z "$$best" ] || awk "BEGIN {exit !($$detour < $$best_detour)}"; }; then \
+	    best=$$round; best_detour=$$detour; \
+	  fi; \
+	  short=$$(sed -n 's/^short: //p' $(METAL_OUT)/logs/assign_$$round.log); \
+	  [ -n "$$short" ] || break; \
+	  barred="$$barred $$short"; \
+	done; \
+	[ -n "$$best" ] || { grep -h '^FAIL' $(METAL_OUT)/logs/assign_*.log; echo "no round placed the patch"; exit 1; }; \
+	echo "round $$best taken"; \
+	cp $(METAL_OUT)/logs/patch_mapped_$$best.v $(METAL_OUT)/patch_mapped.v; \
+	cp $(METAL_OUT)/logs/assign_$$best.log $(METAL_OUT)/logs/assign.log; \
+	mv $(METAL_OUT)/edits_$$best.tcl $@
+
+# Rewiring and routing of the touched nets
+$(METAL_OUT)/eco.inputs: FORCE $(METAL_OUT)/edits.tcl $(METAL_START).odb
+	$(call content_stamp,$@,eco/metal_eco.tcl $(FLOW_COMMON) $(FLOW_SDC) /opt/signoff/sdc.tcl $(METAL_OUT)/edits.tcl $(METAL_START).odb,$(PNR) -version)
+
+$(METAL_OUT)/eco.odb $(METAL_OUT)/eco.def $(METAL_OUT)/eco.v &: $(METAL_OUT)/eco.inputs
+	@mkdir -p $(METAL_OUT)/logs
+	@echo "metal-only ECO on $(METAL_START).odb"
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(FLOW_RESULTS) ECO_START=$(METAL_START) ECO_OUT=$(METAL_OUT) ECO_EDITS=$(METAL_OUT)/edits.tcl \
+	FUNC_SDC=$(FLOW_SDC) $(PNR) -exit eco/metal_eco.tcl > $(METAL_OUT)/logs/eco.log 2>&1 \
+	  || { tail -n 30 $(METAL_OUT)/logs/eco.log; rm -f $(METAL_OUT)/eco.odb $(METAL_OUT)/eco.def $(METAL_OUT)/eco.v; exit 1; }; \
+	echo "metal-only ECO took $$(( $$(date +%s) - start )) s" | tee -a $(METAL_OUT)/logs/eco.log
+
+# GDS of the patched layout, streamed as the release's
+$(METAL_OUT)/eco.gds: $(METAL_OUT)/eco.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(RECOVER_CELL_GDS)) \
+	  --allow-empty 'fakeram_.*' --out $@ > $(METAL_OUT)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(METAL_OUT)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(METAL_OUT)/logs/gds.log

@@ -1,0 +1,222 @@
+#!/usr/bin/env python3
+"""Places each gate of a mapped patch on the nearest free spare of its function."""
+
+import argparse
+import json
+import re
+import sys
+
+SPARE = re.compile(r"spare_(\d+)_")
+MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
+
+# The mapping needs an inverter and a NAND or NOR, so these are never barred
+BASE_FUNCTIONS = {"INVx1", "NAND2x1", "NOR2x1"}
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = {}
+    masters = {}
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section, re.M | re.S):
+        name, master, rest = match.groups()
+        place = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        masters[name] = master
+        places[name] = (float(place.group(1)) / units, float(place.group(2)) / units)
+    nets = {}
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section, re.M | re.S):
+        name, rest = match.groups()
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
+    return masters, places, nets
+
+
+def def_name(name):
+    # DEF escapes brackets in names; the netlists and the database do not
+    return name.replace("\\[", "[").replace("\\]", "]")
+
+
+def read_patch(path):
+    text = open(path).read()
+    gates = []
+    for match in re.finditer(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        master, name, body = match.groups()
+        pins = dict(re.findall(r"\.(\w+)\(\s*([^)\s]*)\s*\)", body))
+        gates.append((name, master, pins))
+    assigns = dict((left, right) for left, right in
+                   re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M))
+    outputs = re.findall(r"^\s*output\s+(\S+)\s*;", text, re.M)
+    return gates, assigns, outputs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--patch", required=True, help="folder with patch_mapped.v and patch.json")
+    parser.add_argument("--prefix", default="eco_trial")
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--reach", type=float, default=25.0)
+    parser.add_argument("--final", action="store_true",
+                        help="the last round: report short functions but take the result")
+    args = parser.parse_args()
+
+    masters, places, nets = read_def(args.def_path)
+    masters = {def_name(name): master for name, master in masters.items()}
+    places = {def_name(name): place for name, place in places.items()}
+    nets = {def_name(name): [(def_name(inst), pin) for inst, pin in pins] for name, pins in nets.items()}
+    record = json.load(open(f"{args.patch}/patch.json"))
+    gates, assigns, outputs = read_patch(f"{args.patch}/patch_mapped.v")
+    problems = list(record.get("problems", []))
+
+    # Free spares by function, ties excluded
+    free = {}
+    for name, master in masters.items():
+        match = MASTER.match(master)
+        if SPARE.match(name) and match and not master.startswith("TIELO"):
+            free.setdefault(match.group(1), []).append(name)
+
+    # Nets of the patch: input ports are old nets, the rest are new
+    net_of = {}
+    for port, entry in record["inputs"].items():
+        if "net" in entry:
+            if entry["net"] not in nets:
+                problems.append(f"input {port}: old net {entry['net']} is not in the layout")
+            net_of[port] = entry["net"]
+        else:
+            net_of[port] = f"{args.prefix}_{port}"
+    for _, _, pins in gates:
+        for wire in pins.values():
+            if wire and wire not in net_of:
+                net_of[wire] = f"{args.prefix}_{wire.strip('_')}"
+    for left, right in assigns.items():
+        net_of[left] = net_of.get(right, right)
+
+    def driver_place(net):
+        for inst, pin in nets.get(net, []):
+            if inst != "PIN" and inst in places and not SPARE.match(inst):
+                return places[inst]
+        return None
+
+    # New registers go on spare flops nearest the registers that share their clock
+    edits = []
+    spare_of = {}
+    new_registers = {}
+    for port, entry in record["outputs"].items():
+        if "new_register" not in entry:
+            continue
+        neighbour = entry["clock"]["neighbour"]
+        anchor = places.get(neighbour)
+        if anchor is None:
+            problems.append(f"new register {entry['new_register']}: neighbour {neighbour} not in the layout")
+            continue
+        candidates = sorted(free.get("SDFHx1", []), key=lambda s: abs(places[s][0] - anchor[0]) + abs(places[s][1] - anchor[1]))
+        if not candidates:
+            problems.append(f"new register {entry['new_register']}: no spare flop left")
+            continue
+        spare = candidates[0]
+        free["SDFHx1"].remove(spare)
+        new_registers[entry["new_register"]] = spare
+        edits.append(("connect", spare, "CLK", entry["clock"]["leaf_net"]))
+        edits.append(("connect", spare, "D", net_of.get(port, f"{args.prefix}_{port}")))
+        spare_of[entry["new_register"]] = spare
+    for port, entry in record["inputs"].items():
+        if "new_register" in entry and entry["new_register"] in new_registers:
+            edits.append(("connect", new_registers[entry["new_register"]], entry.get("pin", "QN"), net_of[port]))
+
+    # Gates in order from the inputs, each on the free spare nearest the
+    # places that it connects to
+    placed_net = {}
+    for port, entry in record["inputs"].items():
+        where = places.get(new_registers.get(entry.get("new_register"))) if "new_register" in entry else driver_place(net_of[port])
+        if where:
+            placed_net[port] = where
+    loads = {}
+    for port, entry in record["outputs"].items():
+        if "register" in entry and entry["register"] in places:
+            loads.setdefault(port, []).append(places[entry["register"]])
+        elif "new_register" in entry and entry["new_register"] in new_registers:
+            loads.setdefault(port, []).append(places[new_registers[entry["new_register"]]])
+    remaining = list(gates)
+    short = {}
+    distances = []
+    detours = []
+    assignment = []
+    while remaining:
+        ready = [gate for gate in remaining
+                 if all(wire in placed_net for pin, wire in gate[2].items() if pin != "Y" and wire)]
+        if not ready:
+            ready = remaining[:1]
+        for gate in ready:
+            remaining.remove(gate)
+            name, master, pins = gate
+            function = MASTER.match(master).group(1)
+            points = [placed_net[wire] for pin, wire in pins.items() if pin != "Y" and wire in placed_net]
+            points += loads.get(pins.get("Y"), [])
+            if not points:
+                problems.append(f"gate {name}: no placed neighbour")
+                continue
+            anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            candidates = free.get(function, [])
+            if not candidates:
+                problems.append(f"gate {name}: no free spare {function}")
+                continue
+            spare = min(candidates, key=lambda s: abs(places[s][0] - anchor[0]) + abs(places[s][1] - anchor[1]))
+            candidates.remove(spare)
+            reach = max(abs(places[spare][0] - p[0]) + abs(places[spare][1] - p[1]) for p in points)
+            detour = abs(places[spare][0] - anchor[0]) + abs(places[spare][1] - anchor[1])
+            distances.append(reach)
+            detours.append(detour)
+            overshoot = detour - args.reach
+            if overshoot > 0 and function not in BASE_FUNCTIONS:
+                short[function] = max(short.get(function, 0.0), overshoot)
+            assignment.append((name, master, spare, masters[spare], reach, detour))
+            if "Y" in pins:
+                placed_net[pins["Y"]] = places[spare]
+            for pin, wire in pins.items():
+                if wire:
+                    edits.append(("connect", spare, pin, net_of[wire]))
+
+    # Changed registers take their new next state
+    for port, entry in record["outputs"].items():
+        if "register" in entry:
+            net = net_of.get(port, f"{args.prefix}_{port}")
+            if port in assigns and assigns[port] in record["inputs"]:
+                net = record["inputs"][assigns[port]]["net"]
+            edits.append(("connect", entry["register"], entry.get("pin", "D"), net))
+        elif "new_register" not in entry:
+            problems.append(f"output {port}: only registers are supported, not {entry}")
+
+    new_nets = sorted({edit[3] for edit in edits if edit[3] not in nets})
+    with open(args.edits, "w") as handle:
+        handle.write("# Metal-only edits, written by eco/spare_assign.py\n")
+        handle.write("set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n")
+        handle.write("set eco_edits {\n")
+        for kind, inst, pin, net in edits:
+            handle.write(f"  {{{kind} {{{inst}}} {pin} {{{net}}}}}\n")
+        handle.write("}\n")
+
+    for name, master, spare, spare_master, reach, detour in assignment:
+        print(f"gate {name:6s} {master:22s} -> {spare:28s} {spare_master:22s} {detour:6.1f} um from its place, "
+              f"{reach:6.1f} um to its farthest pin")
+    for register, spare in new_registers.items():
+        print(f"register {register} -> {spare} ({masters[spare]})")
+    print(f"patch gates: {len(assignment)}, new registers: {len(new_registers)}, new nets: {len(new_nets)}, "
+          f"edits: {len(edits)}")
+    # A gate's place is the centre of the pins that it connects to. A pin
+    # can be far from that centre whatever spare is taken, so the limit is
+    # held to the detour from it.
+    if distances:
+        print(f"largest distance from a spare to a pin that it connects: {max(distances):.1f} um")
+        print(f"largest detour: {max(detours):.1f} um")
+    if detours and max(detours) > 2 * args.reach and (args.final or not short):
+        problems.append(f"a spare is {max(detours):.1f} um from where its gate belongs")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if short:
+        print("short: " + max(short, key=short.get))
+    return 1 if problems else 3 if short and not args.final else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

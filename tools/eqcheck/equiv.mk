@@ -55,3 +55,11 @@ endef
 
 $(eval $(call equiv_job,synth,$(SYNTH_NETLIST),0))
 $(eval $(call equiv_job,layout,$(EQUIV_LAYOUT_NETLIST),1))
+
+# A metal-only ECO's netlist against its changed RTL, run with DESIGN_JSON
+# and SYNTH_DIR of the change
+EQUIV_ECO_NETLIST ?= $(BUILD)/eco_trial/layout/eco.v
+
+equiv-eco: $(BUILD)/equiv/eco/pass
+
+$(eval $(call equiv_job,eco,$(EQUIV_ECO_NETLIST),1))

@@ -439,7 +439,10 @@ def trace(arguments):
     unknown = sorted({instance["type"] for instance in netlist.instances.values()
                       if instance["type"] not in cells and instance["type"] not in arguments.macro
                       and instance["connections"]})
-    loose = [name for name in scan_flops if name not in owner]
+    # Spare flops stay off the chains with SE and SI tied low (the floorplan check holds their ties)
+    spares = [name for name in scan_flops if name.startswith("spare_") and name not in owner]
+    loose = [name for name in scan_flops if name not in owner and name not in spares]
+    print(f"spare flops off the chains: {len(spares)}")
     if loose:
         problems.append(f"{len(loose)} scan flops lie on no chain, first {loose[0]}")
 

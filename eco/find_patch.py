@@ -447,11 +447,31 @@ class Design:
         return (enable & following) | (~enable & self.state[name])
 
 
+# Chance of a 1 in a word of patterns. Plain random patterns almost never
+# set a wide word to all zeros or all ones, so a changed test such as 'the
+# low 14 bits are zero and the flag is set' would look like the old logic
+# and its net would be reused. Every bit of one register or port word takes
+# the same chance in a pattern word, drawn anew for each word, so that such
+# tests are hit often while other words take other values.
+BIASES = (0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98, 0.005, 0.995)
+
+
+def word_stem(name):
+    return re.sub(r'\$.*$', '', re.sub(r'\[\d+\]', '', name))
+
+
 def random_source(seed, words):
+    weights = np.left_shift(np.uint64(1), np.arange(64, dtype=np.uint64))
+
+    def stream(text):
+        digest = hashlib.blake2b(f'{seed}:{text}'.encode(), digest_size=8).digest()
+        return np.random.Generator(np.random.PCG64(int.from_bytes(digest, 'little')))
+
     def values(name):
-        digest = hashlib.blake2b(f'{seed}:{name}'.encode(), digest_size=8).digest()
-        generator = np.random.Generator(np.random.PCG64(int.from_bytes(digest, 'little')))
-        return generator.integers(0, 2**64, size=words, dtype=np.uint64)
+        choice = stream('bias:' + word_stem(name)).integers(0, len(BIASES), size=words)
+        bias = np.array(BIASES)[choice][:, None]
+        bits = stream(name).random((words, 64)) < bias
+        return np.bitwise_or.reduce(np.where(bits, weights, np.uint64(0)), axis=1)
     return values
 
 

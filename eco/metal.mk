@@ -6,7 +6,11 @@ METAL_ROUNDS ?= 6
 
 .PHONY: eco-metal
 
+# The patch search reuses old nets by simulation alone, so the patched
+# netlist is proved against the changed RTL before anything else is judged
 eco-metal: $(METAL_OUT)/eco.gds
+	@$(MAKE) --no-print-directory equiv-eco EQUIV_ECO_NETLIST=$(METAL_OUT)/eco.v \
+	  DESIGN_JSON=$(TRIAL_SOURCE)/design.json SYNTH_DIR=$(TRIAL)/synth
 	@$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(METAL_OUT)/eco.def SPARE_REPORT_OPTIONS=--allow-used
 	@grep -h '^ECO:' $(METAL_OUT)/logs/eco.log
 	@grep -h '^worst slack' $(METAL_OUT)/logs/eco.log

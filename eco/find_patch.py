@@ -446,6 +446,24 @@ class Design:
             enable = enable & (self.value[self.index[gate_pins['ENA']]] | self.value[self.index[gate_pins.get('SE', "1'b0")]])
         return (enable & following) | (~enable & self.state[name])
 
+    def evaluate(self, number, pin, forced=None):
+        """A logic cell's output, or with no pin a register's next state
+        without its clock gates, with some inputs forced."""
+        cell_type, _, pins = self.instances[number]
+        cell = self.cells[cell_type]
+        expression = cell.ff[2] if pin is None else cell.functions[pin]
+        names, code = compile_function(expression)
+        scope = {'ONE': ~np.zeros(self.words, dtype=np.uint64), 'ZERO': np.zeros(self.words, dtype=np.uint64)}
+        for name in names:
+            if forced and name in forced:
+                scope[name] = forced[name]
+            else:
+                scope[name] = self.value[self.index[pins.get(name, "1'b0")]]
+        result = eval(code, {}, scope)
+        if pin is None and cell.ff[0].endswith('N'):
+            result = ~result
+        return result
+
 
 # Chance of a 1 in a word of patterns. Plain random patterns almost never
 # set a wide word to all zeros or all ones, so a changed test such as 'the
@@ -477,6 +495,32 @@ def random_source(seed, words):
 
 def key(array):
     return array.tobytes()
+
+
+def ones_in(array):
+    return int(np.unpackbits(array.view(np.uint8)).sum())
+
+
+def solve_pin(low, high, target, care):
+    """Signature a pin must take for the output to give the target on the
+    care set, and the patterns where the pin decides; None, None if the
+    output misses the target whatever the pin takes."""
+    matters = low ^ high
+    if ((~matters & care) & (low ^ target)).any():
+        return None, None
+    return low ^ target, matters & care
+
+
+def matching(values, candidates, wanted, care):
+    """Candidate rows equal to wanted on the care set."""
+    candidates = np.asarray(candidates, dtype=np.int64)
+    if not len(candidates):
+        return candidates
+    word = int(np.flatnonzero(care)[0])
+    hit = ((values[candidates, word] ^ wanted[word]) & care[word]) == 0
+    candidates = candidates[hit]
+    hit = ~(((values[candidates] ^ wanted) & care).any(axis=1))
+    return candidates[hit]
 
 
 # Patch
@@ -545,30 +589,59 @@ def main():
     print(f'compare: {len(changed)} changed, {len(added)} new, {len(removed)} removed registers, '
           f'{len(changed_ports)} output ports, {len(changed_pins)} RAM pins differ')
 
+    # Old gates that may be rewired
+    # A rewired pin changes every load of the gate's output, so only a gate
+    # whose output feeds D pins of changed registers and nothing else is
+    # taken. Its output net is then no longer a cut point.
+    driven = defaultdict(list)   # old D net index -> changed registers
+    for name in changed:
+        pins = old.instances[old.registers[name]][2]
+        if 'D' in pins:
+            driven[old.index[pins['D']]].append(name)
+    aliased = set(old.aliases.values()) | {old.index[port] for port in old.netlist.outputs}
+    rewirable = {}               # old net index -> (instance number, output pin)
+    for index, names in driven.items():
+        origin = old.driver.get(index)
+        if origin is None or origin[0] == 'port' or index in aliased:
+            continue
+        cell = cells[old.instances[origin[0]][0]]
+        if cell.kind != 'logic' or len(cell.functions) != 1:
+            continue
+        loads = old.readers[index]
+        if len(loads) == len(names) and all(pin == 'D' and old.instances[number][1] in names
+                                            for number, pin in loads):
+            rewirable[index] = origin
+
     # Old nets that a cut may reuse
     # A signature is only evidence that two nets are equal. The equivalence
     # check of the patched layout netlist proves the reuse, and a chance match
     # fails there. At 2048 patterns such a match is unlikely, and the number
     # of signatures that old nets of different drivers share is reported.
     rank_of = {'logic': 0, 'register': 0, 'macro': 0, 'port': 1}
+
+    def old_rank(index):
+        name = old.names[index]
+        rank = 2 if name.startswith('scan_') else rank_of[old.kind[index]]
+        origin = old.driver.get(index)
+        if origin and origin[0] != 'port' and cells[old.instances[origin[0]][0]].name.startswith(('BUF', 'HB')):
+            rank += 0.5
+        return rank, name
+
     best = {}
     roots = defaultdict(set)
+    reusable = []
     for index, name in enumerate(old.names):
         kind = old.kind[index]
-        if kind not in rank_of or index in old.clock_nets:
+        if kind not in rank_of or index in old.clock_nets or index in rewirable:
             continue
         value = old.value[index]
         if not value.any() or not (~value).any():
             continue
-        rank = rank_of[kind]
-        if name.startswith('scan_'):
-            rank = 2
-        origin = old.driver.get(index)
-        if origin and origin[0] != 'port' and cells[old.instances[origin[0]][0]].name.startswith(('BUF', 'HB')):
-            rank += 0.5
+        reusable.append(index)
+        rank = old_rank(index)
         signature = key(value)
-        if signature not in best or (rank, name) < best[signature][0]:
-            best[signature] = ((rank, name), index)
+        if signature not in best or rank < best[signature][0]:
+            best[signature] = (rank, index)
         canonical = min(signature, key(~value))
         roots[canonical].add(root_of(old, index))
     collided = sum(1 for group in roots.values() if len(group) > 1)
@@ -613,6 +686,16 @@ def main():
         used.add(name)
         return name
 
+    def complement(old_index):
+        if old_index not in inverted:
+            if old_index not in inputs:
+                inputs[old_index] = port_name('n_', old.names[old_index])
+            wire = f'w{len(wires)}'
+            gates.append(('INVx1_ASAP7_75t_R', {'A': inputs[old_index], 'Y': wire}))
+            inverted[old_index] = wire
+            wires[-1 - old_index] = wire
+        return inverted[old_index]
+
     def reach(index, trail):
         if index in wires:
             return wires[index]
@@ -634,15 +717,7 @@ def main():
                 return wires[index]
             match = best.get(key(~value))
             if match:
-                old_index = match[1]
-                if old_index not in inverted:
-                    if old_index not in inputs:
-                        inputs[old_index] = port_name('n_', old.names[old_index])
-                    wire = f'w{len(wires)}'
-                    gates.append(('INVx1_ASAP7_75t_R', {'A': inputs[old_index], 'Y': wire}))
-                    inverted[old_index] = wire
-                    wires[-1 - old_index] = wire
-                wires[index] = inverted[old_index]
+                wires[index] = complement(match[1])
                 return wires[index]
         origin = new.driver.get(index)
         if origin is None:
@@ -673,8 +748,137 @@ def main():
         gates.append((cell_type, connections))
         return wires[index]
 
+    # Patch gates that a new net's cone would add, or None where it cannot
+    # be built
+    def cone_cost(start):
+        seen = set()
+        stack = [start]
+        count = 0
+        while stack:
+            index = stack.pop()
+            index = new.aliases.get(index, index)
+            if index in seen or index in (0, 1) or index in wires:
+                continue
+            seen.add(index)
+            value = new.value[index]
+            if value.any() and (~value).any():
+                if key(value) in best:
+                    continue
+                if key(~value) in best:
+                    count += 1
+                    continue
+            origin = new.driver.get(index)
+            if origin is None or origin[0] == 'port':
+                return None
+            cell_type, name, pins = new.instances[origin[0]]
+            cell = cells[cell_type]
+            if cell.kind == 'register' and name in added:
+                continue
+            if cell.kind != 'logic':
+                return None
+            count += 1
+            stack += [new.index[pins[pin]] for pin in Design.inputs_of(cell) if pin in pins]
+        return count
+
+    def fan_in(start):
+        seen = set()
+        stack = [start]
+        while stack:
+            index = stack.pop()
+            index = new.aliases.get(index, index)
+            if index in seen:
+                continue
+            seen.add(index)
+            origin = new.driver.get(index)
+            if origin is None or origin[0] == 'port':
+                continue
+            cell_type, _, pins = new.instances[origin[0]]
+            cell = cells[cell_type]
+            if cell.kind == 'logic':
+                stack += [new.index[pins[pin]] for pin in Design.inputs_of(cell) if pin in pins]
+        return sorted(seen)
+
+    # Rectification at the old D driver
+    # A changed register keeps its old D logic where one input pin of the
+    # gate driving D can take a single function that gives the new next
+    # state. The function is an old net, its complement, or a new net whose
+    # cone becomes patch logic shared by every pin that takes it. A pin that
+    # matters on fewer than one pattern in 32 is not trusted, because a
+    # chance match on so few patterns would only fail in the final proof.
+    ones = ~zero
+    least_care = words * 64 // 32
+    fixes = {}                   # old D net index -> (instance number, pin, choice)
+    chosen = set()
+    for index, (number, out_pin) in sorted(rewirable.items()):
+        names = driven[index]
+        goals = [new.evaluate(new.registers[name], None) for name in names]
+        if any(not np.array_equal(goals[0], goal) for goal in goals[1:]):
+            continue
+        if len({old.instances[old.registers[name]][0] for name in names}) != 1:
+            continue
+        register = old.registers[names[0]]
+        wanted, care = solve_pin(old.evaluate(register, None, {'D': zero}),
+                                 old.evaluate(register, None, {'D': ones}), goals[0], ones)
+        if wanted is None:
+            continue
+        cone = fan_in(new.index[new.instances[new.registers[names[0]]][2]['D']])
+        cell_type, _, pins = old.instances[number]
+        candidates = []
+        for pin in Design.inputs_of(cells[cell_type]):
+            if pin not in pins:
+                continue
+            need, where = solve_pin(old.evaluate(number, out_pin, {pin: zero}),
+                                    old.evaluate(number, out_pin, {pin: ones}), wanted, care)
+            if need is None:
+                continue
+            weight = ones_in(where)
+            if weight < least_care or not (need & where).any() or not (~need & where).any():
+                continue
+            found = matching(old.value, reusable, need, where)
+            if len(found):
+                match = min(found, key=old_rank)
+                candidates.append((0, -weight, pin, old.names[match], ('old', int(match))))
+            found = matching(old.value, reusable, ~need, where)
+            if len(found):
+                match = min(found, key=old_rank)
+                candidates.append((1, -weight, pin, old.names[match], ('not', int(match))))
+            for match in matching(new.value, cone, need, where):
+                cost = 0 if ('new', int(match)) in chosen else cone_cost(int(match))
+                if cost is not None:
+                    candidates.append((cost, -weight, pin, new.names[match], ('new', int(match))))
+        if candidates:
+            cost, _, pin, _, choice = min(candidates, key=lambda candidate: candidate[:4])
+            fixes[index] = (number, pin, choice)
+            chosen.add(choice)
+
     outputs = []
+    rewires = []
+    function_ports = {}
+    rectified = set()
+    for index, (number, pin, choice) in sorted(fixes.items()):
+        instance = old.instances[number][1]
+        rectified.update(driven[index])
+        kind, match = choice
+        if kind == 'old':
+            rewires.append({'instance': instance, 'pin': pin, 'net': old.names[match],
+                            'registers': driven[index]})
+            continue
+        if choice not in function_ports:
+            if kind == 'new':
+                port = port_name('f_', new.names[match])
+                outputs.append((port, reach(match, instance), 'function', new.names[match]))
+            else:
+                port = port_name('f_not_', old.names[match])
+                outputs.append((port, complement(match), 'function', f'!{old.names[match]}'))
+            function_ports[choice] = port
+        rewires.append({'instance': instance, 'pin': pin, 'port': function_ports[choice],
+                        'registers': driven[index]})
+    print(f'rectified: {len(rectified)} of {len(changed)} changed registers, {len(rewires)} pin rewires, '
+          f'{len(function_ports)} new functions')
+
     for kind, name, index in targets:
+        if kind == 'register' and name in rectified:
+            continue
         expression = reach(index, name)
         prefix = {'register': 'd_', 'new_register': 'd_', 'port': 'o_', 'macro_pin': 'm_'}[kind]
         outputs.append((port_name(prefix, name), expression, kind, name))
@@ -760,6 +964,8 @@ def main():
         'changed_ports': changed_ports,
         'changed_macro_pins': [f'{name}/{pin}' for name, pin in changed_pins],
         'patch_gates': patch_gates,
+        'rectified_registers': sorted(rectified),
+        'rewires': rewires,
     }
     for index, port in sorted(inputs.items(), key=lambda item: item[1]):
         readers = [pins for _, pins in gates if port in pins.values() and pins.get('Y') != inverted.get(index)]
@@ -776,6 +982,10 @@ def main():
                                        'clock': clock_of(name)}
         elif kind == 'port':
             record['outputs'][port] = {'port': name, 'driver_net': name}
+        elif kind == 'function':
+            record['outputs'][port] = {'function': name,
+                                       'pins': [f"{rewire['instance']}/{rewire['pin']}" for rewire in rewires
+                                                if rewire.get('port') == port]}
         else:
             record['outputs'][port] = {'macro_pin': name}
     record['problems'] = problems

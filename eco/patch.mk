@@ -21,7 +21,7 @@ SPARE_MAP_MASTERS := INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR
 .PHONY: eco-patch
 
 eco-patch: $(PATCH_OUT)/proof.log
-	@grep -h '^compare\|^old signatures\|^patch' $(PATCH_OUT)/find_patch.log
+	@grep -h '^compare\|^old signatures\|^rectified\|^patch' $(PATCH_OUT)/find_patch.log
 	@echo "mapped: $$(grep -o '^ *[A-Z][A-Za-z0-9]*_ASAP7_75t_[RLS]*' $(PATCH_OUT)/patch_mapped.v | sort | uniq -c | sort -rn | awk '{printf " %s %s", $$1, $$2}')"
 
 # Patch

@@ -135,6 +135,9 @@ def main():
     for port, entry in record["outputs"].items():
         if "register" in entry and entry["register"] in places:
             loads.setdefault(port, []).append(places[entry["register"]])
+    for rewire in record.get("rewires", []):
+        if "port" in rewire and rewire["instance"] in places:
+            loads.setdefault(rewire["port"], []).append(places[rewire["instance"]])
         elif "new_register" in entry and entry["new_register"] in new_registers:
             loads.setdefault(port, []).append(places[new_registers[entry["new_register"]]])
     remaining = list(gates)
@@ -177,15 +180,27 @@ def main():
                 if wire:
                     edits.append(("connect", spare, pin, net_of[wire]))
 
+    def output_net(port):
+        if port in assigns and assigns[port] in record["inputs"]:
+            return record["inputs"][assigns[port]]["net"]
+        return net_of.get(port, f"{args.prefix}_{port}")
+
     # Changed registers take their new next state
     for port, entry in record["outputs"].items():
         if "register" in entry:
-            net = net_of.get(port, f"{args.prefix}_{port}")
-            if port in assigns and assigns[port] in record["inputs"]:
-                net = record["inputs"][assigns[port]]["net"]
-            edits.append(("connect", entry["register"], entry.get("pin", "D"), net))
-        elif "new_register" not in entry:
-            problems.append(f"output {port}: only registers are supported, not {entry}")
+            edits.append(("connect", entry["register"], entry.get("pin", "D"), output_net(port)))
+        elif "new_register" not in entry and "function" not in entry:
+            problems.append(f"output {port}: only registers and rewired pins are supported, not {entry}")
+
+    # Old gates that keep their logic with one pin rewired
+    rewired = []
+    for rewire in record.get("rewires", []):
+        if rewire["instance"] not in masters:
+            problems.append(f"rewire of {rewire['instance']}/{rewire['pin']}: no such instance in the layout")
+            continue
+        net = rewire["net"] if "net" in rewire else output_net(rewire["port"])
+        edits.append(("connect", rewire["instance"], rewire["pin"], net))
+        rewired.append((rewire["instance"], rewire["pin"], net))
 
     new_nets = sorted({edit[3] for edit in edits if edit[3] not in nets})
     with open(args.edits, "w") as handle:
@@ -201,8 +216,10 @@ def main():
               f"{reach:6.1f} um to its farthest pin")
     for register, spare in new_registers.items():
         print(f"register {register} -> {spare} ({masters[spare]})")
-    print(f"patch gates: {len(assignment)}, new registers: {len(new_registers)}, new nets: {len(new_nets)}, "
-          f"edits: {len(edits)}")
+    for instance, pin, net in rewired:
+        print(f"rewire {instance}/{pin} -> {net}")
+    print(f"patch gates: {len(assignment)}, new registers: {len(new_registers)}, rewired pins: {len(rewired)}, "
+          f"new nets: {len(new_nets)}, edits: {len(edits)}")
     # A gate's place is the centre of the pins that it connects to. A pin
     # can be far from that centre whatever spare is taken, so the limit is
     # held to the detour from it.

@@ -1,31 +1,31 @@
 name,figure,value
 lomnica_pucch,bench_prb_cycles,11520
 lomnica_pucch,bench_stall_cycles,28800
-lomnica_pucch,cell_area_um2,9158.95
+lomnica_pucch,cell_area_um2,9408.65
 lomnica_pucch,core_area_um2,43861.3
 lomnica_pucch,die_area_um2,44789.8
 lomnica_pucch,excepted_endpoints,314
 lomnica_pucch,exceptions,19
-lomnica_pucch,hold_slack_ns,0.002091
+lomnica_pucch,hold_slack_ns,0.002859
 lomnica_pucch,max_delays_ns,0.9
 lomnica_pucch,period_ns,0.90422
-lomnica_pucch,power_mw,54.1325
-lomnica_pucch,setup_slack_ns,0.033731
+lomnica_pucch,power_mw,54.4481
+lomnica_pucch,setup_slack_ns,0.036914
 lomnica_pucch,synth_cells,49649
 lomnica_pucch,timed_endpoints,55190
-lomnica_pucch,wire_length_um,398622
+lomnica_pucch,wire_length_um,405443
 lomnica_pucch_recovered,bench_prb_cycles,11520
 lomnica_pucch_recovered,bench_stall_cycles,28800
-lomnica_pucch_recovered,cell_area_um2,9158.95
+lomnica_pucch_recovered,cell_area_um2,9408.65
 lomnica_pucch_recovered,core_area_um2,43861.3
 lomnica_pucch_recovered,die_area_um2,44789.8
 lomnica_pucch_recovered,excepted_endpoints,314
 lomnica_pucch_recovered,exceptions,19
-lomnica_pucch_recovered,hold_slack_ns,0.002091
+lomnica_pucch_recovered,hold_slack_ns,0.002859
 lomnica_pucch_recovered,max_delays_ns,0.9
 lomnica_pucch_recovered,period_ns,0.90422
-lomnica_pucch_recovered,power_mw,54.0268
-lomnica_pucch_recovered,setup_slack_ns,0.015702
+lomnica_pucch_recovered,power_mw,54.333
+lomnica_pucch_recovered,setup_slack_ns,0.015332
 lomnica_pucch_recovered,synth_cells,49649
 lomnica_pucch_recovered,timed_endpoints,55190
-lomnica_pucch_recovered,wire_length_um,398622
+lomnica_pucch_recovered,wire_length_um,405443

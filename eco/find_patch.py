@@ -212,7 +212,7 @@ def split_concat(text):
 class Design:
     """A netlist evaluated as one combinational cycle from random sources."""
 
-    def __init__(self, netlist, cells, values, words, held_low):
+    def __init__(self, netlist, cells, values, words, held_low, keep_spares=False):
         self.netlist = netlist
         self.cells = cells
         self.words = words
@@ -234,7 +234,7 @@ class Design:
 
         for name in ("1'b0", "1'b1"):
             net(name)
-        self.instances = [item for item in netlist.instances if not item[1].startswith('spare_')]
+        self.instances = [item for item in netlist.instances if keep_spares or not item[1].startswith('spare_')]
         for number, (cell_type, name, pins) in enumerate(self.instances):
             cell = cells.get(cell_type)
             if cell is None:
@@ -534,6 +534,8 @@ def main():
     parser.add_argument('--patterns', type=int, default=2048)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--held-low', default='scan_en,test_mode')
+    parser.add_argument('--keep-spares', action='store_true',
+                        help='simulate spare cells too, to check a netlist that a patch has been applied to')
     options = parser.parse_args()
 
     start = time.time()
@@ -547,7 +549,7 @@ def main():
     designs = {}
     for label, path in (('old', options.old), ('new', options.new)):
         netlist = Netlist(path, cells)
-        designs[label] = Design(netlist, cells, values, words, held_low)
+        designs[label] = Design(netlist, cells, values, words, held_low, options.keep_spares and label == 'old')
         design = designs[label]
         print(f'{label}: {len(design.instances)} cells, {len(design.registers)} registers, '
               f'{len(design.levels)} levels, {time.time() - start:.1f} s')

@@ -8,8 +8,17 @@ METAL_ROUNDS ?= 6
 
 # The patch search reuses old nets by simulation alone, so the patched
 # netlist is proved against the changed RTL before anything else is judged
+#
+# The proof runs in a sub-make that takes the changed design's sources and
+# synthesis folder. It gets a copy of the patched netlist that no rule
+# makes, because through the layout rules that sub-make would otherwise
+# rebuild the base layout from the changed netlist. In the copy, each spare
+# flop that took a new register carries that register's name, so that the
+# checker can pair it; names carry no function.
 eco-metal: $(METAL_OUT)/eco.gds
-	@$(MAKE) --no-print-directory equiv-eco EQUIV_ECO_NETLIST=$(METAL_OUT)/eco.v \
+	@mkdir -p $(METAL_OUT)/proof
+	@python3 eco/rename_spares.py $(METAL_OUT)/eco.v $(METAL_OUT)/renames.txt $(METAL_OUT)/proof/eco.v
+	@$(MAKE) --no-print-directory equiv-eco EQUIV_ECO_NETLIST=$(METAL_OUT)/proof/eco.v \
 	  DESIGN_JSON=$(TRIAL_SOURCE)/design.json SYNTH_DIR=$(TRIAL)/synth
 	@$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(METAL_OUT)/eco.def SPARE_REPORT_OPTIONS=--allow-used
 	@grep -h '^ECO:' $(METAL_OUT)/logs/eco.log
@@ -33,7 +42,8 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	  $(MAKE) --no-print-directory eco-patch PATCH_BARRED="$$barred" > $(METAL_OUT)/logs/patch_$$round.log 2>&1 \
 	    || { tail -n 20 $(METAL_OUT)/logs/patch_$$round.log; exit 1; }; \
 	  python3 eco/spare_assign.py --def $(METAL_START).def --patch $(PATCH_OUT) --reach $$reach --final \
-	    --edits $(METAL_OUT)/edits_$$round.tcl > $(METAL_OUT)/logs/assign_$$round.log; \
+	    --edits $(METAL_OUT)/edits_$$round.tcl --renames $(METAL_OUT)/renames_$$round.txt \
+	    > $(METAL_OUT)/logs/assign_$$round.log; \
 	  status=$$?; \
 	  cp $(PATCH_OUT)/patch_mapped.v $(METAL_OUT)/logs/patch_mapped_$$round.v; \
 	  detour=$$(sed -n 's/^largest detour: \([0-9.]*\).*/\1/p' $(METAL_OUT)/logs/assign_$$round.log); \
@@ -48,6 +58,7 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	[ -n "$$best" ] || { grep -h '^FAIL' $(METAL_OUT)/logs/assign_*.log; echo "no round placed the patch"; exit 1; }; \
 	echo "round $$best taken"; \
 	cp $(METAL_OUT)/logs/patch_mapped_$$best.v $(METAL_OUT)/patch_mapped.v; \
+	cp $(METAL_OUT)/renames_$$best.txt $(METAL_OUT)/renames.txt; \
 	cp $(METAL_OUT)/logs/assign_$$best.log $(METAL_OUT)/logs/assign.log; \
 	mv $(METAL_OUT)/edits_$$best.tcl $@
 

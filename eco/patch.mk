@@ -5,6 +5,7 @@ PATCH_OLD ?= $(BUILD)/eco/recovered.v
 PATCH_NEW ?= $(BUILD)/eco_trial/synth/$(TOP).v
 PATCH_OUT ?= $(BUILD)/eco_trial/patch
 PATCH_PATTERNS ?= 2048
+PATCH_OPTIONS ?=
 PATCH_LIBS := $(call kit_libs,SS,RVT LVT SLVT) $(MACRO_LIBS)
 YOSYS ?= yosys
 
@@ -26,13 +27,13 @@ eco-patch: $(PATCH_OUT)/proof.log
 
 # Patch
 $(PATCH_OUT)/patch.inputs: FORCE $(PATCH_OLD) $(PATCH_NEW) | $(PATCH_LIBS)
-	$(call content_stamp,$@,eco/find_patch.py $(PATCH_OLD) $(PATCH_NEW) $(PATCH_LIBS),python3 --version; echo "patterns $(PATCH_PATTERNS)")
+	$(call content_stamp,$@,eco/find_patch.py $(PATCH_OLD) $(PATCH_NEW) $(PATCH_LIBS),python3 --version; echo "patterns $(PATCH_PATTERNS) $(PATCH_OPTIONS)")
 
 $(PATCH_OUT)/patch.v $(PATCH_OUT)/patch.json $(PATCH_OUT)/patch_logic.v &: $(PATCH_OUT)/patch.inputs
 	@rm -f $(PATCH_OUT)/patch.v $(PATCH_OUT)/patch.json $(PATCH_OUT)/patch_logic.v
 	@start=$$(date +%s); \
 	python3 eco/find_patch.py --old $(PATCH_OLD) --new $(PATCH_NEW) $(addprefix --lib ,$(PATCH_LIBS)) \
-	  --patterns $(PATCH_PATTERNS) --out $(PATCH_OUT) > $(PATCH_OUT)/find_patch.log 2>&1 \
+	  --patterns $(PATCH_PATTERNS) $(PATCH_OPTIONS) --out $(PATCH_OUT) > $(PATCH_OUT)/find_patch.log 2>&1 \
 	  || { cat $(PATCH_OUT)/find_patch.log; rm -f $(PATCH_OUT)/patch.v $(PATCH_OUT)/patch_logic.v; exit 1; }; \
 	echo "patch search took $$(( $$(date +%s) - start )) s" >> $(PATCH_OUT)/find_patch.log
 	@tail -n 5 $(PATCH_OUT)/find_patch.log

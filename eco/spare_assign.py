@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--patch", required=True, help="folder with patch_mapped.v and patch.json")
     parser.add_argument("--prefix", default="eco_trial")
     parser.add_argument("--edits", required=True)
+    parser.add_argument("--renames", help="file for the spare flops taken by new registers, with their RTL names")
     parser.add_argument("--reach", type=float, default=25.0)
     parser.add_argument("--final", action="store_true",
                         help="the last round: report short functions but take the result")
@@ -216,6 +217,10 @@ def main():
               f"{reach:6.1f} um to its farthest pin")
     for register, spare in new_registers.items():
         print(f"register {register} -> {spare} ({masters[spare]})")
+    if args.renames:
+        with open(args.renames, "w") as handle:
+            for register, spare in new_registers.items():
+                handle.write(f"{spare} {register}\n")
     for instance, pin, net in rewired:
         print(f"rewire {instance}/{pin} -> {net}")
     print(f"patch gates: {len(assignment)}, new registers: {len(new_registers)}, rewired pins: {len(rewired)}, "

@@ -15,22 +15,31 @@ rounds ties to even and clips to -32767 and +32767, so that the most negative
 code never leaves the block and a sample can be negated without overflow.
 
 The accumulator already holds the sum plus half an LSB, so the sum is a tie
-exactly when the low 15 bits of the accumulator are zero. The result was
-rounded up at a tie, so an odd result only has to lose its LSB. The tie test
-is registered beside the accumulator from the adder's output, to keep the
-output rounding as deep as before. Only bit 0 of every output part changes,
-and in the cases a sample of -32768 becomes -32767 (0x8000 becomes 0x8001).
+exactly when the low 15 bits of the finished accumulator are zero. The result
+was rounded up at a tie, so an odd result only has to lose its LSB. Only
+bit 0 of every output part changes, and in the cases a sample of -32768
+becomes -32767 (0x8000 becomes 0x8001).
+
+A metal-only fix can neither resize cells nor add them, so its new logic
+must start at registers. A first version registered the 15-bit zero test
+from the accumulator's adder output, and its layout missed setup by 300 ps
+on spare gates with 25 to 50 um wires. Now bit 14 of the finished sum is
+registered a cycle early: the last term of a part is either its only term,
+which also gets the rounding constant, or a product with S, whose low 15 bits
+are zero, so bit 14 is known from the product or the partial sum. The
+rounding stage tests only bits 13:0 of the registered accumulator.
 
 ========================================  =======  =======================================
 Register (synthesized name)               State    Clock
 ========================================  =======  =======================================
-``\u_idft.acc_tie$_DFF_P_``               new      ``u_idft.u_pipe_gate``, as ``acc``
+``\u_idft.single_product$_DFF_P_``        new      ``u_idft.u_pipe_gate``, as ``acc``
+``\u_idft.tie_high$_DFF_P_``              new      ``u_idft.u_pipe_gate``, as ``acc``
 ``\u_idft.out_data[B]$_DFFE_PP_`` for     changed  ``u_idft.u_pipe_gate``
 B = 0, 16, 32, ... 112 (bit 0 of the
 eight output parts)
 ========================================  =======  =======================================
 
-The new register has no reset, like the accumulator and the rest of the
+The new registers have no reset, like the accumulator and the rest of the
 multiplier pipeline.
 
 Running it
@@ -49,6 +58,8 @@ Command                     What it does
                             cases, and fails unless every one ends in BENCH PASS
 ``make eco-trial-ties``     Runs the IDFT's unit testbench on the trial RTL with vectors
                             full of rounding ties
+``make eco-metal``          Makes the change on the spares of the released layout, proves
+                            the patched netlist against the trial RTL and reports timing
 ==========================  ===============================================================
 
 The testbench opens ``tests/cases`` below the folder that the sign-off command

@@ -107,6 +107,63 @@ A top's own grid adds its drop to the macro's, so the two levels share the
 3%. The RAM power figures used for the grid (2 mW per 256x128 and 1.2 mW per
 256x64) are estimates, because the RAMs are abstract views.
 
+Spare cells
+-----------
+
+The base layers hold 1,248 spare cells in 52 islands of 24, so that a late
+functional fix can be made by changing metal and vias only. Each island has
+20 logic gates (inverters, buffers, 2-input NAND and NOR, AOI and OAI,
+XOR2 and XNOR2, a hold-delay cell), one scan flop and its tie cells, and
+every logic cell of the macro lies within 25 um of an island's centre. The
+specification gives the mix, the grid and the size of fix that the islands
+can carry. The spares are named ``spare_NN_CELL_VT_K`` (``NN`` is the
+island), their inputs are tied to the island's ``spare_NN_tielo`` net and
+their outputs are open. The spare flops are clocked by ``core_clk`` and
+tied off the scan chains. ``make spare-report`` lists the islands of a
+layout and fails where one is incomplete, in a RAM halo, or out of reach of
+some logic cell.
+
+Metal-only changes
+------------------
+
+A fix that must keep the base layers is made as a patch on the released
+recovered layout. The RTL and any model or test change go in as patches
+under ``eco/`` that make applies to a copy. The released RTL stays as it
+is, so make rebuilds the base. The trial change in ``eco/trial/`` is the
+worked example, and ``make eco-metal`` runs all of it:
+
+1. Put the RTL change into ``eco/trial/rtl.patch`` and the model change
+   into ``eco/trial/model.patch``. ``make eco-trial-source eco-trial-cases``
+   builds the patched copy and its test cases, and ``make eco-trial-bench``
+   runs the testbench on it.
+2. ``make eco-trial-synth`` synthesizes the copy with the release's own
+   settings.
+3. ``make eco-patch`` compares the released netlist with the new one,
+   lists the changed and new registers, takes the new logic of their input
+   cones, cut where it meets nets that the layout already has, and maps it
+   onto the spare functions. Only the mapping is proved at this step.
+4. The assignment puts each gate on the nearest free spare of its function
+   and each new register on the nearest spare flop, with its clock moved
+   to a leaf net of the clock gate that its neighbours use. If a function
+   runs short near the patch, it is barred and the patch is mapped again,
+   up to six rounds. A gate more than 50 um from the centre of its pins
+   stops the flow (``build/eco_trial/layout/logs/assign.log``).
+5. The layout step rewires the spares and the changed registers on
+   ``build/eco/recovered.odb``, removes the wires of the touched nets only,
+   routes them again and writes ``build/eco_trial/layout/eco.{odb,def,v}``
+   with a timing report on the router's extraction. The GDS is streamed as
+   for the release.
+6. The equivalence checker proves ``eco.v`` against the changed RTL
+   (``make equiv-eco``), since the patch search matches nets by simulation
+   alone.
+7. ``signoff run signoff/lomnica_pucch_eco_trial.toml`` judges the result,
+   with the frozen check holding cells, places, fill, pins and outline to
+   the released layout.
+
+To use the flow for a real fix, replace the trial's patches, keep the
+trial's sign-off configuration as a model for the fix's own, and give the
+run its own output folder. A flop taken by a fix is not on a scan chain.
+
 Hand-off views
 --------------
 

@@ -286,6 +286,85 @@ The design has full scan, with seven chains on ``core_clk`` and one on
 flops have no asynchronous reset, so every register uses a synchronous reset
 behind the reset synchronizers.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late functional fix can be
+made in metal and vias alone, without new base layers for the four
+instances. They stand in 52 islands of 24 cells each (1,248 cells), placed
+and fixed by the placement stage from ``flow/spare_plan.txt`` before global
+placement.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare gate is wired to logic that can be a few tens of micrometres away,
+so the pitch follows from what such a wire costs at SS. A signal route on M2
+and M3 has about 32 ohm and 0.17 fF per um. At 25 um that is 0.8 kohm and
+4.3 fF, which adds about 28 ps to the delay of a NAND2x1 (0.7 fF to 5 fF of
+load at 30 ps input slew, from the kit's SS tables) and about 2 ps of wire
+delay. So each hop from the logic to a spare and back costs about 30 ps, or
+3% of the 904 ps period, about one more gate. We take 25 um (Manhattan) as
+the reach: every logic cell must lie within it of an island's centre.
+
+Island centres lie on a staggered grid, rows 25.92 um apart with centres
+30.24 um apart along a row and every other row shifted by half that. On an
+open plane no point is more than 20.5 um from a centre. A centre whose
+island would leave the rows (the notch, a RAM or its halo, the core margin)
+moves along its row to the nearest legal place within 15.12 um, or is
+dropped: 21 of the 63 grid places moved and 11 were dropped, mostly at the
+RAMs. The islands in the RAM channels cut the channel reserve into pieces
+above and below them. On the released layout the largest distance from a
+logic cell to an island's centre is 23.7 um (``make spare-report``).
+
+Mix
+~~~
+
+The mix follows the functions that the netlist uses most, in the forms that
+a patch maps onto. AND-OR gates (AO21, AO32, OA332 and the like) make up a
+quarter of the logic, but a metal fix cannot choose among many sizes of
+them, so the islands hold their inverting forms and plenty of 2-input NAND
+and NOR gates, from which any of them is built. A first trial with one OR2
+and one AO22 an island ran out of both near the IDFT. A metal fix cannot
+resize a cell or change its threshold, so a few cells are LVT for a fix on a
+path with little setup slack, and the rest are RVT.
+
+=============  ===================  ===========  ==========================================
+Function       Cell                 Per island   Use
+=============  ===================  ===========  ==========================================
+Inverter       INVx1 RVT            3            Inversion in any mapped patch
+Inverter       INVx2 LVT            1            A faster stage or a larger load
+Buffer         BUFx2 RVT            1            A long spare wire
+Buffer         BUFx4 LVT            1            A far load on a setup-critical path
+NAND2          NAND2x1 RVT, LVT     3, 1         Base of every mapped patch
+NOR2           NOR2x1 RVT, LVT      3, 1         Base of every mapped patch
+AOI21, OAI21   x1 RVT               1 each       AND-OR and OR-AND forms
+AOI22, OAI22   x1 RVT               1 each       Multiplexer selects, wider AND-OR forms
+XOR2, XNOR2    x1 RVT               1 each       Parity and adder bits
+Hold delay     HB2xp67 RVT          1            About 22 ps at FF, for a hold fix
+Scan flop      SDFHx1 RVT           1            The design's flop (96% of its registers)
+Ties           TIELOx1, TIEHIx1     1 each       Every spare input on TIELO, TIEHI free
+=============  ===================  ===========  ==========================================
+
+Each island has 20 logic gates and one flop. Within 25 um of any point lie
+about three islands on average, so a fix of about 50 gates and two or three
+registers fits within the reach, and a unit the size of the IDFT has about
+eight islands (160 gates, 8 flops) within its own area and reach. A larger
+fix pays about 30 ps for each further 25 um.
+
+Handling
+~~~~~~~~
+
+Every spare input is tied to its island's TIELO net and every output is
+open. Spare gates and their tie nets carry dont_touch, so no repair step
+buffers, resizes or removes them, and the recovery ECO leaves them alone.
+The spare flops are left free, because the tree builder refuses a sink under
+dont_touch: each has its clock on ``core_clk`` and gets a leaf of the tree
+like any register, so a fix that uses one needs no new clock wiring, and its
+D, SE and SI are tied low, so it stays off the scan chains. A flop that a
+fix uses is therefore not scanned. The floorplan check and the scan-shift
+check count the spare flops apart from the chained ones.
+
 Vt use
 ------
 

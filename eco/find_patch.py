@@ -465,17 +465,26 @@ class Design:
         return result
 
 
-# Chance of a 1 in a word of patterns. Plain random patterns almost never
-# set a wide word to all zeros or all ones, so a changed test such as 'the
-# low 14 bits are zero and the flag is set' would look like the old logic
-# and its net would be reused. Every bit of one register or port word takes
-# the same chance in a pattern word, drawn anew for each word, so that such
-# tests are hit often while other words take other values.
-BIASES = (0.5, 0.5, 0.5, 0.1, 0.9, 0.02, 0.98, 0.005, 0.995)
+# Patterns for each register or port word. Plain random patterns almost
+# never set a wide field to all zeros or all ones, so a changed test such as
+# 'bits 13:0 are zero and bit 15 is set' would look like the old logic and
+# its net would be reused. Each register or
+# port word (the bits of one name without its index) takes in each pattern
+# one of four kinds: plain random bits; every bit with the same chance of a
+# 1, from BIASES; a field of neighbouring bits held at one value with the
+# other bits random, half of these fields from bit 0 up, as the low bits of
+# a rounded sum are, and their lengths spread evenly on a log scale; or a
+# power of two, either sign, plus a small random number.
+BIASES = (0.1, 0.9, 0.02, 0.98, 0.005, 0.995)
 
 
 def word_stem(name):
     return re.sub(r'\$.*$', '', re.sub(r'\[\d+\]', '', name))
+
+
+def bit_index(name):
+    found = re.findall(r'\[(\d+)\]', name)
+    return int(found[-1]) if found else 0
 
 
 def random_source(seed, words):
@@ -486,9 +495,27 @@ def random_source(seed, words):
         return np.random.Generator(np.random.PCG64(int.from_bytes(digest, 'little')))
 
     def values(name):
-        choice = stream('bias:' + word_stem(name)).integers(0, len(BIASES), size=words)
-        bias = np.array(BIASES)[choice][:, None]
-        bits = stream(name).random((words, 64)) < bias
+        plan = stream('kind:' + word_stem(name))
+        shape = (words, 64)
+        kind = plan.integers(0, 4, size=shape)
+        bias = np.array(BIASES)[plan.integers(0, len(BIASES), size=shape)]
+        low = np.where(plan.integers(0, 2, size=shape) == 0, 0, plan.integers(0, 48, size=shape))
+        high = low + np.floor(2.0 ** plan.uniform(0.0, 5.6, size=shape)).astype(int)
+        held = plan.integers(0, 2, size=shape)
+        power = plan.integers(0, 48, size=shape)
+        noise = np.floor(plan.uniform(0.0, 1.0, size=shape) * (power + 1)).astype(int)
+        negative = plan.integers(0, 2, size=shape) == 1
+        index = bit_index(name)
+        chance = np.where(kind == 1, bias, 0.5)
+        in_field = (kind == 2) & (low <= index) & (index < high)
+        chance = np.where(in_field, held.astype(float), chance)
+        # Kind 3: the word is 2**power or -2**power plus a random number
+        # below 2**noise, which reaches the edges of compares and clips
+        near = np.where(index < noise, 0.5,
+                        np.where(index < power, 0.0,
+                                 np.where(negative | (index == power), 1.0, 0.0)))
+        chance = np.where(kind == 3, near, chance)
+        bits = stream(name).random(shape) < chance
         return np.bitwise_or.reduce(np.where(bits, weights, np.uint64(0)), axis=1)
     return values
 
@@ -706,10 +733,12 @@ def main():
         if index in (0, 1):
             wires[index] = new.names[index]
             return wires[index]
-        # A net that simulates constant is never cut, because a rare function
-        # would then be taken for a tie
-        constant = not value.any() or not (~value).any()
-        if not constant:
+        # A net that is 1 (or 0) on fewer than one pattern in 64 is never
+        # cut: its signature says little, and a rare condition of the new
+        # logic, such as a rounding tie, would then be taken for an old net
+        # or a tie
+        rare = min(ones_in(value), ones_in(~value)) < words
+        if not rare:
             match = best.get(key(value))
             if match:
                 old_index = match[1]

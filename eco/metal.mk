@@ -7,17 +7,21 @@ METAL_ROUNDS ?= 6
 .PHONY: eco-metal
 
 # The patch search reuses old nets by simulation alone, so the patched
-# netlist is proved against the changed RTL before anything else is judged
+# netlist is simulated again against the changed one, with the spares in
+# it, and proved against the changed RTL before anything else is judged
 #
 # The proof runs in a sub-make that takes the changed design's sources and
 # synthesis folder. It gets a copy of the patched netlist that no rule
 # makes, because through the layout rules that sub-make would otherwise
-# rebuild the base layout from the changed netlist. In the copy, each spare
-# flop that took a new register carries that register's name, so that the
-# checker can pair it; names carry no function.
+# rebuild the base layout from the changed netlist.
 eco-metal: $(METAL_OUT)/eco.gds
 	@mkdir -p $(METAL_OUT)/proof
-	@python3 eco/rename_spares.py $(METAL_OUT)/eco.v $(METAL_OUT)/renames.txt $(METAL_OUT)/proof/eco.v
+	@cp $(METAL_OUT)/eco.v $(METAL_OUT)/proof/eco.v
+	@$(MAKE) --no-print-directory eco-patch PATCH_OLD=$(METAL_OUT)/proof/eco.v PATCH_OUT=$(METAL_OUT)/recheck \
+	  PATCH_OPTIONS=--keep-spares > $(METAL_OUT)/logs/recheck.log 2>&1 || { tail -n 20 $(METAL_OUT)/logs/recheck.log; exit 1; }
+	@grep -h '^compare' $(METAL_OUT)/recheck/find_patch.log
+	@grep -q '^compare: 0 changed, 0 new' $(METAL_OUT)/recheck/find_patch.log \
+	  || { echo "the patched netlist still differs from the changed one"; exit 1; }
 	@$(MAKE) --no-print-directory equiv-eco EQUIV_ECO_NETLIST=$(METAL_OUT)/proof/eco.v \
 	  DESIGN_JSON=$(TRIAL_SOURCE)/design.json SYNTH_DIR=$(TRIAL)/synth
 	@$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(METAL_OUT)/eco.def SPARE_REPORT_OPTIONS=--allow-used
@@ -29,21 +33,21 @@ eco-metal: $(METAL_OUT)/eco.gds
 # of its function. A function whose nearest free spare lies beyond the reach
 # of the spare plan is barred in the next round, so the mapping moves to
 # functions that the islands near the patch still hold. The last round takes
-# what it gets, and fails only where a spare lies beyond twice the reach.
+# what it gets, and fails only where a spare lies beyond three times the
+# reach, about 90 ps of wire at SS; sign-off then judges the timing.
 $(METAL_OUT)/assign.inputs: FORCE $(METAL_START).def $(TRIAL)/synth.done
 	$(call content_stamp,$@,eco/spare_assign.py eco/find_patch.py eco/patch.mk tools/eco/map.tcl tools/eco/map.mk flow/spare_plan.txt $(METAL_START).def $(PATCH_NEW),python3 --version; echo "rounds $(METAL_ROUNDS)")
 
 $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	@mkdir -p $(METAL_OUT)/logs
-	@rm -f $@ $(METAL_OUT)/edits_*.tcl
+	@rm -f $@ $(METAL_OUT)/edits_*.tcl $(METAL_OUT)/logs/assign_*.log $(METAL_OUT)/logs/patch_*
 	@reach=$$(awk '$$1 == "reach" {print $$2}' flow/spare_plan.txt); \
 	barred=""; best=""; \
 	for round in $$(seq 1 $(METAL_ROUNDS)); do \
 	  $(MAKE) --no-print-directory eco-patch PATCH_BARRED="$$barred" > $(METAL_OUT)/logs/patch_$$round.log 2>&1 \
 	    || { tail -n 20 $(METAL_OUT)/logs/patch_$$round.log; exit 1; }; \
 	  python3 eco/spare_assign.py --def $(METAL_START).def --patch $(PATCH_OUT) --reach $$reach --final \
-	    --edits $(METAL_OUT)/edits_$$round.tcl --renames $(METAL_OUT)/renames_$$round.txt \
-	    > $(METAL_OUT)/logs/assign_$$round.log; \
+	    --edits $(METAL_OUT)/edits_$$round.tcl > $(METAL_OUT)/logs/assign_$$round.log; \
 	  status=$$?; \
 	  cp $(PATCH_OUT)/patch_mapped.v $(METAL_OUT)/logs/patch_mapped_$$round.v; \
 	  detour=$$(sed -n 's/^largest detour: \([0-9.]*\).*/\1/p' $(METAL_OUT)/logs/assign_$$round.log); \
@@ -58,7 +62,6 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	[ -n "$$best" ] || { grep -h '^FAIL' $(METAL_OUT)/logs/assign_*.log; echo "no round placed the patch"; exit 1; }; \
 	echo "round $$best taken"; \
 	cp $(METAL_OUT)/logs/patch_mapped_$$best.v $(METAL_OUT)/patch_mapped.v; \
-	cp $(METAL_OUT)/renames_$$best.txt $(METAL_OUT)/renames.txt; \
 	cp $(METAL_OUT)/logs/assign_$$best.log $(METAL_OUT)/logs/assign.log; \
 	mv $(METAL_OUT)/edits_$$best.tcl $@
 

@@ -4,7 +4,7 @@
 PATCH_OLD ?= $(BUILD)/eco/recovered.v
 PATCH_NEW ?= $(BUILD)/eco_trial/synth/$(TOP).v
 PATCH_OUT ?= $(BUILD)/eco_trial/patch
-PATCH_PATTERNS ?= 2048
+PATCH_PATTERNS ?= 4096
 PATCH_OPTIONS ?=
 PATCH_LIBS := $(call kit_libs,SS,RVT LVT SLVT) $(MACRO_LIBS)
 YOSYS ?= yosys

@@ -56,7 +56,6 @@ def main():
     parser.add_argument("--patch", required=True, help="folder with patch_mapped.v and patch.json")
     parser.add_argument("--prefix", default="eco_trial")
     parser.add_argument("--edits", required=True)
-    parser.add_argument("--renames", help="file for the spare flops taken by new registers, with their RTL names")
     parser.add_argument("--reach", type=float, default=25.0)
     parser.add_argument("--final", action="store_true",
                         help="the last round: report short functions but take the result")
@@ -101,6 +100,7 @@ def main():
 
     # New registers go on spare flops nearest the registers that share their clock
     edits = []
+    renames = []
     spare_of = {}
     new_registers = {}
     for port, entry in record["outputs"].items():
@@ -119,6 +119,7 @@ def main():
         free["SDFHx1"].remove(spare)
         new_registers[entry["new_register"]] = spare
         edits.append(("connect", spare, "CLK", entry["clock"]["leaf_net"]))
+        renames.append(("rename", spare, "-", entry["new_register"]))
         edits.append(("connect", spare, "D", net_of.get(port, f"{args.prefix}_{port}")))
         spare_of[entry["new_register"]] = spare
     for port, entry in record["inputs"].items():
@@ -136,16 +137,25 @@ def main():
     for port, entry in record["outputs"].items():
         if "register" in entry and entry["register"] in places:
             loads.setdefault(port, []).append(places[entry["register"]])
+        elif "new_register" in entry and entry["new_register"] in new_registers:
+            loads.setdefault(port, []).append(places[new_registers[entry["new_register"]]])
     for rewire in record.get("rewires", []):
         if "port" in rewire and rewire["instance"] in places:
             loads.setdefault(rewire["port"], []).append(places[rewire["instance"]])
-        elif "new_register" in entry and entry["new_register"] in new_registers:
-            loads.setdefault(port, []).append(places[new_registers[entry["new_register"]]])
+
+    def distance(spare, point):
+        return abs(places[spare][0] - point[0]) + abs(places[spare][1] - point[1])
+
+    def gate_points(pins, position):
+        points = [position[wire] for pin, wire in pins.items() if pin != "Y" and wire in position]
+        return points + loads.get(pins.get("Y"), [])
+
+    def centre(points):
+        return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
     remaining = list(gates)
-    short = {}
-    distances = []
-    detours = []
-    assignment = []
+    order = []
+    choice = {}
     while remaining:
         ready = [gate for gate in remaining
                  if all(wire in placed_net for pin, wire in gate[2].items() if pin != "Y" and wire)]
@@ -155,31 +165,45 @@ def main():
             remaining.remove(gate)
             name, master, pins = gate
             function = MASTER.match(master).group(1)
-            points = [placed_net[wire] for pin, wire in pins.items() if pin != "Y" and wire in placed_net]
-            points += loads.get(pins.get("Y"), [])
+            points = gate_points(pins, placed_net)
             if not points:
                 problems.append(f"gate {name}: no placed neighbour")
                 continue
-            anchor = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            anchor = centre(points)
             candidates = free.get(function, [])
             if not candidates:
                 problems.append(f"gate {name}: no free spare {function}")
                 continue
-            spare = min(candidates, key=lambda s: abs(places[s][0] - anchor[0]) + abs(places[s][1] - anchor[1]))
+            spare = min(candidates, key=lambda s: distance(s, anchor))
             candidates.remove(spare)
-            reach = max(abs(places[spare][0] - p[0]) + abs(places[spare][1] - p[1]) for p in points)
-            detour = abs(places[spare][0] - anchor[0]) + abs(places[spare][1] - anchor[1])
-            distances.append(reach)
-            detours.append(detour)
-            overshoot = detour - args.reach
-            if overshoot > 0 and function not in BASE_FUNCTIONS:
-                short[function] = max(short.get(function, 0.0), overshoot)
-            assignment.append((name, master, spare, masters[spare], reach, detour))
+            choice[name] = spare
+            order.append(gate)
             if "Y" in pins:
                 placed_net[pins["Y"]] = places[spare]
-            for pin, wire in pins.items():
-                if wire:
-                    edits.append(("connect", spare, pin, net_of[wire]))
+
+    position = dict(placed_net)
+    for gate in order:
+        if "Y" in gate[2]:
+            position[gate[2]["Y"]] = places[choice[gate[0]]]
+    short = {}
+    distances = []
+    detours = []
+    assignment = []
+    for name, master, pins in order:
+        function = MASTER.match(master).group(1)
+        spare = choice[name]
+        points = gate_points(pins, position)
+        reach = max(distance(spare, p) for p in points)
+        detour = distance(spare, centre(points))
+        distances.append(reach)
+        detours.append(detour)
+        overshoot = detour - args.reach
+        if overshoot > 0 and function not in BASE_FUNCTIONS:
+            short[function] = max(short.get(function, 0.0), overshoot)
+        assignment.append((name, master, spare, masters[spare], reach, detour))
+        for pin, wire in pins.items():
+            if wire:
+                edits.append(("connect", spare, pin, net_of[wire]))
 
     def output_net(port):
         if port in assigns and assigns[port] in record["inputs"]:
@@ -204,6 +228,10 @@ def main():
         rewired.append((rewire["instance"], rewire["pin"], net))
 
     new_nets = sorted({edit[3] for edit in edits if edit[3] not in nets})
+    # A spare flop that takes a new register takes its name too, so that
+    # checks pair it with the register of the changed RTL. Names are no
+    # part of the masks.
+    edits += renames
     with open(args.edits, "w") as handle:
         handle.write("# Metal-only edits, written by eco/spare_assign.py\n")
         handle.write("set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n")
@@ -217,10 +245,6 @@ def main():
               f"{reach:6.1f} um to its farthest pin")
     for register, spare in new_registers.items():
         print(f"register {register} -> {spare} ({masters[spare]})")
-    if args.renames:
-        with open(args.renames, "w") as handle:
-            for register, spare in new_registers.items():
-                handle.write(f"{spare} {register}\n")
     for instance, pin, net in rewired:
         print(f"rewire {instance}/{pin} -> {net}")
     print(f"patch gates: {len(assignment)}, new registers: {len(new_registers)}, rewired pins: {len(rewired)}, "
@@ -231,7 +255,7 @@ def main():
     if distances:
         print(f"largest distance from a spare to a pin that it connects: {max(distances):.1f} um")
         print(f"largest detour: {max(detours):.1f} um")
-    if detours and max(detours) > 2 * args.reach and (args.final or not short):
+    if detours and max(detours) > 3 * args.reach and (args.final or not short):
         problems.append(f"a spare is {max(detours):.1f} um from where its gate belongs")
     for problem in problems:
         print(f"FAIL {problem}")

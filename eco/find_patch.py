@@ -561,6 +561,7 @@ def main():
     parser.add_argument('--patterns', type=int, default=2048)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--held-low', default='scan_en,test_mode')
+    parser.add_argument('--pairs', help='file of old instance names and the new register names that they stand for')
     parser.add_argument('--keep-spares', action='store_true',
                         help='simulate spare cells too, to check a netlist that a patch has been applied to')
     options = parser.parse_args()
@@ -576,6 +577,9 @@ def main():
     designs = {}
     for label, path in (('old', options.old), ('new', options.new)):
         netlist = Netlist(path, cells)
+        if label == 'old' and options.pairs:
+            names = dict(line.split() for line in open(options.pairs) if line.strip())
+            netlist.instances = [(kind, names.get(name, name), pins) for kind, name, pins in netlist.instances]
         designs[label] = Design(netlist, cells, values, words, held_low, options.keep_spares and label == 'old')
         design = designs[label]
         print(f'{label}: {len(design.instances)} cells, {len(design.registers)} registers, '

@@ -8,7 +8,8 @@ METAL_ROUNDS ?= 6
 
 # The patch search reuses old nets by simulation alone, so the patched
 # netlist is simulated again against the changed one, with the spares in
-# it, and proved against the changed RTL before anything else is judged
+# it and each spare flop taken for the register that it became, and proved
+# against the changed RTL before anything else is judged
 #
 # The proof runs in a sub-make that takes the changed design's sources and
 # synthesis folder. It gets a copy of the patched netlist that no rule
@@ -18,7 +19,7 @@ eco-metal: $(METAL_OUT)/eco.gds
 	@mkdir -p $(METAL_OUT)/proof
 	@cp $(METAL_OUT)/eco.v $(METAL_OUT)/proof/eco.v
 	@$(MAKE) --no-print-directory eco-patch PATCH_OLD=$(METAL_OUT)/proof/eco.v PATCH_OUT=$(METAL_OUT)/recheck \
-	  PATCH_OPTIONS=--keep-spares > $(METAL_OUT)/logs/recheck.log 2>&1 || { tail -n 20 $(METAL_OUT)/logs/recheck.log; exit 1; }
+	  PATCH_OPTIONS="--keep-spares --pairs $(METAL_OUT)/pairs.txt" > $(METAL_OUT)/logs/recheck.log 2>&1 || { tail -n 20 $(METAL_OUT)/logs/recheck.log; exit 1; }
 	@grep -h '^compare' $(METAL_OUT)/recheck/find_patch.log
 	@grep -q '^compare: 0 changed, 0 new' $(METAL_OUT)/recheck/find_patch.log \
 	  || { echo "the patched netlist still differs from the changed one"; exit 1; }
@@ -47,7 +48,8 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	  $(MAKE) --no-print-directory eco-patch PATCH_BARRED="$$barred" > $(METAL_OUT)/logs/patch_$$round.log 2>&1 \
 	    || { tail -n 20 $(METAL_OUT)/logs/patch_$$round.log; exit 1; }; \
 	  python3 eco/spare_assign.py --def $(METAL_START).def --patch $(PATCH_OUT) --reach $$reach --final \
-	    --edits $(METAL_OUT)/edits_$$round.tcl > $(METAL_OUT)/logs/assign_$$round.log; \
+	    --edits $(METAL_OUT)/edits_$$round.tcl --pairs $(METAL_OUT)/pairs_$$round.txt \
+	    > $(METAL_OUT)/logs/assign_$$round.log; \
 	  status=$$?; \
 	  cp $(PATCH_OUT)/patch_mapped.v $(METAL_OUT)/logs/patch_mapped_$$round.v; \
 	  detour=$$(sed -n 's/^largest detour: \([0-9.]*\).*/\1/p' $(METAL_OUT)/logs/assign_$$round.log); \
@@ -62,6 +64,7 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	[ -n "$$best" ] || { grep -h '^FAIL' $(METAL_OUT)/logs/assign_*.log; echo "no round placed the patch"; exit 1; }; \
 	echo "round $$best taken"; \
 	cp $(METAL_OUT)/logs/patch_mapped_$$best.v $(METAL_OUT)/patch_mapped.v; \
+	cp $(METAL_OUT)/pairs_$$best.txt $(METAL_OUT)/pairs.txt; \
 	cp $(METAL_OUT)/logs/assign_$$best.log $(METAL_OUT)/logs/assign.log; \
 	mv $(METAL_OUT)/edits_$$best.tcl $@
 

@@ -35,17 +35,12 @@ foreach name $eco_new_nets {
 # is lifted for each edit and put back on the spares afterwards.
 set touched [dict create]
 set spares_used [dict create]
-set renames {}
 global_route -start_incremental
 foreach edit $eco_edits {
   lassign $edit kind inst_name pin net_name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     error "ECO edit: no instance $inst_name"
-  }
-  if {$kind eq "rename"} {
-    lappend renames $inst $net_name
-    continue
   }
   set iterm [$inst findITerm $pin]
   set net [$block findNet $net_name]
@@ -67,9 +62,6 @@ foreach edit $eco_edits {
 }
 dict for {name held} $spares_used {
   [$block findInst $name] setDoNotTouch $held
-}
-foreach {inst name} $renames {
-  $inst rename $name
 }
 foreach net [dict values $touched] {
   if {[string match spare_*_tielo [$net getName]]} {

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--patch", required=True, help="folder with patch_mapped.v and patch.json")
     parser.add_argument("--prefix", default="eco_trial")
     parser.add_argument("--edits", required=True)
+    parser.add_argument("--pairs", help="file for the spare flops taken by new registers and the registers' names")
     parser.add_argument("--reach", type=float, default=25.0)
     parser.add_argument("--final", action="store_true",
                         help="the last round: report short functions but take the result")
@@ -100,7 +101,6 @@ def main():
 
     # New registers go on spare flops nearest the registers that share their clock
     edits = []
-    renames = []
     spare_of = {}
     new_registers = {}
     for port, entry in record["outputs"].items():
@@ -119,7 +119,6 @@ def main():
         free["SDFHx1"].remove(spare)
         new_registers[entry["new_register"]] = spare
         edits.append(("connect", spare, "CLK", entry["clock"]["leaf_net"]))
-        renames.append(("rename", spare, "-", entry["new_register"]))
         edits.append(("connect", spare, "D", net_of.get(port, f"{args.prefix}_{port}")))
         spare_of[entry["new_register"]] = spare
     for port, entry in record["inputs"].items():
@@ -228,10 +227,6 @@ def main():
         rewired.append((rewire["instance"], rewire["pin"], net))
 
     new_nets = sorted({edit[3] for edit in edits if edit[3] not in nets})
-    # A spare flop that takes a new register takes its name too, so that
-    # checks pair it with the register of the changed RTL. Names are no
-    # part of the masks.
-    edits += renames
     with open(args.edits, "w") as handle:
         handle.write("# Metal-only edits, written by eco/spare_assign.py\n")
         handle.write("set eco_new_nets {\n" + "".join(f"  {{{net}}}\n" for net in new_nets) + "}\n")
@@ -245,6 +240,9 @@ def main():
               f"{reach:6.1f} um to its farthest pin")
     for register, spare in new_registers.items():
         print(f"register {register} -> {spare} ({masters[spare]})")
+    if args.pairs:
+        with open(args.pairs, "w") as handle:
+            handle.writelines(f"{spare} {register}\n" for register, spare in new_registers.items())
     for instance, pin, net in rewired:
         print(f"rewire {instance}/{pin} -> {net}")
     print(f"patch gates: {len(assignment)}, new registers: {len(new_registers)}, rewired pins: {len(rewired)}, "

@@ -58,11 +58,13 @@ $(TRIAL)/synth.done: $(TRIAL_SOURCE)/design.json FORCE
 TRIAL_VIEW := $(TRIAL)/view
 TRIAL_BENCH := $(TRIAL)/bench
 
-eco-trial-bench: $(TRIAL)/cases.done
+$(TRIAL_VIEW)/tests: $(TRIAL)/cases.done
 	rm -rf $(TRIAL_VIEW)
 	mkdir -p $(TRIAL_VIEW)
 	for entry in $(filter-out tests,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(TRIAL_VIEW)/$$entry; done
 	ln -s $(abspath $(TRIAL_SOURCE))/tests $(TRIAL_VIEW)/tests
+
+eco-trial-bench: $(TRIAL_VIEW)/tests
 	cd $(TRIAL_VIEW) && signoff run eco/trial/bench.toml --only design,bench --out $(TRIAL_BENCH)
 	@runs=0; \
 	for log in $(TRIAL_BENCH)/bench/run.*.log; do \
@@ -90,3 +92,15 @@ eco-trial-ties: $(TRIAL_SOURCE)/design.json
 	$(TRIAL_TIES)/obj/Vidft12_tb +cases=$(TRIAL_TIES)/cases +seed=96 > $(TRIAL_TIES)/run.log 2>&1 \
 	  || { grep -m 10 ERROR $(TRIAL_TIES)/run.log; tail -n 3 $(TRIAL_TIES)/run.log; exit 1; }
 	@grep -h "bit-exact" $(TRIAL_TIES)/run.log
+
+# Sign-off of the metal-only ECO
+# It runs in the view, so that the bench and the workload of the power
+# check read the trial's cases. Coverage and mutants judge the testbench on
+# the RTL and are left to the release; lock, rebuilt, levels, faults and
+# record have nothing to judge in a trial.
+TRIAL_CHECKS := design,bench,gatesim,logic,timing,layout,decks,goals
+
+.PHONY: eco-trial-signoff
+
+eco-trial-signoff: $(TRIAL_VIEW)/tests
+	cd $(TRIAL_VIEW) && signoff run signoff/lomnica_pucch_eco_trial.toml --only $(TRIAL_CHECKS) --out $(abspath $(TRIAL))/signoff

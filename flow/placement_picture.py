@@ -35,12 +35,14 @@ RESET_SYNCHRONIZERS = ("u_core_reset", "u_ring_reset")
 
 # Cells drawn without a unit colour
 CLOCK_TREE = re.compile(r"clkbuf_|clkload|ram_clock_buffer_")
+SPARES = re.compile(r"spare_\d+_")
 BUFFERS = re.compile(r"hold\d|rebuffer\d|load_slew\d|input\d|output\d|split\d"
                      r"|scan_en_tree_|test_mode_tree_|scan_out_buffer_")
 NEUTRAL = [
     ("clock", "clock tree buffers", 0x505050),
     ("buffer", "hold and repair buffers", 0xA0A0A0),
     ("none", "no unit found", 0xD8D8D8),
+    ("spare", "spare cell islands (drawn 1 um larger)", 0xE000E0),
 ]
 
 # Pin groups, first match wins
@@ -217,7 +219,7 @@ def attribute_units(cells, nets):
             fail(f"cell {name} belongs to {top}, which has no colour")
 
     # Clock tree cells would tie every flop of a leaf together
-    voting = [kind != "clock" for _, kind in cells]
+    voting = [kind not in ("clock", "spare") for _, kind in cells]
     neighbours = [[] for _ in cells]
     for members in nets:
         members = [index[name] for name in members if name in index and voting[index[name]]]
@@ -378,6 +380,8 @@ def main():
             continue
         if CLOCK_TREE.match(name):
             kind = "clock"
+        elif SPARES.match(name):
+            kind = "spare"
         elif BUFFERS.match(name):
             kind = "buffer"
         else:
@@ -424,6 +428,8 @@ def main():
     for (name, kind), value, box in zip(cells, unit, boxes):
         key = value or "none" if kind == "logic" else kind
         drawn[key] += 1
+        if kind == "spare":
+            box = box.enlarged(um(1), um(1))
         cell_layers[key].insert(box)
 
     # RAMs

@@ -135,11 +135,7 @@ def main():
         if mix != wanted:
             missing = wanted - mix
             extra = mix - wanted
-            if args.allow_used and not extra:
-                # A fix may rename a spare flop after the register it became
-                used += [f"{master} of island {index:02d} renamed or gone" for master in missing.elements()]
-            else:
-                island_faults.append(f"mix differs (missing {dict(missing)}, extra {dict(extra)})")
+            island_faults.append(f"mix differs (missing {dict(missing)}, extra {dict(extra)})")
         for name, master, x, y, orient in cells:
             width, height = sizes[master]
             corners = [(x, y), (x + width, y), (x, y + height), (x + width, y + height)]
@@ -162,7 +158,7 @@ def main():
         xs = [cell[2] for cell in cells] + [cell[2] + sizes[cell[1]][0] for cell in cells]
         ys = [cell[3] for cell in cells] + [cell[3] + sizes[cell[1]][1] for cell in cells]
         centre = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-        in_use = any(entry.startswith(f"spare_{index:02d}_") or f"island {index:02d} " in entry for entry in used)
+        in_use = any(entry.startswith(f"spare_{index:02d}_") for entry in used)
         if not island_faults and not in_use:
             complete[index] = centre
         faults += [f"island {index:02d}: {text}" for text in island_faults]

@@ -70,8 +70,8 @@ installation. The hand-off copies (``func.sdc`` and ``shift.sdc``) name the
 register whose clock pin is nearest that mean at all three corners, and give
 it as ``-reference_pin`` of every port delay, so they read in a plain
 OpenSTA or OpenROAD session with the kit's Liberty, the netlist and the
-SPEF. On the layout of release 1.1 the mean ``core_clk`` arrival is
-248.1 ps at SS and 153.0 ps at FF.
+SPEF. On the layout of release 1.2 the mean ``core_clk`` arrival is
+259.0 ps at SS and 161.8 ps at FF.
 
 The kit's Liberty gives the clock gate (``ICGx*``) its clock arcs only under
 ``when`` conditions, and OpenSTA passes no rising edge through a gate whose
@@ -146,7 +146,7 @@ worked example, and ``make eco-metal`` runs all of it:
    and each new register on the nearest spare flop, with its clock moved
    to a leaf net of the clock gate that its neighbours use. If a function
    runs short near the patch, it is barred and the patch is mapped again,
-   up to six rounds. A gate more than 50 um from the centre of its pins
+   up to six rounds. A gate more than 75 um from the centre of its pins
    stops the flow (``build/eco_trial/layout/logs/assign.log``).
 5. The layout step rewires the spares and the changed registers on
    ``build/eco/recovered.odb``, removes the wires of the touched nets only,

@@ -258,18 +258,19 @@ final layout:
 ===========  ======  =======  ==========  ==========  =======  ============================
 Clock        Corner  Sinks    Mean (ps)   Max (ps)    Skew     RAM pins from register mean
 ===========  ======  =======  ==========  ==========  =======  ============================
-core_clk     SS      12,910   248.1       287.9       54.3     -30.7 to -12.8 ps
-core_clk     FF      12,910   153.0       174.6       32.3     -16.8 to -6.1 ps
-ring_clk     SS      262      92.1        92.9        1.5      --
-ring_clk     FF      262      56.4        57.3        1.8      --
+core_clk     SS      12,962   259.0       280.6       37.5     -24.1 to +5.4 ps
+core_clk     FF      12,962   161.8       174.8       23.6     -11.8 to -0.7 ps
+ring_clk     SS      262      92.3        93.1        1.7      --
+ring_clk     FF      262      56.6        57.7        2.3      --
 ===========  ======  =======  ==========  ==========  =======  ============================
 
 The core_clk figures are from ``make tree-report`` on the closed layout of
-release 1.1, on OpenROAD's extraction, and the ring_clk figures from the
-ECO stage's clock report. Registers sit 5 to 7 buffer levels below the
-port. The tree's mean latency is above the 200 ps that was aimed at: an
-SLVT tree reached 219 ps but added 0.17 mW of leakage at SS, and was not
-taken (``runs/r11_tree_hold.rst``).
+release 1.2, on OpenROAD's extraction, and the ring_clk figures from the
+ECO stage's clock report. The 12,962 core_clk sinks include the 52 spare
+flops. Registers sit 5 to 7 buffer levels below the port. The tree's mean
+latency is above the 200 ps that was aimed at: an SLVT tree reached 219 ps
+on release 1.1 but added 0.17 mW of leakage at SS, and was not taken
+(``runs/r11_tree_hold.rst``).
 
 The core clock enters at the middle of the west edge and is built as a
 balanced tree over both legs. Every unit has a clock gate with a test
@@ -373,8 +374,7 @@ needs it, and stays at or below 35% of cells at every stage. After closure a
 leakage-recovery ECO on the closed database moves cells to RVT until at
 least 30% of cells are RVT, with setup and hold still met at both corners.
 
-On the signed-off layout of release 1.1 the closed design has 75.1% RVT,
-20.0% LVT and 4.8% SLVT of its 55,230 cells. The recovery ECO moves 5,907
-cells by slack, to 83.1% RVT, 16.0% LVT and 0.9% SLVT, with setup at
-+15.7 ps and hold unchanged, and the hand-off views are written from that
-database.
+On the signed-off layout of release 1.2 the closed design has 75.5% RVT,
+19.8% LVT and 4.8% SLVT of its cells. The recovery ECO moves 5,658 cells
+by slack, to 82.3% RVT, 17.2% LVT and 0.5% SLVT, with setup at +15.3 ps
+and hold unchanged, and the hand-off views are written from that database.

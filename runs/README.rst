@@ -29,6 +29,10 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 11     a7cf2e3    tree and hold trials    +33.7      0           +2.1         --        --     --        `r11_tree_hold <r11_tree_hold.rst>`_ (flow)
 12     a7cf2e3    whole sign-off, record  +33.7      0           +2.1         11         0      9,159     `r12_release_1_1 <r12_release_1_1.rst>`_
 13     dfde78d    release 1.1, clean      +33.7      0           +2.1         11         0      9,159     `r13_release_1_1 <r13_release_1_1.rst>`_
+14     b753978    spare islands, placed   +37.3      0           --           --        --     --        `r14_spares <r14_spares.rst>`_ (flow)
+15     2a09750    metal-only ECO trial    +15.3      0           +2.9         --         0      9,409     `r15_metal_eco_trial <r15_metal_eco_trial.rst>`_
+16     5a55182    whole sign-off, record  +36.9      0           +2.9         12         0      9,409     `r16_release_1_2 <r16_release_1_2.rst>`_
+17     06c5672    release 1.2, clean      +36.9      0           +2.9         12         0      9,409     `r17_release_1_2 <r17_release_1_2.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -40,9 +44,13 @@ capacity after its last pass. In runs 5 and 6 all 19 such edges still had
 free tracks, and detailed routing finished with no violation. It was not
 kept for runs 3 and 4.
 
-``layout.png`` is the placement of the release 1.1 layout, drawn by
+Run 14's slack is the placement stage's own (ideal clocks), and run 15's
+is the trial's sign-off on the patched recovered layout.
+
+``layout.png`` is the placement of the release 1.2 layout, drawn by
 ``flow/placement_picture.py`` (``make placement-picture``), and
 ``layout_routed.png`` the routed layout, drawn by ``flow/picture.tcl``
-(``make picture``), both from run 13. ``signoff_closed.txt`` and
-``signoff_recovered.txt`` are excerpts of run 13, and ``signoff.csv`` holds
-the figures of run 12, written by the sign-off command's ``--record``.
+(``make picture``), both from run 17. ``signoff_closed.txt``,
+``signoff_recovered.txt`` and ``signoff_eco_trial.txt`` are excerpts of
+runs 17 and 15, and ``signoff.csv`` holds the figures of run 16, written by
+the sign-off command's ``--record``.

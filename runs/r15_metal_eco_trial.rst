@@ -128,10 +128,16 @@ more away. The plan was not changed again, because the worst detour costs
 no slack on this change; a later base should hold more NAND2 and NOR2 an
 island where the lower leg is dense.
 
-The equivalence checker of the project (``make equiv-eco``) did not decide
-the patched netlist against the trial RTL: it found no pairing for the
-eight changed output registers and stopped with exit 2 (INCONCLUSIVE) on
-earlier forms of the patch. @EQUIV@
+The equivalence checker of the project (``make equiv-eco``, the last step
+of ``make eco-metal``) did not decide the patched netlist against the trial
+RTL: it left the next states of the eight changed output registers
+undecided when its search ran out, and ended with exit 2, so
+``make eco-metal`` fails there. This stays a listed miss of the trial. The
+proof of the patch rests instead on two steps that did decide: sign-off's
+``equiv`` proves the patched netlist equal to the trial's synthesized
+netlist register by register, and the equivalence checker proves that
+netlist equal to the trial RTL (``make equiv`` with the trial's sources,
+exit 0).
 
 The flow's own simulation of the patch on random patterns missed rare
 changes twice (items 3 and 5), and only the sign-off equivalence check

@@ -68,4 +68,22 @@ the registers behind a gate untimed in shift mode (run 9).
 DRC over further windows
 ------------------------
 
-@DRC@
+The whole run drew 94 windows. Six more draws were run on the same layout
+with ``--only drc`` and seeds 101 to 606 (``flow/drc_windows.py`` counts
+the windows):
+
+==========  =======  ===========  ==================  ==============
+Draw        Windows  New windows  Beyond stock rules  Stock markers
+==========  =======  ===========  ==================  ==============
+run 17      94       94           0                   64,235
+seed 101    94       57           0                   63,606
+seed 202    94       24           0                   64,445
+seed 303    94       22           0                   61,014
+seed 404    94       23           0                   62,887
+seed 505    94       11           0                   63,413
+seed 606    94       4            0                   63,375
+==========  =======  ===========  ==================  ==============
+
+235 different windows of the 468 were drawn, and none had a marker beyond
+the rules that stock blocks break too. The other windows of this layout
+were not checked.

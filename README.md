@@ -57,7 +57,7 @@ estimates.
 | RVT at least 30% after recovery | 82.3% (75.5% before) | run 17, `make recover` | met |
 | Setup and hold met after recovery at both corners, no new violations | setup +15.3 ps at SS, hold +17.8 ps at SS and +2.9 ps at FF; SIGNOFF PASS with the closed database frozen | run 17 (`runs/signoff_recovered.txt`) | met |
 | Spare cells (release 1.2): about 2% of the placed cells, in islands on a regular grid over both legs, every logic cell within about 25 um of a complete island | 1,248 cells (2.2% of 57,193), 52 islands of 24 on a staggered 30.24 x 25.92 um grid, none in a RAM halo or the notch; largest distance 23.7 um | `make spare-report`, run 17 | met |
-| Metal-only ECO flow tried before release (release 1.2) | a change of the IDFT's rounding (38 gates, 2 registers) made on 40 spares in metal and vias: every check that the trial's sign-off ran passed (26), with base layers, pins and outline frozen and setup and hold unchanged at +15.3 ps and +2.9 ps; coverage, mutants and project checks left out with their reasons | run 15, `make eco-metal`, `make eco-trial-signoff` | met (trial) |
+| Metal-only ECO flow tried before release (release 1.2) | a change of the IDFT's rounding (38 gates, 2 registers) made on 40 spares in metal and vias: every check that the trial's sign-off ran passed (26), with base layers, pins and outline frozen and setup and hold unchanged at +15.3 ps and +2.9 ps; coverage, mutants and project checks left out with their reasons; the equivalence checker's own proof of the patched netlist did not decide (a listed miss) | run 15, `make eco-metal`, `make eco-trial-signoff` | met by sign-off; own proof open |
 | Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
 | Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
 | Power at the workload (TT) and clock share | 54.45 mW closed, 54.33 mW recovered; clock 3.03 mW (54.13, 54.03 and 2.85 mW in release 1.1) | run 17, power | reported |
@@ -66,7 +66,7 @@ estimates.
 | Bit-exact against the model | every output beat of 12 runs | run 17, bench and gatesim | met |
 | Coverage 90% lines and branches | 99.9% lines, 99.7% branches | run 17, coverage | met |
 | Mutants 85% of 30, 70% of 20 in control | 96.7%, 95% | run 17, mutants | met |
-| DRC and LVS | No marker beyond the rules that stock blocks break, in the windows drawn (see run 17's record for their number); the other windows were not checked. LVS clean (metal and vias traced to the cells' pins, no devices) | run 17, drc and lvs | met in the windows drawn |
+| DRC and LVS | No marker beyond the rules that stock blocks break, in the windows drawn: 235 of the die's 468 on the layout of release 1.2 (run 17 and six more draws); the other windows were not checked. LVS clean (metal and vias traced to the cells' pins, no devices) | run 17, drc and lvs; draws in `runs/r17_release_1_2.rst` | met in the windows drawn |
 | Equivalence of the routed netlist with the RTL | Proved against the RTL by the equivalence checker with scan held off, for the closed and the recovered netlists (`make equiv-layout`). Sign-off's `equiv` proves the final netlist equal to the synthesized one; its `rtl` proves all but 917 of 40,683 compare points against the RTL and leaves those (the apply accumulators) to 20,000 random cycles | run 17, own checks; run 17, equiv and rtl | met |
 
 The design is larger than the plan's estimate of 50,000 cells. `ISSUE_CYCLES`
@@ -107,8 +107,11 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   biased random patterns, which missed two rare changes of the trial before
   the patterns were widened, one of them found only by sign-off's `equiv`
   check. The flow simulates the patched netlist again and runs the
-  equivalence checker on it, which did not decide the trial (run 15), so
-  sign-off's `equiv` is what proves a patch.
+  equivalence checker on it, which did not decide the trial's eight output
+  registers (exit 2), so `make eco-metal` ends in a failure there (run 15).
+  The trial's proof rests on sign-off's `equiv` against the trial's
+  synthesized netlist and the equivalence checker's proof of that netlist
+  against the trial RTL.
 - The trial's patch needed 19 NAND2 near the IDFT, where the islands hold
   four each, and its farthest gate sits 52.6 um from where it belongs. The
   change met timing with no slack lost, but a larger fix there would reach

@@ -153,12 +153,16 @@ worked example, and ``make eco-metal`` runs all of it:
    routes them again and writes ``build/eco_trial/layout/eco.{odb,def,v}``
    with a timing report on the router's extraction. The GDS is streamed as
    for the release.
-6. The equivalence checker proves ``eco.v`` against the changed RTL
-   (``make equiv-eco``), since the patch search matches nets by simulation
-   alone.
-7. ``signoff run signoff/lomnica_pucch_eco_trial.toml`` judges the result,
-   with the frozen check holding cells, places, fill, pins and outline to
-   the released layout.
+6. The patched netlist is simulated again against the changed netlist,
+   with the spares in it, and the equivalence checker is run on it against
+   the changed RTL (``make equiv-eco``), since the patch search matches
+   nets by simulation alone. On the trial that proof did not decide, and
+   the proof rests on step 7 with ``make equiv`` of the changed netlist.
+7. ``make eco-trial-signoff`` runs ``signoff/lomnica_pucch_eco_trial.toml``
+   in a view of the project whose test cases are the changed copy's. Its
+   frozen check holds cells, places, fill, pins and outline to the released
+   layout, and its ``equiv`` check proves the patched netlist against the
+   changed synthesized one.
 
 To use the flow for a real fix, replace the trial's patches, keep the
 trial's sign-off configuration as a model for the fix's own, and give the

@@ -58,8 +58,9 @@ Command                     What it does
                             cases, and fails unless every one ends in BENCH PASS
 ``make eco-trial-ties``     Runs the IDFT's unit testbench on the trial RTL with vectors
                             full of rounding ties
-``make eco-metal``          Makes the change on the spares of the released layout, proves
-                            the patched netlist against the trial RTL and reports timing
+``make eco-metal``          Makes the change on the spares of the released layout, checks
+                            the patched netlist against the trial's and reports timing
+``make eco-trial-signoff``  Runs the trial's sign-off configuration in the view below
 ==========================  ===============================================================
 
 The testbench opens ``tests/cases`` below the folder that the sign-off command

@@ -25,10 +25,12 @@ can be made in metal and vias alone: every logic cell lies within 23.7 um
 of an island (`make spare-report`). A metal-only ECO flow was tried on them
 with a trial change of the IDFT's rounding that stays out of the release:
 38 gates and two registers on 40 spares passed every check that its own
-sign-off configuration ran (run 15). The RTL (frozen since commit 341391d), the outline and the
-testbench are those of release 1.1 (commit dfde78d, run 13), whose figures
-stand in `runs/r13_release_1_1.rst`. Nothing is pending. What is open is
-listed under known weaknesses below.
+sign-off configuration ran, while the equivalence checker's own proof of
+the patched netlist did not decide (run 15). The RTL (frozen since commit
+341391d), the outline and the testbench are those of release 1.1 (commit
+dfde78d, run 13), whose figures stand in `runs/r13_release_1_1.rst`. Later
+commits change only the trial flow, the records and the documents. Nothing
+is pending. What is open is listed under known weaknesses below.
 
 ## Targets and results
 

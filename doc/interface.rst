@@ -136,8 +136,12 @@ Output stream
 
 A PRB gives 120 beats, beat ``n = 12 d + t`` for data symbol ``d`` and time
 sample ``t`` after de-precoding. ``out_tuser`` carries ``sop`` on beat 0, the
-PRB's sequence number, ``symbol`` = ``d`` and ``sample`` = ``t``, and
-``out_tlast`` is set on beat 119. PRBs leave in the order in which they
+PRB's sequence number, ``symbol`` and ``sample`` = ``t``, and ``out_tlast``
+is set on beat 119. From release 1.3, ``symbol`` is the OFDM symbol number
+of data symbol ``d`` within the slot (the second row of the PRB layout
+table, so 0, 2, 3, 4, 6, 7, 9, 10, 11, 13), because the UCI decoder de-maps
+by OFDM symbol. Release 1.2 carries ``d`` itself (0 to 9). Beat order,
+``sample``, ``seq``, ``sop`` and ``out_tlast`` are the same in both. PRBs leave in the order in which they
 started. An inactive user's field is zero. ``out_tvalid`` and the data are
 registered, and the block holds both while ``out_tready`` is low. There is no
 bound on how long ``out_tready`` may stay low. The block then stops taking
@@ -157,7 +161,8 @@ Header bits  Field
 ===========  =======================================================
 [31:30]      Command: 01 write, 10 read, 11 response, 00 reserved
 [29:28]      Node address, compared with ``ring_node_id``
-[27:8]       Reserved, passed on unchanged
+[27]         Broadcast, on a write only (release 1.3). Reserved otherwise
+[26:8]       Reserved, passed on unchanged
 [7:0]        Register address
 ===========  =======================================================
 
@@ -170,6 +175,39 @@ For a write that is the written value as the register holds it, with
 read-only and reserved bits as they read. Responses, reserved commands and
 frames for other nodes pass on unchanged. An address that holds no register
 reads as zero and ignores writes.
+
+Release 1.3 adds broadcast writes. A write frame with header bit 27 set is
+taken by every ring stop, whatever its node address, and passed on with
+header and data word as received. So one frame sets a register in all four
+instances, and it returns to the ring controller unchanged. A broadcast
+write to ``STATUS`` or to an address that holds no register changes
+nothing. A broadcast is never answered in place, even at the stop whose
+``ring_node_id`` equals the node address. Bit 27 of a read, a response or a
+reserved command keeps its old meaning (reserved, passed on unchanged, and
+for a read ignored in the decode). A register written by broadcast reaches
+the core exactly as after a write to its own node.
+
+In release 1.2 bit 27 is reserved on every command. A write with bit 27 set
+is then an ordinary write for the addressed node, answered in place, and
+the other stops pass it on.
+
+=================================  ==========================================  ==========================================
+Frame at a stop                    Release 1.2                                 Release 1.3
+=================================  ==========================================  ==========================================
+Write, bit 27 clear, own node      Written, answered in place                  Same
+Write, bit 27 clear, other node    Passed on                                   Same
+Write, bit 27 set, own node        Written, answered in place                  Written, passed on unchanged
+Write, bit 27 set, other node      Passed on                                   Written, passed on unchanged
+Read, bit 27 set or clear          Own node: answered; other: passed on        Same
+Response or reserved command       Passed on                                   Same
+=================================  ==========================================  ==========================================
+
+A ring controller broadcasts a setting as one write frame with bit 27 set
+and any node address, and can take the frame's return, unchanged, as the
+sign that every stop has seen it. To confirm the value it reads the
+register back from each node. For example, the frame ``0x48000000``,
+``0x00000003`` (write, node 0, broadcast, address 0x00) leaves
+``CFG_USERS`` at ``0x3`` in all four instances and returns as sent.
 
 ``ring_i_ready`` is low while the ring logic is in reset and high otherwise
 while the stop's input buffer has room. ``ring_o_valid`` is low while the
@@ -251,6 +289,10 @@ Stream beat against two full buffers            ``tready`` stays low on the ``so
 Halves with different sequence numbers          The one behind is dropped and counted (see Pairing)
 Core reset against a PRB in flight              The PRB is lost, with no partial output after the reset
 Ring reset against a frame in the stop          The frame is lost, the core keeps its copy
+Broadcast write against a PRB start             As a write to the node: each instance's PRB uses the old or the new value, never a mix. Instances may differ for PRBs that start within 64 ``ring_clk`` cycles of the write
+Broadcast write during a ring reset             The stop in reset loses the frame, so it and the stops after it keep their values. The stops that took it before keep the new value
+Broadcast write during a core reset             The ring register takes it. The core's copy after the reset is the ring's, so it gets the new value
+Broadcast write whose node address matches      Taken as a broadcast: written and passed on unchanged, no response
 Reset of either domain during a crossing        The handshake recovers, and the next copy arrives complete
 ==============================================  ===================================================================
 

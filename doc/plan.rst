@@ -378,3 +378,64 @@ On the signed-off layout of release 1.2 the closed design has 75.5% RVT,
 19.8% LVT and 4.8% SLVT of its cells. The recovery ECO moves 5,658 cells
 by slack, to 82.3% RVT, 17.2% LVT and 0.5% SLVT, with setup at +15.3 ps
 and hold unchanged, and the hand-off views are written from that database.
+
+Release 1.3 changes
+-------------------
+
+Release 1.3 keeps the base layers of release 1.2 and changes two behaviours
+in metal and vias only. The interface document gives both as seen at the
+ports. The released RTL, testbench and layouts stay as they are, so make
+still rebuilds release 1.2. The changes to RTL, testbench and model are
+patches under ``eco/r13/`` that make applies to a copy.
+
+Symbol number on the output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer builds each beat's sideband from the IDFT's symbol and sample
+counts. In release 1.3 a 4-bit table turns the data symbol index ``d`` into
+the OFDM symbol number of the PRB layout table before the field enters the
+framer's two entries, so both ``out_tuser`` and the held second entry carry
+it. ``sop`` and ``out_tlast`` are still computed from ``d`` and the sample
+count, and the beat order does not change. The table is ten constant
+entries, so it is a few gates in front of eight registers (the symbol field
+of the main and of the second entry) and needs no new register.
+
+Broadcast write
+~~~~~~~~~~~~~~~
+
+The ring stop decodes a header in the cycle it leaves the input buffer and
+keeps what it needs for the data word in registers (``hit``, ``hit_write``
+and ``hit_addr``). Release 1.3 adds one such register on ``ring_clk``,
+``broadcast``, set by a header whose command is write and whose bit 27 is
+set. A broadcast header no longer counts as a hit for this node, so it is
+passed on unchanged and its data word is not replaced. The register write
+is enabled by ``hit`` with ``hit_write`` as before, or by ``broadcast``, and
+writes the same addresses with the same data bits, so ``STATUS`` and empty
+addresses ignore it. Reads, responses and reserved commands decode as in
+release 1.2. The crossings to the core are untouched, so a broadcast value
+reaches the core through the next settings copy.
+
+In metal
+~~~~~~~~
+
+Both changes sit in small units near the block's edges: the framer next
+to the output pins on the south edge and the ring stop next to the ring pins
+on the west edge. About 20 gates and the one new register are expected.
+The new register goes on a spare flop, whose clock pin is moved in metal
+from its ``core_clk`` leaf onto a nearby ``ring_clk`` net, and which joins
+the ``ring_clk`` chain (chain 7) in metal, with its SI and SE rewired and
+the next flop's SI moved onto its output, so full scan holds and chain 7
+grows by one flop. The new routes use M1 to M5, and M6 and above stay as in
+release 1.2 (the release's sign-off holds them as ``frozen`` layers).
+
+Tests
+~~~~~
+
+The testbench patch checks the symbol field of every output beat against
+the table, and drives broadcast writes of both ``CFG`` registers under every
+value of the node address, reads them back through the ring, and checks
+their effect on the next PRB's output. It also checks that a broadcast
+frame returns unchanged, that broadcasts to ``STATUS`` and to an empty
+address change nothing, and that bit 27 on a read keeps the read's old
+behaviour. The model computes samples only and carries neither the sideband
+nor the ring, so its outputs do not change and it has no patch.

@@ -78,3 +78,106 @@ asserted. Sign-off's ``sdc``
 and ``constrained`` checks of run 6 time both new ports against the ring's
 4 ns budget, and its ``structure`` check found neither port unread or
 undriven.
+
+Release 1.3 review
+------------------
+
+For release 1.3 we read the interface document, the plan's release 1.3
+section, the integration notes, the frozen RTL that the change patches
+(``rtl/ring_node.sv``, ``rtl/out_framer.sv``, ``rtl/cfg_sync.sv`` and
+``rtl/lomnica_pucch.sv``), the locked testbench with its run table, and the
+ECO flow's spare assignment, routing setup and floorplan check. The review
+was made by reading, before the RTL patch existed, so each fix is a change
+we recommend to the documents, the plan or the patch, and each test is
+described by what the bench must do until it gets a run name. Two findings
+are serious, the meaning that release 1.3 gives to a header bit that
+release 1.2 left free (C1), and the outcome of a broadcast that meets a
+ring reset (C2).
+
+====  ========  ===============================================================  ===========================================================  ==========================================
+ID    Severity  Failing case                                                     Fix                                                          Covered by
+====  ========  ===============================================================  ===========================================================  ==========================================
+C1    serious   Release 1.2 left header bits [27:8] free and returned them in    Add to Register ring "Bit 27 must be clear on every write    On one instance, write ``CFG_NOISE_FLOOR``
+                the response, and the locked testbench fills them at random. A   meant for one node, and bits [26:8] should be sent as zero.  to this node with bits [26:8] all set and
+                controller that sends a tag or any other value there now turns   A controller built for release 1.2 that puts other values    bit 27 clear and expect a response with
+                some of its writes into broadcasts. For example ``0x58000001``   there must be changed before it drives a release 1.3 ring."  the value. Send the same frame with bit 27
+                (write of ``CFG_NOISE_FLOOR`` for node 1, bit 27 set) writes     The same sentence goes into the ring section of the          set under every node address and expect it
+                all four instances and comes back as a write, not as a           integration notes.                                           back unchanged and the value read back.
+                response.
+C2    serious   The ring-reset row gives one outcome, but the stop in reset      Replace the row with "A frame held upstream while the stop   On four instances in a ring, a broadcast
+                loses only the beats inside it. A broadcast held upstream while  is in reset passes after the release and is taken by this    of ``CFG_NOISE_FLOOR`` offered while
+                ``ring_i_ready`` is low is taken after the release by this stop  stop and those after it. A frame inside the stop is lost,    instance 1's ring reset is low, expect the
+                and all after it. A stop that had already written the value      the stop returns to its reset values, and the stops after    new value at all four nodes. Both beats
+                returns to its reset values. A reset between header and data     it keep their old values. A reset between a frame's header   inside instance 1 at the reset, expect
+                word (header ``0x48000001`` already at stop 2, data word in      and data word leaves stops a beat out of step, and only a    node 0 new, node 1 at reset values, nodes
+                stop 1's input buffer) leaves stops 2 and 3 a beat out of step.  ring reset of all four instances puts them back." Add under  2 and 3 old, and no return. A frame cut
+                They take the next header, say ``0xA0000000`` of a read for      Clock domains "The ring of one instance is reset only while  between its beats, then a ring reset of
+                node 2, as the broadcast's data and write it into                the ring is empty. The controller stops sending, waits for   all four, expect every later frame
+                ``CFG_NOISE_FLOOR``, and from then on they decode data words as  every frame to return, and sends again after the release."   answered correctly.
+                headers. Any later data word with bits [31:30] = 01 and bit 27   A framing mark in the RTL would need new base layers, so
+                set is then a broadcast at those stops. If the data word was     the rule stays in the document.
+                still upstream, the reset stop itself goes out of step.
+C3    minor     The core-reset row says the core gets the new value after the    Change the row to "The ring register takes it. The core's    Broadcast ``CFG_USERS`` = 0x3 in the last
+                reset. The settings request stays high through a core reset, so  first copy after the reset may still hold the old value,     ``ring_clk`` cycle before ``core_rst_n``
+                the first copy the core takes after the release is the bus       and a PRB that starts more than 64 ``ring_clk`` cycles       rises, the next PRB's RE half completed 64
+                loaded before the broadcast, and the new value comes one         after the write uses the new one." Under Clock domains,      ``ring_clk`` cycles after the frame's
+                handshake later. No PRB can start that early after a core        write "once a transfer that began after the last write has   return. Expect users 2 and 3 zero in its
+                reset, but the row promises more than the Registers rule, and    completed".                                                  output and 0x3 read back.
+                "once one transfer has completed" under Clock domains is wrong
+                in this case.
+C4    minor     Each stop writes when the data word leaves its input buffer,     Change the row to "Each instance's PRB uses the old or the   On four instances in a ring, hold
+                later at every stop by at least a cycle and without bound while  new value, never a mix. Every PRB that starts more than 64   ``ring_o_ready`` of instance 1 low for 200
+                a ready is low. "Within 64 ``ring_clk`` cycles of the write"     ``ring_clk`` cycles after the frame has returned to the      ``ring_clk`` cycles under a broadcast of
+                names no instant the controller can see. The only one it sees    controller uses the new value in all four instances. A       ``CFG_USERS`` and complete PRBs in all
+                is the frame's return, and the document does not tie the rule    broadcast does not switch the instances at one PRB." Add to  four 64 cycles after the return. Expect
+                to it. So a controller cannot tell when all four carriers run    Register ring that the return shows that every stop has      the new mask in all four outputs.
+                on the new value, and the four can run PRBs of one slot on       written the value (``STATUS`` and empty addresses aside),
+                different masks for longer than it expects.                      not that it still holds it, and its data word is as sent,
+                                                                                 upper bits of ``CFG_USERS`` included.
+C5    minor     The plan says a broadcast header no longer counts as a hit. In   Write in the plan "``header_hit`` excludes a write with bit  At stop 2, send ``0x68000000``, ``0x3``
+                ``ring_node`` ``header_hit`` is used twice, for the same-cycle   27 set. ``broadcast`` is loaded on every header pop with     and expect it back unchanged. Then a write
+                rewrite of the header to a response and as the D of ``hit``. A   command write and bit 27 set, as ``hit`` is, so a plain      of ``CFG_USERS`` = 0x5 to node 1, expect
+                patch that gates only ``hit`` sends an own-node broadcast on as  header clears it. ``access_write`` becomes ``in_pop &&       it back unchanged and 0x3 read at node 2.
+                ``0xC8000000`` with its data word unchanged. A ``broadcast``     !expect_header && ((hit && hit_write) || broadcast)``, and   Then a broadcast followed with no gap by a
+                flag that a broadcast header sets and a plain header does not    ``beat_out`` and ``after_value`` stay as they are." In the   read at node 2, expect the new value.
+                clear makes the data word of every later write a broadcast       interface, write "A read, or a write with bit 27 clear,
+                write. The interface's general sentence ("a write or read frame  whose node address ...".
+                whose node address equals ``ring_node_id`` is answered in
+                place") also still covers broadcasts.
+C6    minor     The plan moves the broadcast flop onto ``ring_clk`` and          Keep the flop off the chains as in the trial, and write in   The scan check of the patched netlist
+                stitches it into chain 7. The specification (Spare cells,        the plan "It stays off the chains like the trial's flops,    (``checks/scan_chains.py``) finds chain 7
+                Handling) and the integration notes say that a flop taken by a   so chain 7 and the delivered chain list do not change." If   on ``ring_clk`` with the length and
+                fix is not scanned. The ECO flow connects only a spare flop's    chain 7 is stitched after all, the ECO flow needs the SI     inversion the plan states, and 52 spare
+                CLK and D, and ``flow/check_floorplan.tcl`` wants every spare's  and SE rewiring, the check must count a chained spare, a     flops off the chains (51 if stitched).
+                SE and SI tied low and counts only non-spare flops on the        new chain list with chain 7's length and inversion is
+                chains. If the stitch is made, chain 7 grows by one flop and     delivered, hold in shift mode is timed at FF on the two new
+                its inversion flips, since every SDFHx1 inverts, so the release  links, and both documents are changed. The ``ring_clk``
+                1.2 chain list fails chain 7 on every part.                      sink count (262) in the specification grows by one in
+                                                                                 either case.
+C7    minor     The plan says the new routes use M1 to M5 and that sign-off      Set signal and clock routing to M2 to M5 in the release 1.3  A comparison of the ECO DEF with the
+                holds M6 and above frozen. The committed ECO layout step takes   ECO run and add a comparison of M6 to M9 with release 1.2    release 1.2 DEF finds no wire or via
+                the flow's routing layers (signals M2 to M7, clocks M4 to M7,    to its sign-off configuration, or drop the sentence. Signal  changed on M6 and above.
+                ``flow/setup.tcl``), and the trial's sign-off freezes base       routing starts at M2, so the plan should say M2 to M5.
+                layers, pins and outline only. A reroute of a touched net on M6
+                or M7 would pass unnoticed and change those masks.
+C8    minor     The locked bench puts random values in bits [27:8] of every      Add to the plan's Tests "Bit 27 is clear on every frame but  All twelve runs on the release 1.3 RTL
+                header (``ring_header``), its model answers every write to this  a broadcast, and set at random on reads, responses and       with the changed generator, and the
+                node, and the settings run sets every reserved bit. On the       reserved commands. The response model takes a write with     settings run with bit 27 set at random on
+                release 1.3 RTL about half of its writes to this node come back  bit 27 set as written here and returned unchanged. The       reads, responses and reserved commands,
+                unanswered, and now and then a background write to another node  settings wait counts from a broadcast's return. A bench top  expect BENCH PASS.
+                lands in this stop's settings. The settings wait counts from a   with four instances in a ring carries the cases that need
+                write's answer, which a broadcast never gets. The plan's test    more than one stop (C2, C4)."
+                list covers none of this, and one instance cannot show a write
+                reaching all four.
+C9    note      We worked through the framer. The plan maps ``d`` before both    Write the table in the RTL patch as a full case with codes   Every run checks the symbol field of every
+                entries and keeps ``sop`` and ``out_tlast`` on ``d``. So beat    10 to 15 given defined values, so that the changed netlist,  beat against the table. The stalls run's
+                119 carries symbol 13 and ``out_tlast`` also when it waits in    the patch and the proof agree on every input.                stall after beat 117 sends beat 119
+                the second entry, ``out_tuser`` still resets to zero because                                                                  (symbol 13, ``out_tlast``) through the
+                ``d`` = 0 maps to 0, and the hold assertion sees no change.                                                                   second entry. The x-check expects
+                Codes 10 to 15 never reach the framer, but the patch search and                                                               ``out_tuser`` zero after reset.
+                the proof see them on random patterns.
+C10   note      Nothing in the block tells the controller or the UCI decoder     Add to the interface "A broadcast that returns with command  Broadcast to address 0x03 on the release
+                which release it is, while the symbol field and bit 27 differ    11 has met a release 1.2 ring, where only the addressed      1.2 and the release 1.3 RTL. Expect a
+                between the two. A broadcast's return tells them apart, since    node took it. A broadcast to an empty address checks the     response with data 0 from 1.2 and the
+                release 1.2 turns it into a response at the addressed node.      release without changing anything."                          frame unchanged from 1.3.
+====  ========  ===============================================================  ===========================================================  ==========================================

@@ -85,7 +85,11 @@ Ring, resets and test
 
 The four instances form one ring: ``ring_o_*`` of instance n drives
 ``ring_i_*`` of instance n+1, and the ring controller closes the loop. Tie
-``ring_node_id`` of each instance to its own address, 0 to 3. Each stop adds
+``ring_node_id`` of each instance to its own address, 0 to 3. From release
+1.3 a write with header bit 27 set is a broadcast, taken by all four
+instances, so bit 27 must be clear on every write meant for one node. A
+controller built for release 1.2 that puts other values in the reserved
+header bits must be changed before it drives a release 1.3 ring. Each stop adds
 at least one ``ring_clk`` cycle and holds a frame while the next stop's
 ``ring_i_ready`` is low.
 

@@ -168,8 +168,8 @@ Header bits  Field
 
 A ring stop passes every frame on, in order, through a two-entry buffer per
 direction, so a beat takes at least one ``ring_clk`` cycle from
-``ring_i_data`` to ``ring_o_data``. A write or read frame whose node address
-equals ``ring_node_id`` is answered in place. The stop changes the command to
+``ring_i_data`` to ``ring_o_data``. A read, or a write with bit 27 clear,
+whose node address equals ``ring_node_id`` is answered in place. The stop changes the command to
 response and puts the register's value after the access into the data word.
 For a write that is the written value as the register holds it, with
 read-only and reserved bits as they read. Responses, reserved commands and
@@ -185,7 +185,10 @@ nothing. A broadcast is never answered in place, even at the stop whose
 ``ring_node_id`` equals the node address. Bit 27 of a read, a response or a
 reserved command keeps its old meaning (reserved, passed on unchanged, and
 for a read ignored in the decode). A register written by broadcast reaches
-the core exactly as after a write to its own node.
+the core exactly as after a write to its own node. Bit 27 must be clear on
+every write meant for one node, and bits [26:8] should be sent as zero. A
+controller built for release 1.2 that puts other values there must be
+changed before it drives a release 1.3 ring.
 
 In release 1.2 bit 27 is reserved on every command. A write with bit 27 set
 is then an ordinary write for the addressed node, answered in place, and
@@ -203,9 +206,13 @@ Response or reserved command       Passed on                                   S
 =================================  ==========================================  ==========================================
 
 A ring controller broadcasts a setting as one write frame with bit 27 set
-and any node address, and can take the frame's return, unchanged, as the
-sign that every stop has seen it. To confirm the value it reads the
-register back from each node. For example, the frame ``0x48000000``,
+and any node address. The frame's return, unchanged and with the data word
+as sent (upper bits of ``CFG_USERS`` included), shows that every stop has
+written the value (``STATUS`` and empty addresses aside), not that it still
+holds it. To confirm the value the controller reads the register back from
+each node. A broadcast that returns as a response (command 11) has met a
+release 1.2 ring, where only the addressed node took it, so a broadcast to
+an empty address tells the releases apart without changing anything. For example, the frame ``0x48000000``,
 ``0x00000003`` (write, node 0, broadcast, address 0x00) leaves
 ``CFG_USERS`` at ``0x3`` in all four instances and returns as sent.
 
@@ -245,7 +252,7 @@ registers. It sends a full copy of both ``CFG`` registers to the core over
 and over, each copy as a held bus with a four-phase request and acknowledge,
 and the core sends ``STATUS`` back the same way. So after a reset of either
 domain, or of both, the core runs on exactly the values that the ring reads
-back once one transfer has completed. The core starts no PRB before its first
+back once a transfer that began after the last write has completed. The core starts no PRB before its first
 copy after its own reset has arrived.
 
 Both resets are asynchronous at the pin and act through a synchronizer on
@@ -270,7 +277,12 @@ undefined. A PRB that
 was partly received, computed or sent is lost, and each ingest then discards
 beats until the next ``sop``. During a ring reset ``ring_i_ready`` and
 ``ring_o_valid`` are low, and a frame that was inside the stop is lost. The
-core keeps its settings copy and its PRBs through a ring reset.
+core keeps its settings copy and its PRBs through a ring reset. The ring of
+one instance is reset only while the ring is empty: the controller stops
+sending, waits for every frame to return, and sends again after the
+release. A reset that cuts a frame between its header and data word leaves
+the stops after it a beat out of step, and a ring reset of all four
+instances puts them back.
 
 An access offered in the first cycle after a reset pin rises waits, with
 ready low, until the synchronizer has released the logic, and is then
@@ -289,9 +301,9 @@ Stream beat against two full buffers            ``tready`` stays low on the ``so
 Halves with different sequence numbers          The one behind is dropped and counted (see Pairing)
 Core reset against a PRB in flight              The PRB is lost, with no partial output after the reset
 Ring reset against a frame in the stop          The frame is lost, the core keeps its copy
-Broadcast write against a PRB start             As a write to the node: each instance's PRB uses the old or the new value, never a mix. Instances may differ for PRBs that start within 64 ``ring_clk`` cycles of the write
-Broadcast write during a ring reset             The stop in reset loses the frame, so it and the stops after it keep their values. The stops that took it before keep the new value
-Broadcast write during a core reset             The ring register takes it. The core's copy after the reset is the ring's, so it gets the new value
+Broadcast write against a PRB start             Each instance's PRB uses the old or the new value, never a mix. Every PRB that starts more than 64 ``ring_clk`` cycles after the frame has returned uses the new value in all four instances. A broadcast does not switch the instances at one PRB
+Broadcast write during a ring reset             A frame held upstream while the stop is in reset passes after the release and is taken by this stop and those after it. A frame inside the stop is lost, the stop returns to its reset values, and the stops after it keep their old values. A reset between a frame's header and data word leaves stops a beat out of step, and only a ring reset of all four instances puts them back (see Clock domains and resets)
+Broadcast write during a core reset             The ring register takes it. The core's first copy after the reset may still hold the old value, and a PRB that starts more than 64 ``ring_clk`` cycles after the write uses the new one
 Broadcast write whose node address matches      Taken as a broadcast: written and passed on unchanged, no response
 Reset of either domain during a crossing        The handshake recovers, and the next copy arrives complete
 ==============================================  ===================================================================

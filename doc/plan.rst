@@ -362,8 +362,9 @@ buffers, resizes or removes them, and the recovery ECO leaves them alone.
 The spare flops are left free, because the tree builder refuses a sink under
 dont_touch: each has its clock on ``core_clk`` and gets a leaf of the tree
 like any register, so a fix that uses one needs no new clock wiring, and its
-D, SE and SI are tied low, so it stays off the scan chains. A flop that a
-fix uses is therefore not scanned. The floorplan check and the scan-shift
+D, SE and SI are tied low, so it stays off the scan chains until a fix
+takes it. A flop that a fix uses is rewired in metal into a chain of its
+own clock (see Release 1.3 changes). The floorplan check and the scan-shift
 check count the spare flops apart from the chained ones.
 
 Vt use
@@ -406,12 +407,14 @@ Broadcast write
 The ring stop decodes a header in the cycle it leaves the input buffer and
 keeps what it needs for the data word in registers (``hit``, ``hit_write``
 and ``hit_addr``). Release 1.3 adds one such register on ``ring_clk``,
-``broadcast``, set by a header whose command is write and whose bit 27 is
-set. A broadcast header no longer counts as a hit for this node, so it is
-passed on unchanged and its data word is not replaced. The register write
-is enabled by ``hit`` with ``hit_write`` as before, or by ``broadcast``, and
-writes the same addresses with the same data bits, so ``STATUS`` and empty
-addresses ignore it. Reads, responses and reserved commands decode as in
+``broadcast``. It is loaded on every header, as ``hit`` is, and set by a
+header whose command is write and whose bit 27 is set, so a plain header
+clears it. ``header_hit`` excludes a write with bit 27 set, so a broadcast
+header is not turned into a response and its data word is not replaced,
+whatever the node address. The register write becomes ``in_pop &&
+!expect_header && ((hit && hit_write) || broadcast)`` and writes the same
+addresses with the same data bits, so ``STATUS`` and empty addresses ignore
+it. Reads, responses and reserved commands decode as in
 release 1.2. The crossings to the core are untouched, so a broadcast value
 reaches the core through the next settings copy.
 
@@ -423,10 +426,14 @@ to the output pins on the south edge and the ring stop next to the ring pins
 on the west edge. About 20 gates and the one new register are expected.
 The new register goes on a spare flop, whose clock pin is moved in metal
 from its ``core_clk`` leaf onto a nearby ``ring_clk`` net, and which joins
-the ``ring_clk`` chain (chain 7) in metal, with its SI and SE rewired and
-the next flop's SI moved onto its output, so full scan holds and chain 7
-grows by one flop. The new routes use M1 to M5, and M6 and above stay as in
-release 1.2 (the release's sign-off holds them as ``frozen`` layers).
+the ``ring_clk`` chain (chain 7) in metal, ahead of the chain's flop nearest
+to it, with its SI and SE rewired and that flop's SI moved onto its output.
+So full scan holds, chain 7 grows by one flop and its inversion flips
+(every SDFHx1 inverts), and the delivered chain list changes with it. The
+``ring_clk`` tree gains one sink. The new routes use M2 to M5, with vias V1
+to V4 and M1 only where they land on pins, and the masks from V5 to M9 stay
+as in release 1.2 (the release's sign-off holds them as ``frozen``
+layers).
 
 Tests
 ~~~~~
@@ -437,5 +444,9 @@ value of the node address, reads them back through the ring, and checks
 their effect on the next PRB's output. It also checks that a broadcast
 frame returns unchanged, that broadcasts to ``STATUS`` and to an empty
 address change nothing, and that bit 27 on a read keeps the read's old
-behaviour. The model computes samples only and carries neither the sideband
+behaviour. Bit 27 is clear on every frame but a broadcast, and set at random
+on reads, responses and reserved commands. A unit testbench of four ring
+stops, each with its settings crossing, covers what one instance can't
+show: a broadcast reaching all four, a broadcast against a ring reset of one
+instance, and the settings of all four after the frame's return. The model computes samples only and carries neither the sideband
 nor the ring, so its outputs do not change and it has no patch.

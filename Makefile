@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/reports.mk
 -include eco/eco.mk
 -include eco/trial.mk
+-include eco/r13.mk
 -include eco/patch.mk
 -include eco/metal.mk
 

@@ -1,0 +1,44 @@
+# Release 1.3: the functional change as patches on a copy of the released sources
+
+R13 := $(BUILD)/r13
+R13_SOURCE := $(R13)/source
+R13_PATCHES = $(sort $(wildcard eco/r13/*.patch))
+R13_COPIED = $(shell find rtl model tb -type f -not -path '*/__pycache__/*' | sort)
+
+.PHONY: r13-source r13-synth r13-bench
+
+r13-source: $(R13_SOURCE)/design.json
+
+# Patched copy
+# RTL, testbench and model move to the copy. The test cases stay those of
+# tests/, since the model's outputs do not change.
+$(R13)/source.inputs: FORCE
+	$(call content_stamp,$@,$(R13_PATCHES) eco/r13/bench_runs.txt design.json $(R13_COPIED),patch --version | head -n 1)
+
+$(R13_SOURCE)/design.json: $(R13)/source.inputs
+	rm -rf $(R13_SOURCE)
+	mkdir -p $(R13_SOURCE)
+	cp -r rtl model tb $(R13_SOURCE)/
+	rm -rf $(R13_SOURCE)/model/__pycache__
+	for patch in $(R13_PATCHES); do patch -p1 -s -d $(R13_SOURCE) < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  root, runs = sys.argv[1], sys.argv[2]; d = json.load(open("design.json")); \
+	  d["files"] = [root + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
+	  d["bench"]["plusargs"] = [line.strip() for line in open(runs) if line.strip() and not line.startswith("#")]; \
+	  d["model"] = root + "/" + d["model"]; \
+	  json.dump(d, open(root + "/design.json.tmp", "w"), indent=2)' $(R13_SOURCE) eco/r13/bench_runs.txt
+	mv $(R13_SOURCE)/design.json.tmp $@
+
+# Synthesis by the project's own rule and settings
+r13-synth: $(R13)/synth.done
+
+# The sub-make builds the netlist by the synthesis rule, whose target has
+# the same name, so the stamp here stands for it
+$(R13)/synth.done: $(R13_SOURCE)/design.json FORCE
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(R13)/synth DESIGN_JSON=$(R13_SOURCE)/design.json
+	@touch $@
+
+# Testbench runs on the copy
+r13-bench: $(R13_SOURCE)/design.json
+	signoff run eco/r13/bench.toml --only design,bench --out $(R13)/bench

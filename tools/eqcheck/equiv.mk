@@ -58,7 +58,7 @@ $(eval $(call equiv_job,layout,$(EQUIV_LAYOUT_NETLIST),1))
 
 # A metal-only ECO's netlist against its changed RTL, run with DESIGN_JSON
 # and SYNTH_DIR of the change
-EQUIV_ECO_NETLIST ?= $(BUILD)/eco_trial/layout/eco.v
+EQUIV_ECO_NETLIST ?= $(BUILD)/r13/layout/eco.v
 
 equiv-eco: $(BUILD)/equiv/eco/pass
 

@@ -1,10 +1,12 @@
 # Metal-only ECO: a changed RTL's patch on the spares of the released layout
 
 METAL_START ?= $(ECO_RESULTS)/recovered
-METAL_OUT ?= $(BUILD)/eco_trial/layout
+METAL_OUT ?= $(R13)/layout
 METAL_ROUNDS ?= 6
+METAL_PREFIX ?= r13
+METAL_THREADS ?= 4
 
-.PHONY: eco-metal
+.PHONY: eco-metal eco-layout
 
 # The patch search reuses old nets by simulation alone, so the patched
 # netlist is simulated again against the changed one, with the spares in
@@ -24,10 +26,12 @@ eco-metal: $(METAL_OUT)/eco.gds
 	@grep -q '^compare: 0 changed, 0 new' $(METAL_OUT)/recheck/find_patch.log \
 	  || { echo "the patched netlist still differs from the changed one"; exit 1; }
 	@$(MAKE) --no-print-directory equiv-eco EQUIV_ECO_NETLIST=$(METAL_OUT)/proof/eco.v \
-	  DESIGN_JSON=$(TRIAL_SOURCE)/design.json SYNTH_DIR=$(TRIAL)/synth
+	  DESIGN_JSON=$(R13_SOURCE)/design.json SYNTH_DIR=$(R13)/synth
 	@$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(METAL_OUT)/eco.def SPARE_REPORT_OPTIONS=--allow-used
-	@grep -h '^ECO:' $(METAL_OUT)/logs/eco.log
-	@grep -h '^worst slack' $(METAL_OUT)/logs/eco.log
+	@$(MAKE) --no-print-directory mask-compare
+	@grep -h '^ECO:\|^worst slack' $(METAL_OUT)/logs/*.log
+
+eco-layout: $(METAL_OUT)/eco.gds
 
 # Patch and spares
 # Each round maps the patch, then puts every gate on the nearest free spare
@@ -36,8 +40,8 @@ eco-metal: $(METAL_OUT)/eco.gds
 # functions that the islands near the patch still hold. The last round takes
 # what it gets, and fails only where a spare lies beyond three times the
 # reach, about 90 ps of wire at SS; sign-off then judges the timing.
-$(METAL_OUT)/assign.inputs: FORCE $(METAL_START).def $(TRIAL)/synth.done
-	$(call content_stamp,$@,eco/spare_assign.py eco/find_patch.py eco/patch.mk tools/eco/map.tcl tools/eco/map.mk flow/spare_plan.txt $(METAL_START).def $(PATCH_NEW),python3 --version; echo "rounds $(METAL_ROUNDS)")
+$(METAL_OUT)/assign.inputs: FORCE $(METAL_START).def $(R13)/synth.done
+	$(call content_stamp,$@,eco/spare_assign.py eco/find_patch.py eco/patch.mk tools/eco/map.tcl tools/eco/map.mk flow/spare_plan.txt $(METAL_START).def $(PATCH_NEW),python3 --version; echo "rounds $(METAL_ROUNDS) prefix $(METAL_PREFIX)")
 
 $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	@mkdir -p $(METAL_OUT)/logs
@@ -48,7 +52,7 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	  $(MAKE) --no-print-directory eco-patch PATCH_BARRED="$$barred" > $(METAL_OUT)/logs/patch_$$round.log 2>&1 \
 	    || { tail -n 20 $(METAL_OUT)/logs/patch_$$round.log; exit 1; }; \
 	  python3 eco/spare_assign.py --def $(METAL_START).def --patch $(PATCH_OUT) --reach $$reach --final \
-	    --edits $(METAL_OUT)/edits_$$round.tcl --pairs $(METAL_OUT)/pairs_$$round.txt \
+	    --prefix $(METAL_PREFIX) --edits $(METAL_OUT)/edits_$$round.tcl --pairs $(METAL_OUT)/pairs_$$round.txt \
 	    > $(METAL_OUT)/logs/assign_$$round.log; \
 	  status=$$?; \
 	  cp $(PATCH_OUT)/patch_mapped.v $(METAL_OUT)/logs/patch_mapped_$$round.v; \
@@ -68,21 +72,50 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	cp $(METAL_OUT)/logs/assign_$$best.log $(METAL_OUT)/logs/assign.log; \
 	mv $(METAL_OUT)/edits_$$best.tcl $@
 
-# Rewiring and routing of the touched nets
-$(METAL_OUT)/eco.inputs: FORCE $(METAL_OUT)/edits.tcl $(METAL_START).odb
-	$(call content_stamp,$@,eco/metal_eco.tcl $(FLOW_COMMON) $(FLOW_SDC) /opt/signoff/sdc.tcl $(METAL_OUT)/edits.tcl $(METAL_START).odb,$(PNR) -version)
+# Rewiring on the released database
+$(METAL_OUT)/edit.inputs: FORCE $(METAL_OUT)/edits.tcl $(METAL_START).odb
+	$(call content_stamp,$@,eco/metal_eco.tcl $(FLOW_COMMON) $(METAL_OUT)/edits.tcl $(METAL_START).odb,$(PNR) -version)
 
-$(METAL_OUT)/eco.odb $(METAL_OUT)/eco.def $(METAL_OUT)/eco.v &: $(METAL_OUT)/eco.inputs
+$(METAL_OUT)/edited.def $(METAL_OUT)/touched.txt &: $(METAL_OUT)/edit.inputs
 	@mkdir -p $(METAL_OUT)/logs
-	@echo "metal-only ECO on $(METAL_START).odb"
+	@echo "spares rewired on $(METAL_START).odb"
+	@RESULTS_DIR=$(FLOW_RESULTS) ECO_START=$(METAL_START) ECO_OUT=$(METAL_OUT) ECO_EDITS=$(METAL_OUT)/edits.tcl \
+	$(PNR) -exit -threads $(METAL_THREADS) eco/metal_eco.tcl > $(METAL_OUT)/logs/edit.log 2>&1 \
+	  || { tail -n 30 $(METAL_OUT)/logs/edit.log; rm -f $(METAL_OUT)/edited.def; exit 1; }
+	@grep -h '^ECO:' $(METAL_OUT)/logs/edit.log
+
+# Wires kept, routes on M2 to M5 around everything else, and the splice
+# A touched net whose old wiring reaches above M5 keeps it, less the
+# branches to the pins it lost, so the masks above M5 stay as released.
+$(METAL_OUT)/pruned.def $(METAL_OUT)/plan.json $(METAL_OUT)/plan.tcl &: $(METAL_OUT)/edited.def $(METAL_OUT)/touched.txt eco/hold_wires.py
+	python3 eco/hold_wires.py prepare --edited $(METAL_OUT)/edited.def --touched $(METAL_OUT)/touched.txt \
+	  --out-def $(METAL_OUT)/pruned.def --plan $(METAL_OUT)/plan.json --plan-tcl $(METAL_OUT)/plan.tcl \
+	  | tee $(METAL_OUT)/logs/prepare.log
+
+$(METAL_OUT)/routed.def: $(METAL_OUT)/pruned.def $(METAL_OUT)/plan.tcl eco/hold_route.tcl
+	@mkdir -p $(METAL_OUT)/reports
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(FLOW_RESULTS) ECO_START=$(METAL_START) ECO_OUT=$(METAL_OUT) ECO_EDITS=$(METAL_OUT)/edits.tcl \
-	FUNC_SDC=$(FLOW_SDC) $(PNR) -exit eco/metal_eco.tcl > $(METAL_OUT)/logs/eco.log 2>&1 \
-	  || { tail -n 30 $(METAL_OUT)/logs/eco.log; rm -f $(METAL_OUT)/eco.odb $(METAL_OUT)/eco.def $(METAL_OUT)/eco.v; exit 1; }; \
-	echo "metal-only ECO took $$(( $$(date +%s) - start )) s" | tee -a $(METAL_OUT)/logs/eco.log
+	ECO_OUT=$(METAL_OUT) ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(METAL_THREADS) \
+	$(PNR) -exit -threads $(METAL_THREADS) eco/hold_route.tcl > $(METAL_OUT)/logs/route.log 2>&1 \
+	  || { tail -n 30 $(METAL_OUT)/logs/route.log; rm -f $@; exit 1; }; \
+	echo "routing of the touched nets took $$(( $$(date +%s) - start )) s"
+	@grep -h '^held' $(METAL_OUT)/logs/route.log
+
+$(METAL_OUT)/eco.def: $(METAL_OUT)/routed.def $(METAL_OUT)/plan.json eco/hold_wires.py
+	python3 eco/hold_wires.py splice --pruned $(METAL_OUT)/pruned.def --routed $(METAL_OUT)/routed.def \
+	  --plan $(METAL_OUT)/plan.json --out-def $@
+
+# Design rules around the change, database, netlist and timing
+$(METAL_OUT)/eco.odb $(METAL_OUT)/eco.v &: $(METAL_OUT)/eco.def eco/metal_finish.tcl $(FLOW_SDC)
+	@RESULTS_DIR=$(FLOW_RESULTS) ECO_OUT=$(METAL_OUT) ECO_THREADS=$(METAL_THREADS) ECO_PREFIX=$(METAL_PREFIX) FUNC_SDC=$(FLOW_SDC) \
+	$(PNR) -exit -threads $(METAL_THREADS) eco/metal_finish.tcl > $(METAL_OUT)/logs/finish.log 2>&1 \
+	  || { tail -n 30 $(METAL_OUT)/logs/finish.log; rm -f $(METAL_OUT)/eco.odb $(METAL_OUT)/eco.v; exit 1; }
+	@grep -h '^ECO:\|^worst slack' $(METAL_OUT)/logs/finish.log
+	@grep -q '^ECO: design rules checked around [0-9]* nets, 0 violations' $(METAL_OUT)/logs/finish.log \
+	  || { echo "design rule violations around the change ($(METAL_OUT)/reports/drc)"; rm -f $(METAL_OUT)/eco.odb; exit 1; }
 
 # GDS of the patched layout, streamed as the release's
-$(METAL_OUT)/eco.gds: $(METAL_OUT)/eco.def flow/gds.py
+$(METAL_OUT)/eco.gds: $(METAL_OUT)/eco.def $(METAL_OUT)/eco.odb flow/gds.py
 	$(PYTHON) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(RECOVER_CELL_GDS)) \
 	  --allow-empty 'fakeram_.*' --out $@ > $(METAL_OUT)/logs/gds.log 2>&1 \

@@ -2,8 +2,8 @@
 # released netlist and one synthesized from changed RTL, on spare masters
 
 PATCH_OLD ?= $(BUILD)/eco/recovered.v
-PATCH_NEW ?= $(BUILD)/eco_trial/synth/$(TOP).v
-PATCH_OUT ?= $(BUILD)/eco_trial/patch
+PATCH_NEW ?= $(R13)/synth/$(TOP).v
+PATCH_OUT ?= $(R13)/patch
 PATCH_PATTERNS ?= 4096
 PATCH_OPTIONS ?=
 PATCH_LIBS := $(call kit_libs,SS,RVT LVT SLVT) $(MACRO_LIBS)

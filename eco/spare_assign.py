@@ -50,6 +50,38 @@ def read_patch(path):
     return gates, assigns, outputs
 
 
+def trace_chains(nets, pin_net, masters):
+    """Scan chains from each scan_in port to its scan_out, through buffers and inverters."""
+    def next_stage(net):
+        # The scan path may share a buffer with functional loads, so search
+        # the buffer and inverter stages breadth first for the next SI
+        frontier = [net]
+        for _ in range(8):
+            following = []
+            for current in frontier:
+                for inst, pin in nets[current]:
+                    if inst == "PIN" and pin.startswith("scan_out"):
+                        return None
+                    if inst != "PIN" and pin == "SI" and masters[inst].startswith("SDF"):
+                        return inst
+                    if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", masters[inst]):
+                        following.append(pin_net[(inst, "Y")])
+            frontier = following
+        raise ValueError(f"no scan path from net {net}")
+
+    chains = []
+    index = 0
+    while ("PIN", f"scan_in[{index}]") in pin_net:
+        chain = []
+        flop = next_stage(pin_net[("PIN", f"scan_in[{index}]")])
+        while flop is not None:
+            chain.append(flop)
+            flop = next_stage(pin_net[(flop, "QN")])
+        chains.append(chain)
+        index += 1
+    return chains
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -124,6 +156,30 @@ def main():
     for port, entry in record["inputs"].items():
         if "new_register" in entry and entry["new_register"] in new_registers:
             edits.append(("connect", new_registers[entry["new_register"]], entry.get("pin", "QN"), net_of[port]))
+
+    # Scan: each spare flop taken joins the chain of its clock ahead of the
+    # chain's flop nearest to it, so full scan holds
+    pin_net = {pin: net for net, pins in nets.items() for pin in pins}
+    chains = trace_chains(nets, pin_net, masters)
+    chain_of = {flop: index for index, chain in enumerate(chains) for flop in chain}
+    stitched = []
+    for port, entry in record["outputs"].items():
+        if "new_register" not in entry or entry["new_register"] not in new_registers:
+            continue
+        spare = new_registers[entry["new_register"]]
+        neighbour = entry["clock"]["neighbour"]
+        if neighbour not in chain_of:
+            problems.append(f"new register {entry['new_register']}: its clock neighbour {neighbour} is on no scan chain")
+            continue
+        chain = chains[chain_of[neighbour]]
+        following = min((flop for flop in chain if not SPARE.match(flop) or flop in new_registers.values()),
+                        key=lambda flop: abs(places[flop][0] - places[spare][0]) + abs(places[flop][1] - places[spare][1]))
+        output = next(net for kind, inst, pin, net in edits if inst == spare and pin == "QN")
+        edits.append(("connect", spare, "SI", pin_net[(following, "SI")]))
+        edits.append(("connect", spare, "SE", pin_net[(following, "SE")]))
+        edits.append(("connect", following, "SI", output))
+        chain.insert(chain.index(following), spare)
+        stitched.append((spare, chain_of[neighbour], following, len(chain)))
 
     # Gates in order from the inputs, each on the free spare nearest the
     # places that it connects to
@@ -245,6 +301,8 @@ def main():
             handle.writelines(f"{spare} {register}\n" for register, spare in new_registers.items())
     for instance, pin, net in rewired:
         print(f"rewire {instance}/{pin} -> {net}")
+    for spare, chain, following, length in stitched:
+        print(f"scan: {spare} joins chain {chain} ahead of {following}, which now has {length} flops")
     print(f"patch gates: {len(assignment)}, new registers: {len(new_registers)}, rewired pins: {len(rewired)}, "
           f"new nets: {len(new_nets)}, edits: {len(edits)}")
     # A gate's place is the centre of the pins that it connects to. A pin

@@ -212,8 +212,8 @@ foreach sink $sinks {
 }
 
 set lines {}
-lappend lines "Clock tree of $clock_name in $database at $corner"
-lappend lines "Parasitics: [expr {$spef eq "" ? "placement estimates" : $spef}]"
+lappend lines "Clock tree of $clock_name in [file join [file tail [file dirname $database]] [file tail $database]] at $corner"
+lappend lines "Parasitics: [expr {$spef eq "" ? "placement estimates" : [file join [file tail [file dirname $spef]] [file tail $spef]]}]"
 lappend lines "Latency is the mean of the early and late rising arrival at the clock pin, in ps. Skew is max less min."
 lappend lines ""
 

@@ -1,22 +1,0 @@
-# Trial functional change: the bench on the patched copy
-include = "signoff/lomnica_pucch.limits.toml"
-name = "lomnica_pucch_trial"
-design = "build/eco_trial/source/design.json"
-patience = 2
-
-[files]
-synth = "build/eco_trial/synth/lomnica_pucch.v"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"

@@ -17,3 +17,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement"
+
+# Four ring stops with their settings crossings, for what one instance can't show
+[[extra_bench]]
+top = "ring4_tb"
+files = ["build/r13/source/tb/ring4_tb.sv"]
+plusargs = ["+verilator+seed+1", "+verilator+seed+2"]
+timescale = "1ns/1ps"
+defines = []
+inc = []

@@ -20,10 +20,10 @@ include tools/tools.mk
 -include flow/picture.mk
 -include flow/reports.mk
 -include eco/eco.mk
--include eco/trial.mk
 -include eco/r13.mk
 -include eco/patch.mk
 -include eco/metal.mk
+-include eco/masks.mk
 
 .PHONY: help test ci-function ci-flow signoff signoff-closed own-checks own-checks-recovered clean
 
@@ -31,6 +31,7 @@ help:
 	@echo "make test      checks run by CI (bench through sign-off, placement, equivalence, floorplan)"
 	@echo "make signoff   every level from RTL to GDS, then the whole sign-off run and own checks"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make r13       release 1.3: the metal-only ECO on the release 1.2 layout, with its own checks"
 
 clean:
 	rm -rf $(BUILD)/*
@@ -50,7 +51,8 @@ ci-flow: place check-floorplan
 # Whole sign-off: layout to GDS, the command's whole run, the project's own
 # checks, the recovery ECO with its own run, and the hand-off views. Every
 # step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered own-checks-recovered views handoff-timing
+SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered own-checks-recovered views handoff-timing \
+                 r13 signoff-r13 own-checks-r13 views-r13
 
 # Whole runs apply the release bars, so nothing may be left open
 SIGNOFF_FLAGS ?= --release
@@ -82,3 +84,30 @@ own-checks-recovered:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/eco/recovered.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_NETLIST=$(BUILD)/eco/recovered.v || failed="$$failed equiv-layout"; \
 	if [ -n "$$failed" ]; then echo "own checks of the recovered layout failed:$$failed"; exit 1; fi
+
+# Release 1.3: the metal-only ECO, its sign-off, own checks and views
+R13_CONFIG := signoff/$(TOP)_r13.toml
+R13_VIEWS := $(R13)/views
+
+.PHONY: r13 signoff-r13 own-checks-r13 views-r13
+
+r13: eco-metal
+
+signoff-r13:
+	signoff run $(R13_CONFIG) $(SIGNOFF_FLAGS)
+
+own-checks-r13:
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R13)/layout/eco.v || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory mask-compare || failed="$$failed mask-compare"; \
+	$(MAKE) --no-print-directory -j 4 r13-drc-cover || failed="$$failed drc-cover"; \
+	if [ -n "$$failed" ]; then echo "own checks of release 1.3 failed:$$failed"; exit 1; fi
+
+# The views come from the ECO layout and are timed beside its sign-off run.
+# The LEF must be the base's, since metal-only changes keep the abstract.
+views-r13:
+	$(MAKE) --no-print-directory views handoff-timing VIEWS_DIR=$(R13_VIEWS) VIEWS_FROM=$(R13)/layout/eco \
+	  HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_r13/report.json
+	@cmp $(BUILD)/views/$(TOP).lef $(R13_VIEWS)/$(TOP).lef \
+	  && echo "release 1.3 LEF is the same as release 1.2's" \
+	  || { echo "release 1.3 LEF differs from release 1.2's"; exit 1; }

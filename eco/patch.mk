@@ -4,7 +4,7 @@
 PATCH_OLD ?= $(BUILD)/eco/recovered.v
 PATCH_NEW ?= $(R13)/synth/$(TOP).v
 PATCH_OUT ?= $(R13)/patch
-PATCH_PATTERNS ?= 4096
+PATCH_PATTERNS ?= 65536
 PATCH_OPTIONS ?=
 PATCH_LIBS := $(call kit_libs,SS,RVT LVT SLVT) $(MACRO_LIBS)
 YOSYS ?= yosys

@@ -42,3 +42,24 @@ $(R13)/synth.done: $(R13_SOURCE)/design.json FORCE
 # Testbench runs on the copy
 r13-bench: $(R13_SOURCE)/design.json
 	signoff run eco/r13/bench.toml --only design,bench --out $(R13)/bench
+
+# DRC windows over the change
+# Sign-off's DRC draws a sample of the die's windows, weighted by wire
+# count, and each listed seed draws another. Together with the whole run
+# they must cover every window that the change's wires touch.
+R13_DRC_SEEDS = $(shell grep -v '^\#' eco/r13/drc_seeds.txt)
+R13_DRC_RUNS = $(addprefix $(R13)/drc_seeds/,$(R13_DRC_SEEDS))
+
+.PHONY: r13-drc-seeds r13-drc-cover
+
+r13-drc-seeds: $(addsuffix /drc.done,$(R13_DRC_RUNS))
+
+$(R13)/drc_seeds/%/drc.done: $(R13)/layout/eco.gds
+	@mkdir -p $(R13)/drc_seeds
+	signoff run signoff/$(TOP)_r13.toml --only drc --seed $* --out $(R13)/drc_seeds/$* > $(R13)/drc_seeds/$*.log 2>&1 \
+	  || { tail -n 5 $(R13)/drc_seeds/$*.log; exit 1; }
+	@touch $@
+
+r13-drc-cover: r13-drc-seeds
+	@$(MAKE) --no-print-directory drc-cover DRC_COVER_RUNS="$(BUILD)/signoff/$(TOP)_r13 $(R13_DRC_RUNS)" \
+	  DRC_COVER_OUT=$(R13)/drc_cover.txt

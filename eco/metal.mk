@@ -13,14 +13,18 @@ METAL_THREADS ?= 4
 # it and each spare flop taken for the register that it became, and proved
 # against the changed RTL before anything else is judged
 #
+# The proof's copy names each spare flop taken after the register that it
+# became, so that the checker pairs the two by name.
+#
 # The proof runs in a sub-make that takes the changed design's sources and
 # synthesis folder. It gets a copy of the patched netlist that no rule
 # makes, because through the layout rules that sub-make would otherwise
 # rebuild the base layout from the changed netlist.
 eco-metal: $(METAL_OUT)/eco.gds
 	@mkdir -p $(METAL_OUT)/proof
-	@cp $(METAL_OUT)/eco.v $(METAL_OUT)/proof/eco.v
-	@$(MAKE) --no-print-directory eco-patch PATCH_OLD=$(METAL_OUT)/proof/eco.v PATCH_OUT=$(METAL_OUT)/recheck \
+	@cp $(METAL_OUT)/eco.v $(METAL_OUT)/proof/layout.v
+	@python3 eco/proof_names.py $(METAL_OUT)/eco.v $(METAL_OUT)/pairs.txt $(METAL_OUT)/proof/eco.v
+	@$(MAKE) --no-print-directory eco-patch PATCH_OLD=$(METAL_OUT)/proof/layout.v PATCH_OUT=$(METAL_OUT)/recheck \
 	  PATCH_OPTIONS="--keep-spares --pairs $(METAL_OUT)/pairs.txt" > $(METAL_OUT)/logs/recheck.log 2>&1 || { tail -n 20 $(METAL_OUT)/logs/recheck.log; exit 1; }
 	@grep -h '^compare' $(METAL_OUT)/recheck/find_patch.log
 	@grep -q '^compare: 0 changed, 0 new' $(METAL_OUT)/recheck/find_patch.log \

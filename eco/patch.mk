@@ -4,6 +4,10 @@
 PATCH_OLD ?= $(BUILD)/eco/recovered.v
 PATCH_NEW ?= $(R13)/synth/$(TOP).v
 PATCH_OUT ?= $(R13)/patch
+# test_mode is left free, so that the patch reuses no old net that equals
+# the new logic only in functional mode, and the patched netlist matches the
+# changed RTL in test mode too (the reset bypass runs through every register's
+# reset logic)
 PATCH_PATTERNS ?= 65536
 PATCH_OPTIONS ?=
 PATCH_LIBS := $(call kit_libs,SS,RVT LVT SLVT) $(MACRO_LIBS)
@@ -27,13 +31,13 @@ eco-patch: $(PATCH_OUT)/proof.log
 
 # Patch
 $(PATCH_OUT)/patch.inputs: FORCE $(PATCH_OLD) $(PATCH_NEW) | $(PATCH_LIBS)
-	$(call content_stamp,$@,eco/find_patch.py $(PATCH_OLD) $(PATCH_NEW) $(PATCH_LIBS),python3 --version; echo "patterns $(PATCH_PATTERNS) $(PATCH_OPTIONS)")
+	$(call content_stamp,$@,eco/find_patch.py eco/patch.mk $(PATCH_OLD) $(PATCH_NEW) $(PATCH_LIBS),python3 --version; echo "patterns $(PATCH_PATTERNS) $(PATCH_OPTIONS)")
 
 $(PATCH_OUT)/patch.v $(PATCH_OUT)/patch.json $(PATCH_OUT)/patch_logic.v &: $(PATCH_OUT)/patch.inputs
 	@rm -f $(PATCH_OUT)/patch.v $(PATCH_OUT)/patch.json $(PATCH_OUT)/patch_logic.v
 	@start=$$(date +%s); \
 	python3 eco/find_patch.py --old $(PATCH_OLD) --new $(PATCH_NEW) $(addprefix --lib ,$(PATCH_LIBS)) \
-	  --patterns $(PATCH_PATTERNS) $(PATCH_OPTIONS) --out $(PATCH_OUT) > $(PATCH_OUT)/find_patch.log 2>&1 \
+	  --patterns $(PATCH_PATTERNS) --held-low scan_en $(PATCH_OPTIONS) --out $(PATCH_OUT) > $(PATCH_OUT)/find_patch.log 2>&1 \
 	  || { cat $(PATCH_OUT)/find_patch.log; rm -f $(PATCH_OUT)/patch.v $(PATCH_OUT)/patch_logic.v; exit 1; }; \
 	echo "patch search took $$(( $$(date +%s) - start )) s" >> $(PATCH_OUT)/find_patch.log
 	@tail -n 5 $(PATCH_OUT)/find_patch.log

@@ -1,4 +1,4 @@
-# Metal-only ECO, second step: the touched nets routed on M2 to M5 around fixed wiring
+# Metal-only ECO, second step: the touched nets routed from M2 up to ECO_TOP around fixed wiring
 #
 # Every other net becomes special, with its wires as special shapes, so the
 # router takes them as fixed and moves none of them. A touched net that
@@ -119,12 +119,13 @@ foreach entry $anchor_nets {
   dict set owners eco_anchor_$index [lindex $entry 0]
   incr index
 }
-set_routing_layers -signal M2-M5
+set top M$::env(ECO_TOP)
+set_routing_layers -signal M2-$top
 global_route -verbose
 for {set call 1} {$call <= 3} {incr call} {
   detailed_route \
     -bottom_routing_layer M2 \
-    -top_routing_layer M5 \
+    -top_routing_layer $top \
     -output_drc $out/reports/route_drc.rpt \
     -verbose 1
   set left [real_violations $out/reports/route_drc.rpt $owners]

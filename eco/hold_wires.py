@@ -10,7 +10,7 @@ ENTRY = re.compile(r"^\s*-\s+(\S+)(.*?);\s*$", re.M | re.S)
 POINT = re.compile(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+(-?\d+))?\s*\)")
 VIA = re.compile(r"^VIA(\d)(\d)$")
 
-# Layers that the new routes may use
+# Highest metal that the new routes may use, set by --top
 ROUTE_TOP = 5
 
 
@@ -316,7 +316,9 @@ def main():
     step.add_argument("--routed", required=True)
     step.add_argument("--plan", required=True)
     step.add_argument("--out-def", required=True)
+    parser.add_argument("--top", type=int, default=ROUTE_TOP, help="highest metal of the new routes")
     args = parser.parse_args()
+    globals()["ROUTE_TOP"] = args.top
     prepare(args) if args.command == "prepare" else splice(args)
 
 

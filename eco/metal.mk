@@ -5,6 +5,7 @@ METAL_OUT ?= $(R13)/layout
 METAL_ROUNDS ?= 6
 METAL_PREFIX ?= r13
 METAL_THREADS ?= 4
+METAL_TOP ?= 5
 
 .PHONY: eco-metal eco-layout
 
@@ -92,21 +93,21 @@ $(METAL_OUT)/edited.def $(METAL_OUT)/touched.txt &: $(METAL_OUT)/edit.inputs
 # A touched net whose old wiring reaches above M5 keeps it, less the
 # branches to the pins it lost, so the masks above M5 stay as released.
 $(METAL_OUT)/pruned.def $(METAL_OUT)/plan.json $(METAL_OUT)/plan.tcl &: $(METAL_OUT)/edited.def $(METAL_OUT)/touched.txt eco/hold_wires.py
-	python3 eco/hold_wires.py prepare --edited $(METAL_OUT)/edited.def --touched $(METAL_OUT)/touched.txt \
+	python3 eco/hold_wires.py --top $(METAL_TOP) prepare --edited $(METAL_OUT)/edited.def --touched $(METAL_OUT)/touched.txt \
 	  --out-def $(METAL_OUT)/pruned.def --plan $(METAL_OUT)/plan.json --plan-tcl $(METAL_OUT)/plan.tcl \
 	  | tee $(METAL_OUT)/logs/prepare.log
 
 $(METAL_OUT)/routed.def: $(METAL_OUT)/pruned.def $(METAL_OUT)/plan.tcl eco/hold_route.tcl
 	@mkdir -p $(METAL_OUT)/reports
 	@start=$$(date +%s); \
-	ECO_OUT=$(METAL_OUT) ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(METAL_THREADS) \
+	ECO_OUT=$(METAL_OUT) ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(METAL_THREADS) ECO_TOP=$(METAL_TOP) \
 	$(PNR) -exit -threads $(METAL_THREADS) eco/hold_route.tcl > $(METAL_OUT)/logs/route.log 2>&1 \
 	  || { tail -n 30 $(METAL_OUT)/logs/route.log; rm -f $@; exit 1; }; \
 	echo "routing of the touched nets took $$(( $$(date +%s) - start )) s"
 	@grep -h '^held' $(METAL_OUT)/logs/route.log
 
 $(METAL_OUT)/eco.def: $(METAL_OUT)/routed.def $(METAL_OUT)/plan.json eco/hold_wires.py
-	python3 eco/hold_wires.py splice --pruned $(METAL_OUT)/pruned.def --routed $(METAL_OUT)/routed.def \
+	python3 eco/hold_wires.py --top $(METAL_TOP) splice --pruned $(METAL_OUT)/pruned.def --routed $(METAL_OUT)/routed.def \
 	  --plan $(METAL_OUT)/plan.json --out-def $@
 
 # Design rules around the change, database, netlist and timing

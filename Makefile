@@ -52,7 +52,7 @@ ci-flow: place check-floorplan
 # checks, the recovery ECO with its own run, and the hand-off views. Every
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered own-checks-recovered views handoff-timing \
-                 r13 signoff-r13 own-checks-r13 views-r13
+                 r13 signoff-r13 own-checks-r13 views-r13 r13-drc-cover
 
 # Whole runs apply the release bars, so nothing may be left open
 SIGNOFF_FLAGS ?= --release
@@ -86,6 +86,8 @@ own-checks-recovered:
 	if [ -n "$$failed" ]; then echo "own checks of the recovered layout failed:$$failed"; exit 1; fi
 
 # Release 1.3: the metal-only ECO, its sign-off, own checks and views
+# The DRC draws over the change run last and on their own (r13-drc-cover,
+# eco/r13.mk), since their seeds do not reach every window that it touches.
 R13_CONFIG := signoff/$(TOP)_r13.toml
 R13_VIEWS := $(R13)/views
 
@@ -100,7 +102,6 @@ own-checks-r13:
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(R13)/layout/eco.v || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory mask-compare || failed="$$failed mask-compare"; \
-	$(MAKE) --no-print-directory -j 4 r13-drc-cover || failed="$$failed drc-cover"; \
 	if [ -n "$$failed" ]; then echo "own checks of release 1.3 failed:$$failed"; exit 1; fi
 
 # The views come from the ECO layout and are timed beside its sign-off run.

@@ -181,3 +181,32 @@ C10   note      Nothing in the block tells the controller or the UCI decoder    
                 between the two. A broadcast's return tells them apart, since    node took it. A broadcast to an empty address checks the     response with data 0 from 1.2 and the
                 release 1.2 turns it into a response at the addressed node.      release without changing anything."                          frame unchanged from 1.3.
 ====  ========  ===============================================================  ===========================================================  ==========================================
+
+The findings were taken up as follows. The interface document and the plan
+carry the fixes of C1 to C5, C7 and C10, and the integration notes those of
+C1 and C6. C6 went the other way from the recommendation: the broadcast
+flop is stitched into chain 7, because the release keeps full scan. C9
+needed nothing, since the RTL patch gives codes 10 to 15 the value 13.
+The tests that cover them, on the release 1.3 RTL:
+
+====  ==================================================================================================
+ID    Covered by
+====  ==================================================================================================
+C1    ``test=settings``: a ``CFG_NOISE_FLOOR`` write with bits [26:8] set and bit 27 clear is answered,
+      and the same frame with bit 27 set comes back unchanged under all four node addresses
+C2    ``ring4_tb`` (four ring stops with their settings crossings): a broadcast held upstream of a stop
+      in reset, a broadcast inside the stop at its reset, a frame cut between its beats and the
+      recovery by a reset of all four rings
+C3    ``test=settings``: broadcasts of both settings during a core reset, and the next PRB bit-exact
+C4    ``ring4_tb``: a broadcast stalled for 200 ``ring_clk`` cycles, and every core copy new 64
+      cycles after the return
+C5    ``ring4_tb``: ``0x68000000``, ``0x3`` at stop 2 returns unchanged, a write for node 1 is
+      answered, and a broadcast followed at once by a read returns the new value
+C6    The scan shift of the patched netlist: chain 7 has 263 flops, odd, and passes
+C7    Sign-off's ``frozen`` check of ``M6`` to ``M9`` and ``V5`` to ``V8``, and ``make mask-compare``
+C8    All twelve runs with the changed frame generator
+C9    Every run checks the symbol field of every beat, ``test=stalls`` sends beat 119 through the
+      second entry
+C10   ``ring4_tb``: broadcasts to 0x03 and 0xFF return unchanged. On the release 1.2 RTL the
+      patched testbench sees them answered as responses
+====  ==================================================================================================

@@ -123,54 +123,103 @@ specification gives the mix, the grid and the size of fix that the islands
 can carry. The spares are named ``spare_NN_CELL_VT_K`` (``NN`` is the
 island), their inputs are tied to the island's ``spare_NN_tielo`` net and
 their outputs are open. The spare flops are clocked by ``core_clk`` and
-tied off the scan chains. ``make spare-report`` lists the islands of a
+tied off the scan chains until a fix takes one. ``make spare-report`` lists the islands of a
 layout and fails where one is incomplete, in a RAM halo, or out of reach of
 some logic cell.
+
+Release 1.3
+-----------
+
+Release 1.3 is the base layers of release 1.2 with new metal and vias. It
+changes two behaviours, both given in the interface document:
+
+* The symbol field of ``out_tuser`` carries the OFDM symbol number within
+  the slot (0, 2, 3, 4, 6, 7, 9, 10, 11, 13), so the UCI decoder de-maps by
+  OFDM symbol without a table of its own. Release 1.2 carries the data
+  symbol index 0 to 9.
+* A ring write with header bit 27 set is a broadcast. Every instance takes
+  it and passes it on unchanged, so one frame sets ``CFG_USERS`` or
+  ``CFG_NOISE_FLOOR`` in all four carriers and returns to the controller as
+  sent. To change the users of all four carriers, for example, the
+  controller sends ``0x48000000``, ``0x00000003``, waits for the frame to
+  return, and from 64 ``ring_clk`` cycles later every PRB that starts uses
+  the new mask. It can then read the register back at each node. A frame
+  that comes back as a response has met a release 1.2 instance.
+
+The ports, pins, outline and LEF are those of release 1.2, so the macro
+drops into the same place in the SoC. Timing views, netlist, SPEF and GDS
+are new. The broadcast register sits on a spare flop that was moved to
+``ring_clk`` and stitched into chain 7, which grows by one flop:
+
+=====  ============  ===================  ===================
+Chain  Clock         Flops, release 1.2   Flops, release 1.3
+=====  ============  ===================  ===================
+0      ``core_clk``  1,844, even          1,844, even
+1      ``core_clk``  1,844, even          1,844, even
+2      ``core_clk``  1,844, even          1,844, even
+3      ``core_clk``  1,845, odd           1,845, odd
+4      ``core_clk``  1,844, even          1,844, even
+5      ``core_clk``  1,844, even          1,844, even
+6      ``core_clk``  1,845, odd           1,845, odd
+7      ``ring_clk``  262, even            263, odd
+=====  ============  ===================  ===================
+
+"Even" and "odd" give the number of inversions from ``scan_in`` to
+``scan_out``. The list is written by the scan-shift check
+(``build/checks/scan-shift/chains.rpt``) for each layout.
 
 Metal-only changes
 ------------------
 
 A fix that must keep the base layers is made as a patch on the released
-recovered layout. The RTL and any model or test change go in as patches
-under ``eco/`` that make applies to a copy. The released RTL stays as it
-is, so make rebuilds the base. The trial change in ``eco/trial/`` is the
-worked example, and ``make eco-metal`` runs all of it:
+recovered layout, and release 1.3 is made so. The RTL, testbench and model
+changes are patches in ``eco/r13/`` that make applies to a copy, so the
+released RTL stays as it is and make still rebuilds release 1.2. ``make
+r13`` runs the whole procedure:
 
-1. Put the RTL change into ``eco/trial/rtl.patch`` and the model change
-   into ``eco/trial/model.patch``. ``make eco-trial-source eco-trial-cases``
-   builds the patched copy and its test cases, and ``make eco-trial-bench``
-   runs the testbench on it.
-2. ``make eco-trial-synth`` synthesizes the copy with the release's own
-   settings.
-3. ``make eco-patch`` compares the released netlist with the new one,
-   lists the changed and new registers, takes the new logic of their input
-   cones, cut where it meets nets that the layout already has, and maps it
-   onto the spare functions. Only the mapping is proved at this step.
-4. The assignment puts each gate on the nearest free spare of its function
-   and each new register on the nearest spare flop, with its clock moved
-   to a leaf net of the clock gate that its neighbours use. If a function
-   runs short near the patch, it is barred and the patch is mapped again,
-   up to six rounds. A gate more than 75 um from the centre of its pins
-   stops the flow (``build/eco_trial/layout/logs/assign.log``).
-5. The layout step rewires the spares and the changed registers on
-   ``build/eco/recovered.odb``, removes the wires of the touched nets only,
-   routes them again and writes ``build/eco_trial/layout/eco.{odb,def,v}``
-   with a timing report on the router's extraction. The GDS is streamed as
-   for the release.
-6. The patched netlist is simulated again against the changed netlist,
-   with the spares in it, and the equivalence checker is run on it against
-   the changed RTL (``make equiv-eco``), since the patch search matches
-   nets by simulation alone. On the trial that proof did not decide, and
-   the proof rests on step 7 with ``make equiv`` of the changed netlist.
-7. ``make eco-trial-signoff`` runs ``signoff/lomnica_pucch_eco_trial.toml``
-   in a view of the project whose test cases are the changed copy's. Its
-   frozen check holds cells, places, fill, pins and outline to the released
-   layout, and its ``equiv`` check proves the patched netlist against the
-   changed synthesized one.
+1. ``make r13-source`` copies ``rtl/``, ``model/`` and ``tb/`` to
+   ``build/r13/source`` and applies ``eco/r13/*.patch``. ``make r13-bench``
+   runs the patched testbench, and ``make r13-synth`` synthesizes the copy
+   with the release's own settings.
+2. ``make eco-patch`` compares the released netlist with the new one by
+   simulation of 65,536 patterns, lists the changed and new registers, and
+   builds the smallest change it finds. An old net that feeds only changed
+   registers (a write enable, say) gets one new function on all its loads.
+   Otherwise one pin of the gate driving D is rewired, and failing that,
+   the register's whole new cone is built. New logic is cut where it meets
+   nets that the layout already has, and is mapped onto the spare
+   functions. Only the mapping is proved at this step.
+3. The assignment puts each gate on the nearest free spare of its function,
+   and each new register on the nearest spare flop, with its clock moved to
+   the leaf net that its neighbours use and the flop stitched into their
+   scan chain ahead of the chain's nearest flop. If a function runs short
+   near the patch, it is barred and the patch is mapped again, up to six
+   rounds (``build/r13/layout/logs/assign.log``).
+4. The edits are made on ``build/eco/recovered.odb``. Then, in a scratch
+   session, every other net is fixed wiring and the touched nets are routed
+   on M2 to M5 only. A touched net whose old wiring reaches above M5 keeps
+   it: the branches to pins it lost are cut back to the held layers, and
+   its new pins are joined to one of its old pins. The routes are spliced
+   into the DEF, and the router's rule check runs around every rerouted
+   net. ``build/r13/layout/eco.{def,odb,v,gds}`` is the result.
+5. The patched netlist is simulated again against the changed netlist, the
+   equivalence checker is run on it against the changed RTL (``make
+   equiv-eco``), the spare islands are listed, and ``make mask-compare``
+   compares each GDS layer with release 1.2 and fails if a held one
+   changed.
+6. ``make signoff-r13`` runs ``signoff/lomnica_pucch_r13.toml``. Its frozen
+   check holds cells, places, fill, pins, outline and the masks from V5 to
+   M9 to release 1.2, and its equiv check proves the patched netlist against
+   the changed synthesized one.
+7. ``make own-checks-r13`` runs the scan shift on the patched netlist, the
+   mask comparison and the DRC windows over the change
+   (``eco/r13/drc_seeds.txt`` lists the seeds of the further DRC runs), and
+   ``make views-r13`` writes the views into ``build/r13/views``.
 
-To use the flow for a real fix, replace the trial's patches, keep the
-trial's sign-off configuration as a model for the fix's own, and give the
-run its own output folder. A flop taken by a fix is not on a scan chain.
+For a later fix, put its patches in a folder of their own beside
+``eco/r13/``, give it its own sign-off configuration on the model of
+``signoff/lomnica_pucch_r13.toml``, and start it from the layout of the
+release it changes.
 
 Hand-off views
 --------------

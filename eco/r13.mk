@@ -60,6 +60,7 @@ $(R13)/drc_seeds/%/drc.done: $(R13)/layout/eco.gds
 	  || { tail -n 5 $(R13)/drc_seeds/$*.log; exit 1; }
 	@touch $@
 
-r13-drc-cover: r13-drc-seeds
+r13-drc-cover:
+	@$(MAKE) --no-print-directory -j 3 r13-drc-seeds
 	@$(MAKE) --no-print-directory drc-cover DRC_COVER_RUNS="$(BUILD)/signoff/$(TOP)_r13 $(R13_DRC_RUNS)" \
 	  DRC_COVER_OUT=$(R13)/drc_cover.txt

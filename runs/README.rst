@@ -33,6 +33,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 15     2a09750    metal-only ECO trial    +15.3      0           +2.9         --         0      9,409     `r15_metal_eco_trial <r15_metal_eco_trial.rst>`_
 16     5a55182    whole sign-off, record  +36.9      0           +2.9         12         0      9,409     `r16_release_1_2 <r16_release_1_2.rst>`_
 17     06c5672    release 1.2, clean      +36.9      0           +2.9         12         0      9,409     `r17_release_1_2 <r17_release_1_2.rst>`_
+18     4c984cc    release 1.3 ECO         +14.3      0           +2.9         --        0      9,409     `r18_release_1_3 <r18_release_1_3.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -45,12 +46,16 @@ free tracks, and detailed routing finished with no violation. It was not
 kept for runs 3 and 4.
 
 Run 14's slack is the placement stage's own (ideal clocks), and run 15's
-is the trial's sign-off on the patched recovered layout.
+is the trial's sign-off on the patched recovered layout. Run 18's is the
+sign-off of the release 1.3 ECO on that layout, which reroutes 73 nets on
+M2 to M5 and has no global route of its own.
 
 ``layout.png`` is the placement of the release 1.2 layout, drawn by
 ``flow/placement_picture.py`` (``make placement-picture``), and
 ``layout_routed.png`` the routed layout, drawn by ``flow/picture.tcl``
 (``make picture``), both from run 17. ``signoff_closed.txt``,
-``signoff_recovered.txt`` and ``signoff_eco_trial.txt`` are excerpts of
-runs 17 and 15, and ``signoff.csv`` holds the figures of run 16, written by
-the sign-off command's ``--record``.
+``signoff_recovered.txt``, ``signoff_eco_trial.txt`` and
+``signoff_r13.txt`` are excerpts of runs 17, 15 and 18, and
+``signoff.csv`` holds the figures of runs 16 and 18, written by the sign-off
+command's ``--record``. ``r18_drc_windows.txt`` lists the DRC windows over
+the release 1.3 change and the draws that reached them.

@@ -14,6 +14,21 @@ lomnica_pucch,setup_slack_ns,0.036914
 lomnica_pucch,synth_cells,49649
 lomnica_pucch,timed_endpoints,55190
 lomnica_pucch,wire_length_um,405443
+lomnica_pucch_r13,bench_prb_cycles,11520
+lomnica_pucch_r13,bench_stall_cycles,28800
+lomnica_pucch_r13,cell_area_um2,9408.65
+lomnica_pucch_r13,core_area_um2,43861.3
+lomnica_pucch_r13,die_area_um2,44789.8
+lomnica_pucch_r13,excepted_endpoints,318
+lomnica_pucch_r13,exceptions,19
+lomnica_pucch_r13,hold_slack_ns,0.002859
+lomnica_pucch_r13,max_delays_ns,0.9
+lomnica_pucch_r13,period_ns,0.90422
+lomnica_pucch_r13,power_mw,54.3319
+lomnica_pucch_r13,setup_slack_ns,0.014345
+lomnica_pucch_r13,synth_cells,49691
+lomnica_pucch_r13,timed_endpoints,55196
+lomnica_pucch_r13,wire_length_um,406562
 lomnica_pucch_recovered,bench_prb_cycles,11520
 lomnica_pucch_recovered,bench_stall_cycles,28800
 lomnica_pucch_recovered,cell_area_um2,9408.65

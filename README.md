@@ -14,30 +14,30 @@ The picture shows the placement of the released layout, drawn by
 `flow/placement_picture.py` (`make placement-picture`). The routed layout is
 in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.2, commit 06c5672.** `make signoff` from a clean
-checkout of that commit (run 17) rebuilt the design from the RTL and ended
-both whole sign-off runs in SIGNOFF PASS with the release bars
-(`--release`): the closed design and the leakage-recovery ECO on its
-database, whose layout gives the hand-off views. Every own check passed.
-Release 1.2 adds 1,248 spare cells to the base layers, in 52 islands of 24
-on a staggered grid over both legs of the L, so that a later functional fix
-can be made in metal and vias alone: every logic cell lies within 23.7 um
-of an island (`make spare-report`). A metal-only ECO flow was tried on them
-with a trial change of the IDFT's rounding that stays out of the release:
-38 gates and two registers on 40 spares passed every check that its own
-sign-off configuration ran, while the equivalence checker's own proof of
-the patched netlist did not decide (run 15). The RTL (frozen since commit
-341391d), the outline and the testbench are those of release 1.1 (commit
-dfde78d, run 13), whose figures stand in `runs/r13_release_1_1.rst`. Later
-commits change only the trial flow, the records and the documents. Nothing
-is pending. What is open is listed under known weaknesses below.
+**Status: release 1.3.** Release 1.3 is the base layers of
+release 1.2 with new metal and vias. It carries the OFDM symbol number in
+the symbol field of `out_tuser` and takes broadcast writes on the register
+ring (`doc/interface.rst`). Both changes were made as a metal-only ECO on
+the release 1.2 recovered layout: 38 gates and one flop on 39 spare cells,
+11 pins of old cells rewired, no cell added, removed or moved, new routes
+on M2 to M5 only, and the masks from V5 to M9 as released. The patches to
+RTL and testbench are in `eco/r13/`, so the frozen RTL (commit 341391d), the
+locked testbench and the release 1.2 layouts still build. The whole sign-off run of the ECO ended in SIGNOFF PASS (run 18, commit 4c984cc).
+Release 1.2 (commit 06c5672, run 17) added the spare cells; its figures
+stand in `runs/r17_release_1_2.rst`. The trial change of release 1.2 is
+retired: its files were removed after commit 2fc067e, where it still runs,
+and its record is `runs/r15_metal_eco_trial.rst`. Nothing is pending. What
+is open is listed under known weaknesses below.
 
 ## Targets and results
 
-Figures are from the sign-off command's whole run of the closed design in
-run 17 (commit 06c5672, `runs/signoff_closed.txt`) unless another run or
-check is named. Run 16 built the same layout in the working checkout and
-recorded the same figures. Run records are in [runs/](runs/README.rst).
+Figures of the base are from the sign-off command's whole run of the closed
+design in run 17 (release 1.2, commit 06c5672, `runs/signoff_closed.txt`)
+unless another run or check is named. Run 16 built the same layout in the
+working checkout and recorded the same figures. The rows marked release 1.3
+are from run 18 (commit 4c984cc, `runs/signoff_r13.txt`), the whole
+sign-off run of the metal-only ECO, which the clean rebuild of run 19
+repeated. Run records are in [runs/](runs/README.rst).
 Paths through the RAMs rest on their abstract, typical-only views and are
 estimates.
 
@@ -48,7 +48,7 @@ estimates.
 | Ring clock 100 MHz, scan shift 100 MHz | shift setup +601.8 ps, hold +2.9 ps | run 17, slack (mode shift) | met |
 | Uncertainty 27 ps setup, 8 ps hold; 5% OCV | as constrained | run 17, sdc | met |
 | Port budgets: RE 450 ps, channel 360 ps, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | run 17, sdc and clocks | met |
-| Modes func and shift, full scan, clock gating | 8 chains, 13,172 of 13,172 flops, 500 bits through each; the 52 spare flops stay off the chains | run 17, `make scan-shift` | met |
+| Modes func and shift, full scan, clock gating | 8 chains, 13,172 of 13,172 flops, 500 bits through each; the 52 spare flops stay off the chains until a fix takes one | run 17, `make scan-shift` | met |
 | Utilization 53% at RTL freeze | 53.0% of the L core from the scan netlist; 54.6% after placement, spares included | `make check-floorplan` | met |
 | L outline, 3:2 box, notch 40% x 50% | die 259.20 x 172.80 um, notch 103.68 x 86.40 um | floorplan log | met |
 | Die area: the outline's bounding box at most 44,789.8 um2 (locked goal) | 44,789.76 um2 (259.20 x 172.80 um) | run 17, goals (`die_area_um2`) | met |
@@ -59,7 +59,12 @@ estimates.
 | RVT at least 30% after recovery | 82.3% (75.5% before) | run 17, `make recover` | met |
 | Setup and hold met after recovery at both corners, no new violations | setup +15.3 ps at SS, hold +17.8 ps at SS and +2.9 ps at FF; SIGNOFF PASS with the closed database frozen | run 17 (`runs/signoff_recovered.txt`) | met |
 | Spare cells (release 1.2): about 2% of the placed cells, in islands on a regular grid over both legs, every logic cell within about 25 um of a complete island | 1,248 cells (2.2% of 57,193), 52 islands of 24 on a staggered 30.24 x 25.92 um grid, none in a RAM halo or the notch; largest distance 23.7 um | `make spare-report`, run 17 | met |
-| Metal-only ECO flow tried before release (release 1.2) | a change of the IDFT's rounding (38 gates, 2 registers) made on 40 spares in metal and vias: every check that the trial's sign-off ran passed (26), with base layers, pins and outline frozen and setup and hold unchanged at +15.3 ps and +2.9 ps; coverage, mutants and project checks left out with their reasons; the equivalence checker's own proof of the patched netlist did not decide (a listed miss) | run 15, `make eco-metal`, `make eco-trial-signoff` | met by sign-off; own proof open |
+| Release 1.3: symbol number on the output, broadcast ring writes, in metal and vias on the release 1.2 base | SIGNOFF PASS of `signoff/lomnica_pucch_r13.toml` with 29 checks (bench and gatesim with the patched testbench, coverage 99.9% lines and 99.7% branches, mutants 96.7% and 95%, equiv and rtl against the changed netlist and RTL, frozen, timing in both modes, DRC, LVS, IR, goals, record) | run 18, `runs/r18_release_1_3.rst` | met |
+| Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (73 nets rerouted); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | run 18, frozen; `make mask-compare` | met |
+| Release 1.3: setup and hold at SS and FF in both modes | func setup +14.3 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +543.5 ps SS; worst path through a new net +190.6 ps at SS | run 18, slack; `runs/r18_release_1_3.rst` | met |
+| Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops); 500 bits through each chain | `make scan-shift` on the patched netlist | met |
+| Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | `make eco-metal` | met |
+| Release 1.3: DRC on every window that the change's wires touch | 17 of the 22 windows that the change touches were drawn by run 18 and seeds 1 to 11 (`--only drc`), none with a marker beyond the rules that stock blocks break; five windows with few wires (0,11, 1,11, 1,12, 18,1 and 18,2) were never drawn, and only the router's rule check around every rerouted net (0 violations) covers them; `make r13-drc-cover` fails on them | run 18 and `--only drc` draws | missed, see below |
 | Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
 | Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
 | Power at the workload (TT) and clock share | 54.45 mW closed, 54.33 mW recovered; clock 3.03 mW (54.13, 54.03 and 2.85 mW in release 1.1) | run 17, power | reported |
@@ -103,22 +108,24 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   ports 946, scan shift 842, margin 571). The islands change the placement
   and the tree; the classes are in `runs/r16_release_1_2.rst`, and the
   cause was not traced further.
-- A spare flop that a metal-only fix uses is not on a scan chain, and the
-  fix's new registers are therefore not scanned.
-- The patch search of the metal-only flow reuses old nets by simulation on
-  biased random patterns, which missed two rare changes of the trial before
-  the patterns were widened, one of them found only by sign-off's `equiv`
-  check. The flow simulates the patched netlist again and runs the
-  equivalence checker on it, which did not decide the trial's eight output
-  registers (exit 2), so `make eco-metal` ends in a failure there (run 15).
-  The trial's proof rests on sign-off's `equiv` against the trial's
-  synthesized netlist and the equivalence checker's proof of that netlist
-  against the trial RTL.
-- The trial's patch needed 19 NAND2 near the IDFT, where the islands hold
-  four each, and its farthest gate sits 52.6 um from where it belongs. The
-  change met timing with no slack lost, but a larger fix there would reach
-  farther; a later base should hold more NAND2 and NOR2 in the dense lower
-  leg.
+- The patch search of the metal-only flow finds changed registers and
+  reuses old nets by simulation on biased random patterns. At 4,096
+  patterns it missed 19 of the 32 noise-floor registers of release 1.3,
+  which sign-off's `equiv` and the equivalence checker found; it now draws
+  65,536. The proofs, not the search, decide the change.
+- Release 1.3's farthest patch gate sits 33.9 um from the centre of its
+  pins (reach 25 um), after OAI21 and AOI21 ran short near the ring stop.
+  Five of the 52 islands are now incomplete, and the largest distance from
+  a logic cell to a complete island grew from 23.7 to 50.6 um near them
+  (`make spare-report`).
+- Sign-off's DRC draws windows in proportion to their wires, and five
+  windows over release 1.3's change hold few wires: eleven further draws
+  did not reach them (`runs/r18_drc_windows.txt`), so the requirement that
+  every window the change touches be drawn by a sign-off run is not met,
+  and `make signoff` ends with `r13-drc-cover` failed. The router's own rule
+  check around every rerouted net found no violation there.
+- The masks from V5 up are held, but M5 is not: holding it as well leaves
+  one rewired pin without access inside the fixed metal.
 - In shift mode, a timing session with the kit's stock Liberty leaves the
   registers behind the clock gates untimed (the gate's `when` conditions
   with SE held at 1), and reads shift hold kinder at SS than sign-off.
@@ -149,7 +156,8 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 | `make handoff-timing` | The hand-off views timed in plain OpenSTA with the kit's Liberty, beside sign-off's figures |
 | `make hold-report tree-report power-report` | Hold buffers by cause and stage, the clock tree by leg and gate, power by group at TT and SS |
 | `make spare-report` | The spare islands of the final layout, their mix and the largest distance from a logic cell (`spare-report-test` feeds it a broken island) |
-| `make eco-metal` | The trial metal-only ECO on the released layout: patch, spares, rewiring, GDS, recheck and proof; `signoff run signoff/lomnica_pucch_eco_trial.toml` judges it |
+| `make r13` | Release 1.3: the patched copy (`make r13-source`), its synthesis, the metal-only ECO on the release 1.2 layout, the recheck, the equivalence proof, the spare report and the mask comparison |
+| `make signoff-r13 own-checks-r13 views-r13` | Release 1.3's whole sign-off run, its scan shift, masks and DRC windows, and its views timed beside sign-off; `make signoff` runs all of these after release 1.2 |
 
 CI runs `.ci/run`, which calls `make test`. `build/` may be a link to a
 cache folder; every result is rebuilt from the committed files.
@@ -170,7 +178,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `tests/` | Vector sets (`tests/cases`, generated by `model/gen_cases.py`) and unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | The layout flow, one Tcl script per stage, and its make rules |
-| `eco/` | The leakage-recovery ECO on the closed database, and the metal-only ECO flow on the spare cells with its trial change (`make eco-metal`, `eco/trial/`) |
+| `eco/` | The leakage-recovery ECO on the closed database, the metal-only ECO flow on the spare cells, and release 1.3's patches (`eco/r13/`) |
 | `checks/` | The project's own checks: scan shift simulation and Vt mix |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |
 | `doc/` | Specification, interface, arithmetic, units, design review, integration notes |

@@ -61,3 +61,36 @@ mask-compare-test:
 drc-cover:
 	@$(PYTHON_EXE) eco/drc_cover.py --base $(DRC_COVER_BASE) --new $(DRC_COVER_NEW) --runs $(DRC_COVER_RUNS) \
 	  --layers $(MASKS_LYT) --out $(DRC_COVER_OUT)
+
+# The flow's deck on the windows over the change that no draw reached
+# Each window is clipped from both layouts and checked on its own, and a
+# new marker of a rule that the released layout does not break, in the clip
+# or in its own sign-off run's windows, fails the check.
+DRC_WINDOW_DECK := $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_WINDOW_COVER ?= $(BUILD)/r13/drc_cover.txt
+DRC_WINDOW_OUT ?= $(BUILD)/r13/drc_windows
+DRC_WINDOW_RELEASED ?= $(BUILD)/signoff/$(TOP)_recovered/drc/window*.lyrdb
+
+.PHONY: drc-window-check drc-window-check-test
+
+drc-window-check:
+	@$(PYTHON_EXE) eco/drc_window_check.py --base $(MASKS_BASE_GDS) --new $(MASKS_NEW_GDS) --deck $(DRC_WINDOW_DECK) \
+	  --cover $(DRC_WINDOW_COVER) --out $(DRC_WINDOW_OUT) --released $(wildcard $(DRC_WINDOW_RELEASED))
+
+# Bad input: a lone M3 square planted in one window of the new layout
+drc-window-check-test:
+	@mkdir -p $(MASKS_TEST)/window
+	@$(PYTHON_EXE) -c 'import sys; import klayout.db as db; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  top.shapes(layout.layer(30, 0)).insert(db.DBox(15.0, 110.0, 15.018, 110.018)); \
+	  layout.write(sys.argv[2])' $(MASKS_NEW_GDS) $(MASKS_TEST)/window/planted.gds
+	@printf '%s\n' '1,11     (9.969,105.600;19.938,115.200)' \
+	  'windows touched by the change: 1, drawn: 0, not drawn: 1,11' > $(MASKS_TEST)/window/cover.txt
+	@status=0; \
+	$(PYTHON_EXE) eco/drc_window_check.py --base $(MASKS_NEW_GDS) --new $(MASKS_TEST)/window/planted.gds \
+	  --deck $(DRC_WINDOW_DECK) --cover $(MASKS_TEST)/window/cover.txt --out $(MASKS_TEST)/window/run \
+	  --released $(wildcard $(DRC_WINDOW_RELEASED)) \
+	  > $(MASKS_TEST)/window/report.log 2>&1 || status=$$?; \
+	grep -h 'added\|^result' $(MASKS_TEST)/window/report.log; \
+	[ $$status -eq 1 ] || { echo "drc-window-check-test: exit $$status where 1 was expected"; exit 1; }; \
+	echo "drc-window-check-test: the planted square fails the window check"

@@ -46,7 +46,9 @@ r13-bench: $(R13_SOURCE)/design.json
 # DRC windows over the change
 # Sign-off's DRC draws a sample of the die's windows, weighted by wire
 # count, and each listed seed draws another. Together with the whole run
-# they must cover every window that the change's wires touch.
+# they must cover every window that the change's wires touch. Windows that
+# no draw reaches are checked by the flow's deck on clips of both layouts,
+# which stands in and does not make the target pass.
 R13_DRC_SEEDS = $(shell grep -v '^\#' eco/r13/drc_seeds.txt)
 R13_DRC_RUNS = $(addprefix $(R13)/drc_seeds/,$(R13_DRC_SEEDS))
 
@@ -62,5 +64,9 @@ $(R13)/drc_seeds/%/drc.done: $(R13)/layout/eco.gds
 
 r13-drc-cover:
 	@$(MAKE) --no-print-directory -j 3 r13-drc-seeds
-	@$(MAKE) --no-print-directory drc-cover DRC_COVER_RUNS="$(BUILD)/signoff/$(TOP)_r13 $(R13_DRC_RUNS)" \
-	  DRC_COVER_OUT=$(R13)/drc_cover.txt
+	@status=0; \
+	$(MAKE) --no-print-directory drc-cover DRC_COVER_RUNS="$(BUILD)/signoff/$(TOP)_r13 $(R13_DRC_RUNS)" \
+	  DRC_COVER_OUT=$(R13)/drc_cover.txt || status=1; \
+	$(MAKE) --no-print-directory drc-window-check DRC_WINDOW_COVER=$(R13)/drc_cover.txt || status=1; \
+	[ $$status -eq 0 ] || echo "r13-drc-cover: sign-off's draws leave windows over the change unchecked, and the flow's deck stood in for them"; \
+	exit $$status

@@ -211,10 +211,14 @@ r13`` runs the whole procedure:
    check holds cells, places, fill, pins, outline and the masks from V5 to
    M9 to release 1.2, and its equiv check proves the patched netlist against
    the changed synthesized one.
-7. ``make own-checks-r13`` runs the scan shift on the patched netlist, the
-   mask comparison and the DRC windows over the change
-   (``eco/r13/drc_seeds.txt`` lists the seeds of the further DRC runs), and
-   ``make views-r13`` writes the views into ``build/r13/views``.
+7. ``make own-checks-r13`` runs the scan shift on the patched netlist and
+   the mask comparison, and ``make views-r13`` writes the views into
+   ``build/r13/views`` and checks that the LEF is release 1.2's.
+8. ``make r13-drc-cover`` runs sign-off's DRC with the seeds in
+   ``eco/r13/drc_seeds.txt`` and lists the windows over the change that
+   the draws reached. For windows that no draw reaches, the flow's KLayout
+   deck runs on clips of both layouts and stands in (``make
+   drc-window-check``), and the target still fails.
 
 For a later fix, put its patches in a folder of their own beside
 ``eco/r13/``, give it its own sign-off configuration on the model of

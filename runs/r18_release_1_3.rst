@@ -137,7 +137,12 @@ Unchecked
   (``runs/r18_drc_windows.txt``). Seeds 1, 6 and 8 with the whole run cover
   the 17, and ``eco/r13/drc_seeds.txt`` lists them. Windows 0,11, 1,11,
   1,12, 18,1 and 18,2 were never drawn: the draw weights each window by its
-  wires, and these hold few. They are covered only by the router's rule
-  check around every rerouted net (0 violations), which is not sign-off's
-  deck.
+  wires, and these hold few. For them the flow's KLayout deck ran on clips
+  of both layouts (``make drc-window-check``, commit 5b95d10). It found no
+  new marker of a rule that release 1.2 keeps, and four new M4.S.5 markers
+  in window 0,11. M4.S.5 is a wire spacing rule that the technology LEF
+  does not give the router, and release 1.2 breaks it in all 94 windows of
+  its own sign-off draw (2,252 markers). The router's rule check around
+  every rerouted net found 0 violations. Neither is sign-off's check, so
+  the requirement stays unmet for these five windows.
 - Antenna rules: the kit has none.

@@ -64,7 +64,7 @@ estimates.
 | Release 1.3: setup and hold at SS and FF in both modes | func setup +14.3 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +543.5 ps SS; worst path through a new net +190.6 ps at SS | run 18, slack; `runs/r18_release_1_3.rst` | met |
 | Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops); 500 bits through each chain | `make scan-shift` on the patched netlist | met |
 | Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | `make eco-metal` | met |
-| Release 1.3: DRC on every window that the change's wires touch | 17 of the 22 windows that the change touches were drawn by run 18 and seeds 1 to 11 (`--only drc`), none with a marker beyond the rules that stock blocks break; five windows with few wires (0,11, 1,11, 1,12, 18,1 and 18,2) were never drawn, and only the router's rule check around every rerouted net (0 violations) covers them; `make r13-drc-cover` fails on them | run 18 and `--only drc` draws | missed, see below |
+| Release 1.3: DRC on every window that the change's wires touch | 17 of the 22 windows that the change touches were drawn by run 18 and seeds 1 to 11 (`--only drc`), none with a marker beyond the rules that stock blocks break; five windows with few wires (0,11, 1,11, 1,12, 18,1 and 18,2) were never drawn; there the flow's KLayout deck on clips of both layouts stands in (`make drc-window-check`): no new marker of a rule that release 1.2 keeps, four new M4.S.5 markers in window 0,11 of a rule that release 1.2 breaks in all 94 of its drawn windows; `make r13-drc-cover` fails on the five | run 18 and `--only drc` draws | missed, see below |
 | Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
 | Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
 | Power at the workload (TT) and clock share | 54.45 mW closed, 54.33 mW recovered; clock 3.03 mW (54.13, 54.03 and 2.85 mW in release 1.1) | run 17, power | reported |
@@ -122,8 +122,11 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   windows over release 1.3's change hold few wires: eleven further draws
   did not reach them (`runs/r18_drc_windows.txt`), so the requirement that
   every window the change touches be drawn by a sign-off run is not met,
-  and `make signoff` ends with `r13-drc-cover` failed. The router's own rule
-  check around every rerouted net found no violation there.
+  and `make signoff` ends with `r13-drc-cover` failed. There the flow's
+  deck on clips of both layouts stands in: it found no new marker of a rule
+  that release 1.2 keeps, and four new M4.S.5 markers (a wire spacing rule
+  that the technology LEF does not give the router, broken in every drawn
+  window of release 1.2) in window 0,11.
 - The masks from V5 up are held, but M5 is not: holding it as well leaves
   one rewired pin without access inside the fixed metal.
 - In shift mode, a timing session with the kit's stock Liberty leaves the

@@ -109,6 +109,6 @@ own-checks-r13:
 views-r13:
 	$(MAKE) --no-print-directory views handoff-timing VIEWS_DIR=$(R13_VIEWS) VIEWS_FROM=$(R13)/layout/eco \
 	  HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_r13/report.json
-	@cmp $(BUILD)/views/$(TOP).lef $(R13_VIEWS)/$(TOP).lef \
-	  && echo "release 1.3 LEF is the same as release 1.2's" \
-	  || { echo "release 1.3 LEF differs from release 1.2's"; exit 1; }
+	@diff <(grep -v '^#' $(BUILD)/views/$(TOP).lef) <(grep -v '^#' $(R13_VIEWS)/$(TOP).lef) > $(R13_VIEWS)/lef_diff.txt \
+	  && echo "release 1.3 LEF is the same as release 1.2's, the header comment aside" \
+	  || { echo "release 1.3 LEF differs from release 1.2's ($$(grep -c '^[<>]' $(R13_VIEWS)/lef_diff.txt) lines, $(R13_VIEWS)/lef_diff.txt)"; exit 1; }

@@ -34,6 +34,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 16     5a55182    whole sign-off, record  +36.9      0           +2.9         12         0      9,409     `r16_release_1_2 <r16_release_1_2.rst>`_
 17     06c5672    release 1.2, clean      +36.9      0           +2.9         12         0      9,409     `r17_release_1_2 <r17_release_1_2.rst>`_
 18     4c984cc    release 1.3 ECO         +14.3      0           +2.9         --        0      9,409     `r18_release_1_3 <r18_release_1_3.rst>`_
+19     2924a8a    release 1.3, clean      +14.3      0           +2.9         --        0      9,409     `r19_release_1_3 <r19_release_1_3.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -55,7 +56,7 @@ M2 to M5 and has no global route of its own.
 ``layout_routed.png`` the routed layout, drawn by ``flow/picture.tcl``
 (``make picture``), both from run 17. ``signoff_closed.txt``,
 ``signoff_recovered.txt``, ``signoff_eco_trial.txt`` and
-``signoff_r13.txt`` are excerpts of runs 17, 15 and 18, and
+``signoff_r13.txt`` are excerpts of runs 17, 15 and 19, and
 ``signoff.csv`` holds the figures of runs 16 and 18, written by the sign-off
 command's ``--record``. ``r18_drc_windows.txt`` lists the DRC windows over
 the release 1.3 change and the draws that reached them.

@@ -7,7 +7,8 @@ Register ring). Both changes were made as a metal-only ECO on the recovered
 layout of release 1.2 (run 17), with the patches in ``eco/r13/``.
 ``make r13`` built the ECO at commit 4c984cc, and the whole sign-off run
 of ``signoff/lomnica_pucch_r13.toml`` with ``--record`` ended in SIGNOFF
-PASS with 29 checks passed (``runs/signoff_r13.txt``). Antenna, rebuilt,
+PASS with 29 checks passed. Run 19 repeated it with ``--release`` on the
+same layout (``runs/signoff_r13.txt``). Antenna, rebuilt,
 levels and faults had nothing to judge, and record wrote the first figures
 of this configuration.
 

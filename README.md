@@ -14,7 +14,7 @@ The picture shows the placement of the released layout, drawn by
 `flow/placement_picture.py` (`make placement-picture`). The routed layout is
 in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.3.** Release 1.3 is the base layers of
+**Status: release 1.3, commit 2924a8a.** Release 1.3 is the base layers of
 release 1.2 with new metal and vias. It carries the OFDM symbol number in
 the symbol field of `out_tuser` and takes broadcast writes on the register
 ring (`doc/interface.rst`). Both changes were made as a metal-only ECO on
@@ -22,7 +22,7 @@ the release 1.2 recovered layout: 38 gates and one flop on 39 spare cells,
 11 pins of old cells rewired, no cell added, removed or moved, new routes
 on M2 to M5 only, and the masks from V5 to M9 as released. The patches to
 RTL and testbench are in `eco/r13/`, so the frozen RTL (commit 341391d), the
-locked testbench and the release 1.2 layouts still build. The whole sign-off run of the ECO ended in SIGNOFF PASS (run 18, commit 4c984cc).
+locked testbench and the release 1.2 layouts still build. `make signoff` from a clean checkout of commit 2924a8a (run 19, empty build and HOME, 88 minutes) rebuilt release 1.2 byte for byte and release 1.3 on it, and every sign-off run ended in SIGNOFF PASS with the release bars: the closed design (29 passed), the recovery ECO (30) and the release 1.3 ECO (30). It ended with two steps failed, both listed below: the release 1.3 LEF differs from release 1.2's in a small area along the west edge, and five of the 22 DRC windows over the change were never drawn by a sign-off run. Later commits add the flow's deck as a stand-in check on those five windows, compare the LEF without its header comment, and change records and documents; the release 1.3 build is unchanged by them.
 Release 1.2 (commit 06c5672, run 17) added the spare cells; its figures
 stand in `runs/r17_release_1_2.rst`. The trial change of release 1.2 is
 retired: its files were removed after commit 2fc067e, where it still runs,
@@ -37,7 +37,7 @@ unless another run or check is named. Run 16 built the same layout in the
 working checkout and recorded the same figures. The rows marked release 1.3
 are from run 18 (commit 4c984cc, `runs/signoff_r13.txt`), the whole
 sign-off run of the metal-only ECO, which the clean rebuild of run 19
-repeated. Run records are in [runs/](runs/README.rst).
+(commit 2924a8a) repeated with the same layout and `--release`. Run records are in [runs/](runs/README.rst).
 Paths through the RAMs rest on their abstract, typical-only views and are
 estimates.
 
@@ -63,6 +63,7 @@ estimates.
 | Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (73 nets rerouted); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | run 18, frozen; `make mask-compare` | met |
 | Release 1.3: setup and hold at SS and FF in both modes | func setup +14.3 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +543.5 ps SS; worst path through a new net +190.6 ps at SS | run 18, slack; `runs/r18_release_1_3.rst` | met |
 | Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops); 500 bits through each chain | `make scan-shift` on the patched netlist | met |
+| Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF's pins, outline and closed layers are release 1.2's, but its obstructions differ on M2 to M4 in x 1.2 to 2.0 um, y 110.2 to 110.8 um, where island 34's new wires lie in the 2 um edge band that the abstract keeps drawn | run 19, `make views-r13` | LEF missed, see below |
 | Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | `make eco-metal` | met |
 | Release 1.3: DRC on every window that the change's wires touch | 17 of the 22 windows that the change touches were drawn by run 18 and seeds 1 to 11 (`--only drc`), none with a marker beyond the rules that stock blocks break; five windows with few wires (0,11, 1,11, 1,12, 18,1 and 18,2) were never drawn; there the flow's KLayout deck on clips of both layouts stands in (`make drc-window-check`): no new marker of a rule that release 1.2 keeps, four new M4.S.5 markers in window 0,11 of a rule that release 1.2 breaks in all 94 of its drawn windows; `make r13-drc-cover` fails on the five | run 18 and `--only drc` draws | missed, see below |
 | Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
@@ -127,6 +128,12 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   that release 1.2 keeps, and four new M4.S.5 markers (a wire spacing rule
   that the technology LEF does not give the router, broken in every drawn
   window of release 1.2) in window 0,11.
+- The release 1.3 LEF is not release 1.2's. The abstract keeps the drawn
+  shapes of a 2 um band along every edge for pin access, and island 34
+  stands at the west edge, so its spares' new wires changed the band's
+  obstructions on M2 to M4 over 0.8 x 0.7 um (`runs/r19_release_1_3.rst`).
+  Pins, outline and the closed inside are unchanged. A later fix should bar
+  spares in the band, and a later base should keep islands out of it.
 - The masks from V5 up are held, but M5 is not: holding it as well leaves
   one rewired pin without access inside the fixed metal.
 - In shift mode, a timing session with the kit's stock Liberty leaves the

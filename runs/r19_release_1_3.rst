@@ -7,27 +7,27 @@ the RTL and then release 1.3 on it, and ended with two of its steps failed:
 ``views-r13`` and ``r13-drc-cover``. Every sign-off run passed with the
 release bars.
 
-============================  ======================================================
-Step                          Result
-============================  ======================================================
-``signoff-closed``            SIGNOFF PASS ``lomnica_pucch``: 29 passed
-``own-checks``                scan shift, Vt mix, four-state reset, floorplan, model
-                              check, equivalence checker EQUIVALENT: all passed
-``signoff-recovered``         SIGNOFF PASS ``lomnica_pucch_recovered``: 30 passed
-``own-checks-recovered``      scan shift, equivalence checker EQUIVALENT: passed
-``views``, ``handoff-timing``  written, functional mode within 0.6 ps of sign-off
-``r13``                       38 gates and one flop on 39 spares, 0 rule violations
-                              around 70 rerouted nets, recheck 0 changed registers,
-                              equivalence checker EQUIVALENT, spare report passed,
-                              masks V5 to M9 unchanged
-``signoff-r13``               SIGNOFF PASS ``lomnica_pucch_r13``: 30 passed, record
-                              within 2% of run 18 (``runs/signoff_r13.txt``)
-``own-checks-r13``            scan shift (chain 7: 263 flops, odd) and mask
-                              comparison: passed
-``views-r13``                 written and timed; the LEF differs from release 1.2's
-                              (failed)
-``r13-drc-cover``             17 of 22 windows over the change drawn (failed)
-============================  ======================================================
+==============================  ======================================================
+Step                            Result
+==============================  ======================================================
+``signoff-closed``              SIGNOFF PASS ``lomnica_pucch``: 29 passed
+``own-checks``                  scan shift, Vt mix, four-state reset, floorplan, model
+                                check, equivalence checker EQUIVALENT: all passed
+``signoff-recovered``           SIGNOFF PASS ``lomnica_pucch_recovered``: 30 passed
+``own-checks-recovered``        scan shift, equivalence checker EQUIVALENT: passed
+``views``, ``handoff-timing``    written, functional mode within 0.6 ps of sign-off
+``r13``                         38 gates and one flop on 39 spares, 0 rule violations
+                                around 70 rerouted nets, recheck 0 changed registers,
+                                equivalence checker EQUIVALENT, spare report passed,
+                                masks V5 to M9 unchanged
+``signoff-r13``                 SIGNOFF PASS ``lomnica_pucch_r13``: 30 passed, record
+                                within 2% of run 18 (``runs/signoff_r13.txt``)
+``own-checks-r13``              scan shift (chain 7: 263 flops, odd) and mask
+                                comparison: passed
+``views-r13``                   written and timed; the LEF differs from release 1.2's
+                                (failed)
+``r13-drc-cover``               17 of 22 windows over the change drawn (failed)
+==============================  ======================================================
 
 The closed and recovered DEFs of release 1.2 came out byte for byte as in
 run 17 (recovered sha256 1b32da38...), and the release 1.3 DEF as in run 18

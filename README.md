@@ -10,7 +10,8 @@ carries four instances, one per 100 MHz carrier, chained on a register ring.
 
 ![Placement of the recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout.png)
 
-The picture shows the placement of the released layout, drawn by
+The picture shows the placement of release 1.2, which release 1.3 keeps
+cell for cell, drawn by
 `flow/placement_picture.py` (`make placement-picture`). The routed layout is
 in [runs/layout_routed.png](runs/layout_routed.png).
 
@@ -35,9 +36,10 @@ Figures of the base are from the sign-off command's whole run of the closed
 design in run 17 (release 1.2, commit 06c5672, `runs/signoff_closed.txt`)
 unless another run or check is named. Run 16 built the same layout in the
 working checkout and recorded the same figures. The rows marked release 1.3
-are from run 18 (commit 4c984cc, `runs/signoff_r13.txt`), the whole
+are from run 18 (commit 4c984cc), the whole
 sign-off run of the metal-only ECO, which the clean rebuild of run 19
-(commit 2924a8a) repeated with the same layout and `--release`. Run records are in [runs/](runs/README.rst).
+(commit 2924a8a) repeated with the same layout and `--release`
+(`runs/signoff_r13.txt`). Run records are in [runs/](runs/README.rst).
 Paths through the RAMs rest on their abstract, typical-only views and are
 estimates.
 

@@ -89,6 +89,16 @@ proc real_violations {report owners} {
   foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
     set names [lmap source $sources {string range $source 4 end}]
     set artefact 0
+    # Held wiring inside the edge band against the band's blockage: neither
+    # is routed here, so only a routed net against the blockage counts
+    if {[lsearch -glob $sources obstruction*] >= 0} {
+      set artefact 1
+      foreach source $sources {
+        if {[string match net:* $source] && [dict exists $::routed [string range $source 4 end]]} {
+          set artefact 0
+        }
+      }
+    }
     if {[string trim $type] eq "Short" && [llength $names] == 2} {
       lassign $names first second
       if {[dict exists $owners $first] && [dict get $owners $first] eq $second} {
@@ -112,6 +122,41 @@ proc real_violations {report owners} {
   }
   return $count
 }
+
+# The abstract keeps every drawn shape in a band along the die's edges, so
+# new wires there would change the LEF. The band is blocked on the routing
+# layers for this session only; a touched pin in it then fails to route.
+set band [expr {round($::env(ECO_EDGE_BAND) * [$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set def_handle [open $out/pruned.def]
+set def_text [read $def_handle]
+close $def_handle
+if {![regexp {DIEAREA([^;]*);} $def_text - corners]} {
+  error "no DIEAREA in $out/pruned.def"
+}
+set points [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $corners]
+set outline {}
+foreach {- x y} $points {
+  lappend outline [list $x $y]
+}
+if {[llength $outline] == 2} {
+  lassign $outline low high
+  set outline [list $low [list [lindex $low 0] [lindex $high 1]] $high [list [lindex $high 0] [lindex $low 1]]]
+}
+set blockages {}
+set count [llength $outline]
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $outline $i] ax ay
+  lassign [lindex $outline [expr {($i + 1) % $count}]] bx by
+  set x0 [expr {max([$die xMin], min($ax, $bx) - $band)}]
+  set y0 [expr {max([$die yMin], min($ay, $by) - $band)}]
+  set x1 [expr {min([$die xMax], max($ax, $bx) + $band)}]
+  set y1 [expr {min([$die yMax], max($ay, $by) + $band)}]
+  for {set level 2} {$level <= $::env(ECO_TOP)} {incr level} {
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$level] $x0 $y0 $x1 $y1]
+  }
+}
+puts "held the die's edge band of $::env(ECO_EDGE_BAND) um free: [llength $blockages] blockages on M2 to M$::env(ECO_TOP)"
 
 set owners [dict create]
 set index 0
@@ -152,5 +197,8 @@ for {set call 1} {$call <= 3} {incr call} {
     puts "ECO: $name ($held) now lands on [lindex $anchors $anchor_of($index)]"
   }
   global_route -verbose
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 write_def $out/routed.def

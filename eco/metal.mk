@@ -6,6 +6,13 @@ METAL_ROUNDS ?= 6
 METAL_PREFIX ?= r13
 METAL_THREADS ?= 4
 METAL_TOP ?= 5
+# No spare is taken within this many um of the die's edges. The abstract
+# keeps every drawn shape of a 2 um band along the edges (flow/lef_outline.py,
+# --edge-detail), so that pins can be reached; new wires there would change
+# the LEF. The extra micron is for the wires that reach a spare's pins.
+METAL_EDGE_KEEP ?= 3.0
+# and the router keeps the touched nets out of the band itself
+METAL_EDGE_BAND ?= 2.0
 
 .PHONY: eco-metal eco-layout
 
@@ -46,7 +53,7 @@ eco-layout: $(METAL_OUT)/eco.gds
 # what it gets, and fails only where a spare lies beyond three times the
 # reach, about 90 ps of wire at SS; sign-off then judges the timing.
 $(METAL_OUT)/assign.inputs: FORCE $(METAL_START).def $(R13)/synth.done
-	$(call content_stamp,$@,eco/spare_assign.py eco/find_patch.py eco/patch.mk tools/eco/map.tcl tools/eco/map.mk flow/spare_plan.txt $(METAL_START).def $(PATCH_NEW),python3 --version; echo "rounds $(METAL_ROUNDS) prefix $(METAL_PREFIX)")
+	$(call content_stamp,$@,eco/spare_assign.py eco/find_patch.py eco/patch.mk tools/eco/map.tcl tools/eco/map.mk flow/spare_plan.txt $(METAL_START).def $(PATCH_NEW),python3 --version; echo "rounds $(METAL_ROUNDS) prefix $(METAL_PREFIX) edge keep $(METAL_EDGE_KEEP)")
 
 $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	@mkdir -p $(METAL_OUT)/logs
@@ -57,6 +64,7 @@ $(METAL_OUT)/edits.tcl: $(METAL_OUT)/assign.inputs
 	  $(MAKE) --no-print-directory eco-patch PATCH_BARRED="$$barred" > $(METAL_OUT)/logs/patch_$$round.log 2>&1 \
 	    || { tail -n 20 $(METAL_OUT)/logs/patch_$$round.log; exit 1; }; \
 	  python3 eco/spare_assign.py --def $(METAL_START).def --patch $(PATCH_OUT) --reach $$reach --final \
+	    --edge-keep $(METAL_EDGE_KEEP) --lef $(LAYOUT_LEFS) \
 	    --prefix $(METAL_PREFIX) --edits $(METAL_OUT)/edits_$$round.tcl --pairs $(METAL_OUT)/pairs_$$round.txt \
 	    > $(METAL_OUT)/logs/assign_$$round.log; \
 	  status=$$?; \
@@ -97,10 +105,10 @@ $(METAL_OUT)/pruned.def $(METAL_OUT)/plan.json $(METAL_OUT)/plan.tcl &: $(METAL_
 	  --out-def $(METAL_OUT)/pruned.def --plan $(METAL_OUT)/plan.json --plan-tcl $(METAL_OUT)/plan.tcl \
 	  | tee $(METAL_OUT)/logs/prepare.log
 
-$(METAL_OUT)/routed.def: $(METAL_OUT)/pruned.def $(METAL_OUT)/plan.tcl eco/hold_route.tcl
+$(METAL_OUT)/routed.def: $(METAL_OUT)/pruned.def $(METAL_OUT)/plan.tcl eco/hold_route.tcl eco/metal.mk
 	@mkdir -p $(METAL_OUT)/reports
 	@start=$$(date +%s); \
-	ECO_OUT=$(METAL_OUT) ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(METAL_THREADS) ECO_TOP=$(METAL_TOP) \
+	ECO_OUT=$(METAL_OUT) ECO_LEFS="$(LAYOUT_LEFS)" ECO_THREADS=$(METAL_THREADS) ECO_TOP=$(METAL_TOP) ECO_EDGE_BAND=$(METAL_EDGE_BAND) \
 	$(PNR) -exit -threads $(METAL_THREADS) eco/hold_route.tcl > $(METAL_OUT)/logs/route.log 2>&1 \
 	  || { tail -n 30 $(METAL_OUT)/logs/route.log; rm -f $@; exit 1; }; \
 	echo "routing of the touched nets took $$(( $$(date +%s) - start )) s"

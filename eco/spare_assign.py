@@ -16,6 +16,8 @@ BASE_FUNCTIONS = {"INVx1", "NAND2x1", "NOR2x1"}
 def read_def(path):
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    corners = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text, re.S).group(1))
+    outline = [(float(x) / units, float(y) / units) for x, y in corners]
     places = {}
     masters = {}
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
@@ -29,7 +31,38 @@ def read_def(path):
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", section, re.M | re.S):
         name, rest = match.groups()
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
-    return masters, places, nets
+    return masters, places, nets, outline
+
+
+def read_sizes(paths):
+    """Width and height of every macro in the LEF files, in um."""
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def outline_edges(outline):
+    """The die's edges, as segments. Two corners stand for a rectangle."""
+    if len(outline) == 2:
+        (x0, y0), (x1, y1) = outline
+        outline = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    return [(outline[i], outline[(i + 1) % len(outline)]) for i in range(len(outline))]
+
+
+def edge_distance(box, edges):
+    """Smallest distance from a box to an edge of the die."""
+    x0, y0, x1, y1 = box
+    best = float("inf")
+    for (ax, ay), (bx, by) in edges:
+        dx = max(0.0, min(ax, bx) - x1, x0 - max(ax, bx))
+        dy = max(0.0, min(ay, by) - y1, y0 - max(ay, by))
+        best = min(best, (dx * dx + dy * dy) ** 0.5)
+    return best
 
 
 def def_name(name):
@@ -90,11 +123,15 @@ def main():
     parser.add_argument("--edits", required=True)
     parser.add_argument("--pairs", help="file for the spare flops taken by new registers and the registers' names")
     parser.add_argument("--reach", type=float, default=25.0)
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files that give the spares' sizes")
+    parser.add_argument("--edge-keep", type=float, default=0.0,
+                        help="um from the die's edges in which no spare is taken, so that the abstract's "
+                             "drawn edge band stays as released (needs --lef)")
     parser.add_argument("--final", action="store_true",
                         help="the last round: report short functions but take the result")
     args = parser.parse_args()
 
-    masters, places, nets = read_def(args.def_path)
+    masters, places, nets, outline = read_def(args.def_path)
     masters = {def_name(name): master for name, master in masters.items()}
     places = {def_name(name): place for name, place in places.items()}
     nets = {def_name(name): [(def_name(inst), pin) for inst, pin in pins] for name, pins in nets.items()}
@@ -102,12 +139,34 @@ def main():
     gates, assigns, outputs = read_patch(f"{args.patch}/patch_mapped.v")
     problems = list(record.get("problems", []))
 
-    # Free spares by function, ties excluded
+    # Free spares by function, ties excluded. No spare is taken from an
+    # island with a cell within the edge keep: the abstract keeps every drawn
+    # shape near the die's edges, and an island's spares share its tie net,
+    # so a spare taken anywhere in such an island changes wires there.
+    sizes = read_sizes(args.lef) if args.edge_keep > 0 else {}
+    edges = outline_edges(outline)
+    kept_off = {}
+    if args.edge_keep > 0:
+        for name, master in masters.items():
+            island = SPARE.match(name)
+            if not island:
+                continue
+            if master not in sizes:
+                problems.append(f"spare {name}: no size for {master} in the LEF files")
+                continue
+            x, y = places[name]
+            width, height = sizes[master]
+            if edge_distance((x, y, x + width, y + height), edges) < args.edge_keep:
+                kept_off[island.group(1)] = kept_off.get(island.group(1), 0) + 1
     free = {}
     for name, master in masters.items():
         match = MASTER.match(master)
-        if SPARE.match(name) and match and not master.startswith("TIELO"):
+        if SPARE.match(name) and match and not master.startswith("TIELO") \
+                and SPARE.match(name).group(1) not in kept_off:
             free.setdefault(match.group(1), []).append(name)
+    if args.edge_keep > 0:
+        print(f"islands with cells within {args.edge_keep} um of the die's edges, not taken: "
+              f"{' '.join(sorted(kept_off)) or 'none'}")
 
     # Nets of the patch: input ports are old nets, the rest are new
     net_of = {}

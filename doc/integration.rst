@@ -194,10 +194,13 @@ r13`` runs the whole procedure:
    the leaf net that its neighbours use and the flop stitched into their
    scan chain ahead of the chain's nearest flop. If a function runs short
    near the patch, it is barred and the patch is mapped again, up to six
-   rounds (``build/r13/layout/logs/assign.log``).
+   rounds (``build/r13/layout/logs/assign.log``). No spare is taken from
+   an island with a cell within 3 um of the die's edges (islands 16, 30 to
+   34, 39, 45, 46 and 51), because the abstract keeps every drawn shape of
+   a 2 um band along the edges, and an island's spares share its tie net.
 4. The edits are made on ``build/eco/recovered.odb``. Then, in a scratch
    session, every other net is fixed wiring and the touched nets are routed
-   on M2 to M5 only. A touched net whose old wiring reaches above M5 keeps
+   on M2 to M5 only, with the 2 um edge band blocked. A touched net whose old wiring reaches above M5 keeps
    it: the branches to pins it lost are cut back to the held layers, and
    its new pins are joined to one of its old pins. The routes are spliced
    into the DEF, and the router's rule check runs around every rerouted

@@ -24,11 +24,11 @@ lomnica_pucch_r13,exceptions,19
 lomnica_pucch_r13,hold_slack_ns,0.002859
 lomnica_pucch_r13,max_delays_ns,0.9
 lomnica_pucch_r13,period_ns,0.90422
-lomnica_pucch_r13,power_mw,54.3319
-lomnica_pucch_r13,setup_slack_ns,0.014345
+lomnica_pucch_r13,power_mw,54.3326
+lomnica_pucch_r13,setup_slack_ns,0.015091
 lomnica_pucch_r13,synth_cells,49691
 lomnica_pucch_r13,timed_endpoints,55196
-lomnica_pucch_r13,wire_length_um,406562
+lomnica_pucch_r13,wire_length_um,406728
 lomnica_pucch_recovered,bench_prb_cycles,11520
 lomnica_pucch_recovered,bench_stall_cycles,28800
 lomnica_pucch_recovered,cell_area_um2,9408.65

@@ -19,9 +19,10 @@ in [runs/layout_routed.png](runs/layout_routed.png).
 release 1.2 with new metal and vias. It carries the OFDM symbol number in
 the symbol field of `out_tuser` and takes broadcast writes on the register
 ring (`doc/interface.rst`). Both changes were made as a metal-only ECO on
-the release 1.2 recovered layout: 38 gates and one flop on 39 spare cells,
+the release 1.2 recovered layout: 37 gates and one flop on 38 spare cells,
 11 pins of old cells rewired, no cell added, removed or moved, new routes
-on M2 to M5 only, and the masks from V5 to M9 as released. The patches to
+on M2 to M5 only, none in the 2 um edge band that the abstract keeps, and
+the masks from V5 to M9 as released. The patches to
 RTL and testbench are in `eco/r13/`, so the frozen RTL (commit 341391d), the
 locked testbench and the release 1.2 layouts still build. `make signoff` from a clean checkout of commit 2924a8a (run 19, empty build and HOME, 88 minutes) rebuilt release 1.2 byte for byte and release 1.3 on it, and every sign-off run ended in SIGNOFF PASS with the release bars: the closed design (29 passed), the recovery ECO (30) and the release 1.3 ECO (30). It ended with two steps failed, both listed below: the release 1.3 LEF differs from release 1.2's in a small area along the west edge, and five of the 22 DRC windows over the change were never drawn by a sign-off run. Later commits add the flow's deck as a stand-in check on those five windows, compare the LEF without its header comment, and change records and documents; the release 1.3 build is unchanged by them.
 Release 1.2 (commit 06c5672, run 17) added the spare cells; its figures
@@ -61,12 +62,12 @@ estimates.
 | RVT at least 30% after recovery | 82.3% (75.5% before) | run 17, `make recover` | met |
 | Setup and hold met after recovery at both corners, no new violations | setup +15.3 ps at SS, hold +17.8 ps at SS and +2.9 ps at FF; SIGNOFF PASS with the closed database frozen | run 17 (`runs/signoff_recovered.txt`) | met |
 | Spare cells (release 1.2): about 2% of the placed cells, in islands on a regular grid over both legs, every logic cell within about 25 um of a complete island | 1,248 cells (2.2% of 57,193), 52 islands of 24 on a staggered 30.24 x 25.92 um grid, none in a RAM halo or the notch; largest distance 23.7 um | `make spare-report`, run 17 | met |
-| Release 1.3: symbol number on the output, broadcast ring writes, in metal and vias on the release 1.2 base | SIGNOFF PASS of `signoff/lomnica_pucch_r13.toml` with 29 checks (bench and gatesim with the patched testbench, coverage 99.9% lines and 99.7% branches, mutants 96.7% and 95%, equiv and rtl against the changed netlist and RTL, frozen, timing in both modes, DRC, LVS, IR, goals, record) | run 18, `runs/r18_release_1_3.rst` | met |
-| Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (73 nets rerouted); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | run 18, frozen; `make mask-compare` | met |
-| Release 1.3: setup and hold at SS and FF in both modes | func setup +14.3 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +543.5 ps SS; worst path through a new net +190.6 ps at SS | run 18, slack; `runs/r18_release_1_3.rst` | met |
+| Release 1.3: symbol number on the output, broadcast ring writes, in metal and vias on the release 1.2 base | SIGNOFF PASS of `signoff/lomnica_pucch_r13.toml` with 29 checks (bench and gatesim with the patched testbench, coverage 99.9% lines and 99.7% branches, mutants 96.7% and 95%, equiv and rtl against the changed netlist and RTL, frozen, timing in both modes, DRC, LVS, IR, goals, record), and with 30 under the release bars | run 20, `runs/r20_release_1_3.rst` | met |
+| Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (75 nets rerouted); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | run 20, frozen; `make mask-compare` | met |
+| Release 1.3: setup and hold at SS and FF in both modes | func setup +15.1 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +330.3 ps SS (+601.8 ps in release 1.2); worst path through a new net +142.3 ps at SS | run 20, slack; `runs/r20_release_1_3.rst` | met |
 | Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops); 500 bits through each chain | `make scan-shift` on the patched netlist | met |
-| Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF's pins, outline and closed layers are release 1.2's, but its obstructions differ on M2 to M4 in x 1.2 to 2.0 um, y 110.2 to 110.8 um, where island 34's new wires lie in the 2 um edge band that the abstract keeps drawn | run 19, `make views-r13` | LEF missed, see below |
-| Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | `make eco-metal` | met |
+| Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF equals release 1.2's, its header comment aside: no spare is taken from an island within 3 um of the die's edges, and the touched nets are routed with the 2 um edge band blocked | run 20, `make views-r13` | met |
+| Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | run 20, `make eco-metal` | met |
 | Release 1.3: DRC on every window that the change's wires touch | 17 of the 22 windows that the change touches were drawn by run 18 and seeds 1 to 11 (`--only drc`), none with a marker beyond the rules that stock blocks break; five windows with few wires (0,11, 1,11, 1,12, 18,1 and 18,2) were never drawn; there the flow's KLayout deck on clips of both layouts stands in (`make drc-window-check`): no new marker of a rule that release 1.2 keeps, four new M4.S.5 markers in window 0,11 of a rule that release 1.2 breaks in all 94 of its drawn windows; `make r13-drc-cover` fails on the five | run 18 and `--only drc` draws | missed, see below |
 | Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
 | Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
@@ -116,11 +117,18 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   patterns it missed 19 of the 32 noise-floor registers of release 1.3,
   which sign-off's `equiv` and the equivalence checker found; it now draws
   65,536. The proofs, not the search, decide the change.
-- Release 1.3's farthest patch gate sits 33.9 um from the centre of its
-  pins (reach 25 um), after OAI21 and AOI21 ran short near the ring stop.
-  Five of the 52 islands are now incomplete, and the largest distance from
-  a logic cell to a complete island grew from 23.7 to 50.6 um near them
-  (`make spare-report`).
+- Release 1.3's farthest patch gate sits 41.4 um from the centre of its
+  pins (reach 25 um), after OAI21 ran short near the ring stop. Eight of
+  the 52 islands are now incomplete, and the largest distance from a logic
+  cell to a complete island grew from 23.7 to 62.4 um near them (`make
+  spare-report`). Shift-mode setup on `ring_node_id` to `u_ring.o_data[31]`
+  fell from +601.8 to +330.3 ps, since the patched cone's gates stand far
+  from it.
+- Ten islands (16, 30 to 34, 39, 45, 46 and 51) have a cell within 3 um of
+  the die's edges, and the metal-only flow takes none of their 240 spares,
+  because the abstract keeps every drawn shape of the 2 um edge band and
+  new wires there would change the LEF. A later base should keep islands
+  out of the band.
 - Sign-off's DRC draws windows in proportion to their wires, and five
   windows over release 1.3's change hold few wires: eleven further draws
   did not reach them (`runs/r18_drc_windows.txt`), so the requirement that
@@ -130,12 +138,6 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   that release 1.2 keeps, and four new M4.S.5 markers (a wire spacing rule
   that the technology LEF does not give the router, broken in every drawn
   window of release 1.2) in window 0,11.
-- The release 1.3 LEF is not release 1.2's. The abstract keeps the drawn
-  shapes of a 2 um band along every edge for pin access, and island 34
-  stands at the west edge, so its spares' new wires changed the band's
-  obstructions on M2 to M4 over 0.8 x 0.7 um (`runs/r19_release_1_3.rst`).
-  Pins, outline and the closed inside are unchanged. A later fix should bar
-  spares in the band, and a later base should keep islands out of it.
 - The masks from V5 up are held, but M5 is not: holding it as well leaves
   one rewired pin without access inside the fixed metal.
 - In shift mode, a timing session with the kit's stock Liberty leaves the

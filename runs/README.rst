@@ -35,6 +35,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 17     06c5672    release 1.2, clean      +36.9      0           +2.9         12         0      9,409     `r17_release_1_2 <r17_release_1_2.rst>`_
 18     4c984cc    release 1.3 ECO         +14.3      0           +2.9         --        0      9,409     `r18_release_1_3 <r18_release_1_3.rst>`_
 19     2924a8a    release 1.3, clean      +14.3      0           +2.9         --        0      9,409     `r19_release_1_3 <r19_release_1_3.rst>`_
+20     c26ba2b    release 1.3 ECO again   +15.1      0           +2.9         --        0      9,409     `r20_release_1_3 <r20_release_1_3.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -47,16 +48,18 @@ free tracks, and detailed routing finished with no violation. It was not
 kept for runs 3 and 4.
 
 Run 14's slack is the placement stage's own (ideal clocks), and run 15's
-is the trial's sign-off on the patched recovered layout. Run 18's is the
-sign-off of the release 1.3 ECO on that layout, which reroutes 73 nets on
-M2 to M5 and has no global route of its own.
+is the trial's sign-off on the patched recovered layout. Runs 18 and 20 are
+sign-off runs of the release 1.3 ECO on that layout, which reroutes 73 and
+75 nets on M2 to M5 and has no global route of its own; run 20 keeps the
+change out of the abstract's edge band.
 
 ``layout.png`` is the placement of the release 1.2 layout, drawn by
 ``flow/placement_picture.py`` (``make placement-picture``), and
 ``layout_routed.png`` the routed layout, drawn by ``flow/picture.tcl``
 (``make picture``), both from run 17. ``signoff_closed.txt``,
 ``signoff_recovered.txt``, ``signoff_eco_trial.txt`` and
-``signoff_r13.txt`` are excerpts of runs 17, 15 and 19, and
-``signoff.csv`` holds the figures of runs 16 and 18, written by the sign-off
+``signoff_r13.txt`` are excerpts of runs 17, 15 and 20, and
+``signoff.csv`` holds the figures of runs 16 and 20, written by the sign-off
 command's ``--record``. ``r18_drc_windows.txt`` lists the DRC windows over
-the release 1.3 change and the draws that reached them.
+run 18's layout of release 1.3 and the draws that reached them, and
+``r20_drc_windows.txt`` those of run 20's layout.

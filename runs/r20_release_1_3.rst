@@ -128,3 +128,21 @@ which calls make, and overwrote the assignment with the first round's.
 stopped before the GDS was written. ``make r13`` with the assignment
 removed rebuilt the DEF with the sha256 that sign-off had read
 (3238cb7e...), and the views and own checks below ran on it.
+
+DRC windows
+-----------
+
+The change's wires now touch 36 of the die's 468 windows (22 in run 18):
+the patch's gates stand farther from island 34's old place, in islands 35,
+40 and 41, and further east in 04, 05, 06, 13 and 14. Sign-off's whole run
+draws 94 windows, and each ``--only drc --seed N`` run another 94, weighted
+so that windows with few wires are seldom drawn. Seeds were chosen so:
+each seed run was started, and once it had written its window clips, about
+a minute in, the clips were read (``eco/drc_cover.py``'s reading of a clip
+by its routing vias); a run that reached a window over the change that no
+kept run reached was let finish, and any other was stopped and deleted.
+Seeds 1 to 4 were run whole first. SEEDS_SCREENED
+
+The kept seeds, with the windows that only they reach among the kept runs,
+are listed in ``eco/r13/drc_seeds.txt``. Every kept run passed: no marker
+beyond the rules that stock blocks break (``runs/r20_drc_windows.txt``).

@@ -423,9 +423,10 @@ In metal
 
 Both changes sit in small units near the block's edges: the framer next
 to the output pins on the south edge and the ring stop next to the ring pins
-on the west edge. About 20 gates and the one new register were expected. The change took 38
-gates and one flop on 39 spares in five islands, with 11 pins of old cells
-rewired (run 18).
+on the west edge. About 20 gates and the one new register were expected. The change took 37
+gates and one flop on 38 spares in eight islands, with 11 pins of old cells
+rewired (run 20); the islands within 3 um of the die's edges give no spare,
+so that the abstract's edge band stays as released.
 The new register goes on a spare flop, whose clock pin is moved in metal
 from its ``core_clk`` leaf onto a nearby ``ring_clk`` net, and which joins
 the ``ring_clk`` chain (chain 7) in metal, ahead of the chain's flop nearest

@@ -133,16 +133,41 @@ DRC windows
 -----------
 
 The change's wires now touch 36 of the die's 468 windows (22 in run 18):
-the patch's gates stand farther from island 34's old place, in islands 35,
-40 and 41, and further east in 04, 05, 06, 13 and 14. Sign-off's whole run
-draws 94 windows, and each ``--only drc --seed N`` run another 94, weighted
-so that windows with few wires are seldom drawn. Seeds were chosen so:
-each seed run was started, and once it had written its window clips, about
-a minute in, the clips were read (``eco/drc_cover.py``'s reading of a clip
-by its routing vias); a run that reached a window over the change that no
-kept run reached was let finish, and any other was stopped and deleted.
-Seeds 1 to 4 were run whole first. SEEDS_SCREENED
+the patch's gates stand in islands 35, 40 and 41 instead of 34, and
+further east in 04, 05, 06, 13 and 14. Sign-off's whole run draws 94
+windows, and each ``--only drc --seed N`` run another 94; windows with few
+wires were seldom drawn. The seeds were chosen so: seeds 1
+to 4 ran whole; every later seed run was started, and once it had written
+its window clips, about a minute in, the clips were read by their routing
+vias as ``eco/drc_cover.py`` reads them. A run that reached a window over
+the change that no kept run reached was let finish; any other was stopped
+and its folder deleted. The draws of 383 seeds between 1 and 429 were read
+this way. The other 46 were stopped before their clips were written: 18 to
+32 when the disk filled up (the stopped runs' folders had not been deleted
+at first), and the rest when the screening was restarted.
 
-The kept seeds, with the windows that only they reach among the kept runs,
-are listed in ``eco/r13/drc_seeds.txt``. Every kept run passed: no marker
-beyond the rules that stock blocks break (``runs/r20_drc_windows.txt``).
+Kept runs, all with no marker beyond the rules that stock blocks break:
+seeds 1, 2, 3, 4, 6, 8, 15, 17, 34, 68, 74, 93, 241 and 283. The smallest
+set of them that reaches as much, with the whole run, is listed in
+``eco/r13/drc_seeds.txt``, each seed with the window that only it reaches:
+
+=====  =========================
+Seed   Window reached by it alone
+=====  =========================
+6      19,3
+8      17,2
+17     19,2
+68     19,1
+74     0,11
+93     1,12
+241    1,11
+283    18,3
+=====  =========================
+
+With the whole run they draw 35 of the 36 windows (``runs/r20_drc_windows.txt``).
+Window 18,2, which holds two new nets (``r13_026``, ``r13_027``) above
+island 05, was drawn by none of the 383 seeds read, nor by the whole
+run. The flow's KLayout deck on clips of both layouts stands in for it
+(``make drc-window-check``): 685 markers in each, none added. It is not
+sign-off's check, so the requirement stays unmet for that window, and
+``make r13-drc-cover`` fails on it.

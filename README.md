@@ -37,10 +37,9 @@ Figures of the base are from the sign-off command's whole run of the closed
 design in run 17 (release 1.2, commit 06c5672, `runs/signoff_closed.txt`)
 unless another run or check is named. Run 16 built the same layout in the
 working checkout and recorded the same figures. The rows marked release 1.3
-are from run 18 (commit 4c984cc), the whole
-sign-off run of the metal-only ECO, which the clean rebuild of run 19
-(commit 2924a8a) repeated with the same layout and `--release`
-(`runs/signoff_r13.txt`). Run records are in [runs/](runs/README.rst).
+are from run 20 (commit c26ba2b), the whole sign-off runs of the
+metal-only ECO with `--record` and with `--release` (`runs/signoff_r13.txt`),
+which the clean rebuild of run 21 repeated on the same layout. Run records are in [runs/](runs/README.rst).
 Paths through the RAMs rest on their abstract, typical-only views and are
 estimates.
 
@@ -65,10 +64,10 @@ estimates.
 | Release 1.3: symbol number on the output, broadcast ring writes, in metal and vias on the release 1.2 base | SIGNOFF PASS of `signoff/lomnica_pucch_r13.toml` with 29 checks (bench and gatesim with the patched testbench, coverage 99.9% lines and 99.7% branches, mutants 96.7% and 95%, equiv and rtl against the changed netlist and RTL, frozen, timing in both modes, DRC, LVS, IR, goals, record), and with 30 under the release bars | run 20, `runs/r20_release_1_3.rst` | met |
 | Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (75 nets rerouted); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | run 20, frozen; `make mask-compare` | met |
 | Release 1.3: setup and hold at SS and FF in both modes | func setup +15.1 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +330.3 ps SS (+601.8 ps in release 1.2); worst path through a new net +142.3 ps at SS | run 20, slack; `runs/r20_release_1_3.rst` | met |
-| Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops); 500 bits through each chain | `make scan-shift` on the patched netlist | met |
+| Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops, odd); 500 bits through each chain | run 20, `make scan-shift` on the patched netlist | met |
 | Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF equals release 1.2's, its header comment aside: no spare is taken from an island within 3 um of the die's edges, and the touched nets are routed with the 2 um edge band blocked | run 20, `make views-r13` | met |
 | Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | run 20, `make eco-metal` | met |
-| Release 1.3: DRC on every window that the change's wires touch | 17 of the 22 windows that the change touches were drawn by run 18 and seeds 1 to 11 (`--only drc`), none with a marker beyond the rules that stock blocks break; five windows with few wires (0,11, 1,11, 1,12, 18,1 and 18,2) were never drawn; there the flow's KLayout deck on clips of both layouts stands in (`make drc-window-check`): no new marker of a rule that release 1.2 keeps, four new M4.S.5 markers in window 0,11 of a rule that release 1.2 breaks in all 94 of its drawn windows; `make r13-drc-cover` fails on the five | run 18 and `--only drc` draws | missed, see below |
+| Release 1.3: DRC on every window that the change's wires touch | 35 of the 36 windows that the change touches are drawn by the whole run and eight seeds (`eco/r13/drc_seeds.txt`), chosen from 383 seed draws that were read; none has a marker beyond the rules that stock blocks break. Window 18,2 was drawn by no run; there the flow's KLayout deck on clips of both layouts stands in (`make drc-window-check`): no marker added. `make r13-drc-cover` fails on it | run 20, `runs/r20_drc_windows.txt` | missed in one window, see below |
 | Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
 | Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
 | Power at the workload (TT) and clock share | 54.45 mW closed, 54.33 mW recovered; clock 3.03 mW (54.13, 54.03 and 2.85 mW in release 1.1) | run 17, power | reported |
@@ -129,15 +128,14 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   because the abstract keeps every drawn shape of the 2 um edge band and
   new wires there would change the LEF. A later base should keep islands
   out of the band.
-- Sign-off's DRC draws windows in proportion to their wires, and five
-  windows over release 1.3's change hold few wires: eleven further draws
-  did not reach them (`runs/r18_drc_windows.txt`), so the requirement that
-  every window the change touches be drawn by a sign-off run is not met,
-  and `make signoff` ends with `r13-drc-cover` failed. There the flow's
-  deck on clips of both layouts stands in: it found no new marker of a rule
-  that release 1.2 keeps, and four new M4.S.5 markers (a wire spacing rule
-  that the technology LEF does not give the router, broken in every drawn
-  window of release 1.2) in window 0,11.
+- Sign-off's DRC draws a fifth of the die's windows on each run, and some
+  windows were seldom or never drawn. Window 18,2,
+  over two new nets of release 1.3, was drawn by no sign-off run: neither
+  the whole run nor any of the 383 seed draws read (`runs/r20_release_1_3.rst`),
+  so the requirement that every window the change touches be drawn by a
+  sign-off run is not met there, and `make signoff` ends with
+  `r13-drc-cover` failed. The flow's deck on clips of both layouts stands
+  in and adds no marker.
 - The masks from V5 up are held, but M5 is not: holding it as well leaves
   one rewired pin without access inside the fixed metal.
 - In shift mode, a timing session with the kit's stock Liberty leaves the

@@ -36,6 +36,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 18     4c984cc    release 1.3 ECO         +14.3      0           +2.9         --        0      9,409     `r18_release_1_3 <r18_release_1_3.rst>`_
 19     2924a8a    release 1.3, clean      +14.3      0           +2.9         --        0      9,409     `r19_release_1_3 <r19_release_1_3.rst>`_
 20     c26ba2b    release 1.3 ECO again   +15.1      0           +2.9         --        0      9,409     `r20_release_1_3 <r20_release_1_3.rst>`_
+21     60ac44b    release 1.3, clean      +15.1      0           +2.9         --        0      9,409     `r21_release_1_3 <r21_release_1_3.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``

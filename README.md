@@ -15,7 +15,8 @@ cell for cell, drawn by
 `flow/placement_picture.py` (`make placement-picture`). The routed layout is
 in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.3, commit 2924a8a.** Release 1.3 is the base layers of
+**Status: release 1.3, commit 60ac44b (build), e02496c (DRC seed list).**
+Release 1.3 is the base layers of
 release 1.2 with new metal and vias. It carries the OFDM symbol number in
 the symbol field of `out_tuser` and takes broadcast writes on the register
 ring (`doc/interface.rst`). Both changes were made as a metal-only ECO on
@@ -24,7 +25,19 @@ the release 1.2 recovered layout: 37 gates and one flop on 38 spare cells,
 on M2 to M5 only, none in the 2 um edge band that the abstract keeps, and
 the masks from V5 to M9 as released. The patches to
 RTL and testbench are in `eco/r13/`, so the frozen RTL (commit 341391d), the
-locked testbench and the release 1.2 layouts still build. `make signoff` from a clean checkout of commit 2924a8a (run 19, empty build and HOME, 88 minutes) rebuilt release 1.2 byte for byte and release 1.3 on it, and every sign-off run ended in SIGNOFF PASS with the release bars: the closed design (29 passed), the recovery ECO (30) and the release 1.3 ECO (30). It ended with two steps failed, both listed below: the release 1.3 LEF differs from release 1.2's in a small area along the west edge, and five of the 22 DRC windows over the change were never drawn by a sign-off run. Later commits add the flow's deck as a stand-in check on those five windows, compare the LEF without its header comment, and change records and documents; the release 1.3 build is unchanged by them.
+locked testbench and the release 1.2 layouts still build. `make signoff`
+from a clean checkout of commit 60ac44b (run 21, empty build and HOME)
+rebuilt both: the DEFs of release 1.2's recovered layout and of release
+1.3 came out byte for byte as in runs 17 and 20, and
+every sign-off run ended in SIGNOFF PASS with the release bars: the closed
+design (29 passed), the recovery ECO (30) and the release 1.3 ECO (30).
+Every own check passed, and the release 1.3 LEF equals release 1.2's.
+Before its last step the clone was moved to commit e02496c, which changes
+only the list of DRC seeds and documents. That step, `r13-drc-cover`, ran
+the eight seeds, which passed, and failed as listed below: one of the 36
+DRC windows over the change was drawn by no sign-off run, and the flow's
+deck stands in there (`runs/r21_release_1_3.rst`). Run 21 took 165
+minutes.
 Release 1.2 (commit 06c5672, run 17) added the spare cells; its figures
 stand in `runs/r17_release_1_2.rst`. The trial change of release 1.2 is
 retired: its files were removed after commit 2fc067e, where it still runs,

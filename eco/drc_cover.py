@@ -346,7 +346,12 @@ def main():
                     continue
                 windows = grid.holding(box, VIA_REACH)
                 if len(windows) != 1:
-                    stop(f"{path}: routing vias within {box_text(box)} fit {len(windows)} windows")
+                    # A few vias on a window's edge may fit its neighbour
+                    # too; such a file is counted as drawing nothing, which
+                    # can only leave a window undrawn, never draw one
+                    unplaced.append(f"{os.path.relpath(path, os.path.dirname(os.path.normpath(run)))} "
+                                    f"(vias fit {len(windows)} windows)")
+                    continue
                 window = windows[0]
                 if window in seen:
                     stop(f"{path} and {seen[window]} both place on window {window_name(window)}")
@@ -362,7 +367,8 @@ def main():
     report.extend(run_lines)
     report.append(f"different windows drawn in all: {len(drawn)} of {grid.columns * grid.rows}")
     if unplaced:
-        report.append(f"window files with no routing via, counted as drawing nothing: {' '.join(unplaced)}")
+        report.append(f"window files with no routing via, or whose vias fit more than one window, "
+                      f"counted as drawing nothing: {' '.join(unplaced)}")
 
     # Windows over the change
     report.append("")

@@ -62,5 +62,6 @@ change out of the abstract's edge band.
 ``signoff_r13.txt`` are excerpts of runs 17, 15 and 20, and
 ``signoff.csv`` holds the figures of runs 16 and 20, written by the sign-off
 command's ``--record``. ``r18_drc_windows.txt`` lists the DRC windows over
-run 18's layout of release 1.3 and the draws that reached them, and
-``r20_drc_windows.txt`` those of run 20's layout.
+run 18's layout of release 1.3 and the draws that reached them,
+``r20_drc_windows.txt`` those of run 20's layout in the working build, and
+``r21_drc_windows.txt`` those of the clean rebuild, with all nine seeds.

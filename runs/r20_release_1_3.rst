@@ -141,14 +141,15 @@ to 4 ran whole; every later seed run was started, and once it had written
 its window clips, about a minute in, the clips were read by their routing
 vias as ``eco/drc_cover.py`` reads them. A run that reached a window over
 the change that no kept run reached was let finish; any other was stopped
-and its folder deleted. The draws of 383 seeds between 1 and 429 were read
-this way. The other 46 were stopped before their clips were written: 18 to
-32 when the disk filled up (the stopped runs' folders had not been deleted
-at first), and the rest when the screening was restarted.
+and its folder deleted. The draws of 479 seeds between 1 and 525 were read
+this way (from seed 430 on, for window 18,2 alone). The other 46 were
+stopped before their clips were written: 18 to 32 when the disk filled up
+(the stopped runs' folders had not been deleted at first), and the rest
+when the screening was restarted.
 
 Kept runs, all with no marker beyond the rules that stock blocks break:
-seeds 1, 2, 3, 4, 6, 8, 15, 17, 34, 68, 74, 93, 241 and 283. The smallest
-set of them that reaches as much, with the whole run, is listed in
+seeds 1, 2, 3, 4, 6, 8, 15, 17, 34, 68, 74, 93, 241, 283 and 525. The
+smallest set of them that reaches as much, with the whole run, is listed in
 ``eco/r13/drc_seeds.txt``, each seed with the window that only it reaches:
 
 =====  =========================
@@ -162,12 +163,14 @@ Seed   Window reached by it alone
 93     1,12
 241    1,11
 283    18,3
+525    18,2
 =====  =========================
 
-With the whole run they draw 35 of the 36 windows (``runs/r20_drc_windows.txt``).
-Window 18,2, which holds two new nets (``r13_026``, ``r13_027``) above
-island 05, was drawn by none of the 383 seeds read, nor by the whole
-run. The flow's KLayout deck on clips of both layouts stands in for it
-(``make drc-window-check``): 685 markers in each, none added. It is not
-sign-off's check, so the requirement stays unmet for that window, and
-``make r13-drc-cover`` fails on it.
+With the whole run they draw all 36 windows. Window 18,2, which holds two
+new nets (``r13_026``, ``r13_027``) above island 05, was the last: it was
+first drawn by seed 525. Seeds 1 to 283 and the whole run were judged in the
+working build (``runs/r20_drc_windows.txt``, written before seed 525 was
+found, with the flow's deck on clips standing in for 18,2: no marker
+added); the nine listed seeds ran again in the clean rebuild of run 21,
+where ``make r13-drc-cover`` judged all of them and passed
+(``runs/r21_drc_windows.txt``).

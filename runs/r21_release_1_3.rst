@@ -6,7 +6,13 @@ build folder and an empty HOME. It rebuilt release 1.2 from the RTL and
 then release 1.3 on it. Before its last step, ``r13-drc-cover``, the clone
 was moved to commit e02496c, which changes only the list of DRC seeds
 (``eco/r13/drc_seeds.txt``) and two run records; nothing that the earlier
-steps read. The whole took 165 minutes, slowed by DRC seed draws of run 20 that ran
+steps read. After it, the clone was moved to commit 2af747d, which adds
+seed 525 to the list and corrects two things of the step itself: the cover
+report stopped on a window file of seed 525 whose few vias sit on a window
+edge (such a file now counts as drawing nothing), and the step ran the
+stand-in deck even with no window undrawn. ``make r13-drc-cover`` ran again
+in the same build: it ran seed 525 alone, the others being built, and
+judged all nine. The whole took 165 minutes, slowed by DRC seed draws of run 20 that ran
 on the same machine until the clone reached its release 1.3 steps.
 
 ==============================  ======================================================
@@ -41,7 +47,9 @@ The recovered DEF of release 1.2 came out byte for byte as in run 17
 3238cb7e...), so the figures of run 20 stand for this run too.
 
 ``make signoff`` thus ended failed on its last step alone, on the one
-window that no sign-off draw reached (``runs/r20_release_1_3.rst``).
+window that no sign-off draw had reached. At commit 2af747d that step
+passed: the nine seeds passed, and with the whole run they drew all
+36 windows over the change (``runs/r21_drc_windows.txt``).
 
 CI (``.ci/run``, ``make test``) passed in a fresh clone of commit fb23acc
 with an empty HOME and an empty environment besides PATH, in 5.0 minutes.

@@ -15,7 +15,7 @@ cell for cell, drawn by
 `flow/placement_picture.py` (`make placement-picture`). The routed layout is
 in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.3, commit 60ac44b (build), e02496c (DRC seed list).**
+**Status: release 1.3, commit 60ac44b (build), 2af747d (DRC seeds and cover).**
 Release 1.3 is the base layers of
 release 1.2 with new metal and vias. It carries the OFDM symbol number in
 the symbol field of `out_tuser` and takes broadcast writes on the register
@@ -26,18 +26,20 @@ on M2 to M5 only, none in the 2 um edge band that the abstract keeps, and
 the masks from V5 to M9 as released. The patches to
 RTL and testbench are in `eco/r13/`, so the frozen RTL (commit 341391d), the
 locked testbench and the release 1.2 layouts still build. `make signoff`
-from a clean checkout of commit 60ac44b (run 21, empty build and HOME)
-rebuilt both: the DEFs of release 1.2's recovered layout and of release
-1.3 came out byte for byte as in runs 17 and 20, and
-every sign-off run ended in SIGNOFF PASS with the release bars: the closed
-design (29 passed), the recovery ECO (30) and the release 1.3 ECO (30).
-Every own check passed, and the release 1.3 LEF equals release 1.2's.
-Before its last step the clone was moved to commit e02496c, which changes
-only the list of DRC seeds and documents. That step, `r13-drc-cover`, ran
-the eight seeds, which passed, and failed as listed below: one of the 36
-DRC windows over the change was drawn by no sign-off run, and the flow's
-deck stands in there (`runs/r21_release_1_3.rst`). Run 21 took 165
-minutes.
+from a clean checkout of commit 60ac44b (run 21, empty build and HOME, 165
+minutes) rebuilt both: the DEFs of release 1.2's recovered layout and of
+release 1.3 came out byte for byte as in runs 17 and 20, and every sign-off
+run ended in SIGNOFF PASS with the release bars: the closed design (29
+passed), the recovery ECO (30) and the release 1.3 ECO (30). Every own
+check passed, and the release 1.3 LEF equals release 1.2's. The DRC seeds
+over the change were found while run 21 ran: its last step,
+`r13-drc-cover`, ran at commit e02496c (eight seeds, one window undrawn,
+failed) and again in the same build at commit 2af747d, which adds seed 525
+and corrects the cover report and its make step, and changes nothing else
+that the build reads; there the whole run and the nine seeds drew all 36
+windows over the change, each with no marker beyond the rules that stock
+blocks break, and the step passed
+(`runs/r21_release_1_3.rst`). Later commits change records and documents.
 Release 1.2 (commit 06c5672, run 17) added the spare cells; its figures
 stand in `runs/r17_release_1_2.rst`. The trial change of release 1.2 is
 retired: its files were removed after commit 2fc067e, where it still runs,
@@ -80,7 +82,7 @@ estimates.
 | Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops, odd); 500 bits through each chain | run 20, `make scan-shift` on the patched netlist | met |
 | Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF equals release 1.2's, its header comment aside: no spare is taken from an island within 3 um of the die's edges, and the touched nets are routed with the 2 um edge band blocked | run 20, `make views-r13` | met |
 | Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | run 20, `make eco-metal` | met |
-| Release 1.3: DRC on every window that the change's wires touch | 35 of the 36 windows that the change touches are drawn by the whole run and eight seeds (`eco/r13/drc_seeds.txt`), chosen from 383 seed draws that were read; none has a marker beyond the rules that stock blocks break. Window 18,2 was drawn by no run; there the flow's KLayout deck on clips of both layouts stands in (`make drc-window-check`): no marker added. `make r13-drc-cover` fails on it | run 20, `runs/r20_drc_windows.txt` | missed in one window, see below |
+| Release 1.3: DRC on every window that the change's wires touch | all 36 windows that the change touches are drawn by the whole run and nine seeds (`eco/r13/drc_seeds.txt`), chosen from 479 seed draws that were read; none has a marker beyond the rules that stock blocks break; `make r13-drc-cover` passes | run 21, `runs/r21_drc_windows.txt` | met |
 | Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
 | Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
 | Power at the workload (TT) and clock share | 54.45 mW closed, 54.33 mW recovered; clock 3.03 mW (54.13, 54.03 and 2.85 mW in release 1.1) | run 17, power | reported |
@@ -142,13 +144,10 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
   new wires there would change the LEF. A later base should keep islands
   out of the band.
 - Sign-off's DRC draws a fifth of the die's windows on each run, and some
-  windows were seldom or never drawn. Window 18,2,
-  over two new nets of release 1.3, was drawn by no sign-off run: neither
-  the whole run nor any of the 383 seed draws read (`runs/r20_release_1_3.rst`),
-  so the requirement that every window the change touches be drawn by a
-  sign-off run is not met there, and `make signoff` ends with
-  `r13-drc-cover` failed. The flow's deck on clips of both layouts stands
-  in and adds no marker.
+  windows are seldom drawn: window 18,2 over release 1.3's change was first
+  reached by seed 525, after 478 other draws had been read. The seeds were
+  found by reading each run's window clips and stopping runs that reached
+  nothing new (`runs/r20_release_1_3.rst`); a later change may need as many.
 - The masks from V5 up are held, but M5 is not: holding it as well leaves
   one rewired pin without access inside the fixed metal.
 - In shift mode, a timing session with the kit's stock Liberty leaves the

@@ -51,5 +51,6 @@ window that no sign-off draw had reached. At commit 2af747d that step
 passed: the nine seeds passed, and with the whole run they drew all
 36 windows over the change (``runs/r21_drc_windows.txt``).
 
-CI (``.ci/run``, ``make test``) passed in a fresh clone of commit fb23acc
-with an empty HOME and an empty environment besides PATH, in 5.0 minutes.
+CI (``.ci/run``, ``make test``) passed in fresh clones of commits fb23acc
+and 6a887e3, each with an empty HOME and an empty environment besides PATH,
+in 5.0 minutes.

@@ -17,6 +17,7 @@ include tools/tools.mk
 -include tests/unit/control/control.mk
 -include checks/checks.mk
 -include flow/views.mk
+-include flow/fast.mk
 -include flow/picture.mk
 -include flow/reports.mk
 -include eco/eco.mk
@@ -32,6 +33,7 @@ help:
 	@echo "make signoff   every level from RTL to GDS, then the whole sign-off run and own checks"
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make r13       release 1.3: the metal-only ECO on the release 1.2 layout, with its own checks"
+	@echo "make fast      release 1.4: the 1228.8 MHz grade to GDS (fast-recover, signoff-fast, views-fast)"
 
 clean:
 	rm -rf $(BUILD)/*
@@ -44,20 +46,25 @@ test: ci-function ci-flow
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI)/function
 
-ci-flow: place check-floorplan
+ci-flow: place check-floorplan sdc-grades sdc-grades-test
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(CI)/early
 	$(MAKE) equiv-layout EQUIV_LAYOUT_NETLIST=$(BUILD)/flow/3_place.v
+	$(MAKE) fast-place
+	$(FAST_MAKE) check-floorplan
+	signoff run $(FAST_CONFIG) --early $(FAST)/flow/3_place.def --out $(CI)/early-fast
 
 # Whole sign-off: layout to GDS, the command's whole run, the project's own
 # checks, the recovery ECO with its own run, and the hand-off views. Every
 # step runs, and the target fails at the end if any of them failed.
 SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered own-checks-recovered views handoff-timing \
-                 r13 signoff-r13 own-checks-r13 views-r13 r13-drc-cover
+                 r13 signoff-r13 own-checks-r13 views-r13 r13-drc-cover \
+                 signoff-fast own-checks-fast signoff-fast-recovered own-checks-fast-recovered views-fast \
+                 sdc-grades sdc-grades-test lef-compare-test
 
 # Whole runs apply the release bars, so nothing may be left open
 SIGNOFF_FLAGS ?= --release
 
-signoff: gds picture placement-picture
+signoff: gds picture placement-picture fast fast-picture
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

@@ -33,12 +33,23 @@ $(FLOW_RESULTS)/5_fill.odb $(FLOW_RESULTS)/5_fill.spef &: $(FLOW_RESULTS)/5_fill
 
 # Parasitics for the ECO
 # The finish stage writes the router's extraction of the filled layout,
-# and the ECO times that.
-ECO_SPEF := $(FLOW_RESULTS)/5_fill.spef
+# and the ECO times that. A grade may name sign-off's extraction of the
+# same layout instead (flow/fast.mk): OpenROAD's, with the kit's via
+# resistances, as for the recovery and the hand-off views.
+# ECO_SPEF is exported, so a make of a grade would inherit the base's from
+# its caller; the grade names its own as GRADE_ECO_SPEF.
+ECO_SPEF := $(or $(GRADE_ECO_SPEF),$(FLOW_RESULTS)/5_fill.spef)
 export ECO_SPEF
 
+$(FLOW_RESULTS)/5_fill_openroad.spef: $(FLOW_RESULTS)/5_fill.odb flow/views.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@echo "extraction of $(FLOW_RESULTS)/5_fill.def"
+	@VIEW=parasitics VIEW_OUT=$@ VIEW_DEF=$(FLOW_RESULTS)/5_fill.def VIEW_LEFS="$(LAYOUT_LEFS)" VIEW_RULES=$(EXTRACTION_RULES) \
+	  VIEW_VIA_RC=$(PLATFORM_DIR)/setRC.tcl $(OPENROAD) -exit flow/views.tcl > $(FLOW_LOGS)/5_fill_openroad.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/5_fill_openroad.log; rm -f $@; exit 1; }
+
 $(FLOW_RESULTS)/6_final.inputs: FORCE $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF)
-	$(call content_stamp,$@,flow/eco.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version)
+	$(call content_stamp,$@,flow/eco.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version$(if $(ECO_SDC_ON_PARASITICS),; echo "constraints after the extraction"))
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/final.v &: $(FLOW_RESULTS)/6_final.inputs
 	$(call flow_stage,6_final,flow/eco.tcl)

@@ -5,13 +5,26 @@ read_db $results/5_fill.odb
 source $flow_dir/setup.tcl
 set_thread_count 4
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 
-# Parasitics
-# The repair times the router's extraction of the filled layout, written by
-# the finish stage.
+# Constraints and parasitics
+# The repair times the extraction of the filled layout that ECO_SPEF names
+# (flow/back.mk). The port budgets count from the register nearest the mean
+# clock arrival, which the constraints pick as they are read. Read ahead of
+# the extraction, they pick it on a layout without wires, and on the
+# 1228.8 MHz grade's first layout that pin's fast-corner arrival stood
+# 6.5 ps later than the one sign-off picks, so input ports met hold here and
+# missed it at sign-off. A grade reads them after the extraction
+# (ECO_SDC_ON_PARASITICS=1), as sign-off does; the base keeps the order that
+# it was released with.
+set sdc_on_parasitics [expr {[info exists ::env(ECO_SDC_ON_PARASITICS)] && $::env(ECO_SDC_ON_PARASITICS) eq "1"}]
+if {!$sdc_on_parasitics} {
+  read_sdc $::env(FUNC_SDC)
+}
 read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
+if {$sdc_on_parasitics} {
+  read_sdc $::env(FUNC_SDC)
+}
 foreach corner {slow fast} {
   report_checks -path_delay min_max -scenes $corner -format end
 }

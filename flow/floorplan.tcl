@@ -205,5 +205,46 @@ set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:[ex
 set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:[expr {$notch_x + 2}]-[expr {$die_width - 2}]
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# Pins of another grade
+# A speed grade keeps the pins of the base, so that an SoC can take either
+# grade without a change to its floorplan. The pin placer follows the
+# netlist, so each signal pin is given the layer, shape and status that it
+# has in the base's floorplan (PIN_PLACES_DEF), to the database unit.
+if {[info exists ::env(PIN_PLACES_DEF)] && $::env(PIN_PLACES_DEF) ne ""} {
+  set pin_block [ord::get_db_block]
+  set pin_tech [ord::get_db_tech]
+  set def_file [open $::env(PIN_PLACES_DEF)]
+  set def_text [read $def_file]
+  close $def_file
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $def_text -> pins_text]} {
+    error "$::env(PIN_PLACES_DEF) has no PINS section"
+  }
+  set copied 0
+  foreach {entry pin_name body} [regexp -all -inline {\n +- (\S+) (\+ NET [^;]*;)} $pins_text] {
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+            $body -> layer_name x0 y0 x1 y1 status px py]} {
+      error "pin $pin_name: no single layer rectangle with a place in $::env(PIN_PLACES_DEF)"
+    }
+    set bterm [$pin_block findBTerm $pin_name]
+    if {$bterm eq "NULL"} {
+      error "pin $pin_name of $::env(PIN_PLACES_DEF) is not a port of this netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$pin_tech findLayer $layer_name] \
+      [expr {$px + $x0}] [expr {$py + $y0}] [expr {$px + $x1}] [expr {$py + $y1}]
+    # DEF writes the database's FIRM as FIXED
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr copied
+  }
+  set ports [llength [$pin_block getBTerms]]
+  if {$copied != $ports} {
+    error "copied $copied pins from $::env(PIN_PLACES_DEF), but the netlist has $ports ports"
+  }
+  puts "pins: $copied copied from $::env(PIN_PLACES_DEF)"
+}
+
 write_db $results_dir/1_floorplan.odb
 write_def $results_dir/1_floorplan.def

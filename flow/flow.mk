@@ -6,6 +6,13 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_COMMON := flow/setup.tcl
 
+# Settings that a speed grade sets apart from the base (flow/fast.mk): its
+# spare plan, the floorplan DEF whose pins it keeps, and whether the ECO
+# reads the constraints after the extraction (flow/eco.tcl)
+SPARE_PLAN ?= flow/spare_plan.txt
+PIN_PLACES_DEF ?=
+ECO_SDC_ON_PARASITICS ?=
+
 .PHONY: floorplan place check-floorplan
 
 floorplan: $(FLOW_RESULTS)/1_floorplan.odb
@@ -17,14 +24,15 @@ define flow_stage
 	@echo "layout stage $(1)"
 	@start=$$(date +%s); \
 	RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) \
+	SPARE_PLAN=$(SPARE_PLAN) PIN_PLACES_DEF=$(PIN_PLACES_DEF) ECO_SDC_ON_PARASITICS=$(ECO_SDC_ON_PARASITICS) \
 	$(PNR) -exit $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; rm -f $(FLOW_RESULTS)/$(1).odb; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log
 endef
 
 # Stages rerun when the content of their inputs changes, never on dates
-$(FLOW_RESULTS)/1_floorplan.inputs: FORCE $(FLOW_NETLIST)
-	$(call content_stamp,$@,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST),$(PNR) -version; echo $(FLOW_HOME))
+$(FLOW_RESULTS)/1_floorplan.inputs: FORCE $(FLOW_NETLIST) $(PIN_PLACES_DEF)
+	$(call content_stamp,$@,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(PIN_PLACES_DEF),$(PNR) -version; echo $(FLOW_HOME))
 
 $(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.inputs
 	$(call flow_stage,1_floorplan,flow/floorplan.tcl)
@@ -43,7 +51,7 @@ $(FLOW_RESULTS)/2_2_scan.odb: $(FLOW_RESULTS)/2_2_scan.inputs
 
 # The constraints source the sign-off helper, so it counts as an input
 $(FLOW_RESULTS)/3_place.inputs: FORCE $(FLOW_RESULTS)/2_2_scan.odb
-	$(call content_stamp,$@,flow/place.tcl flow/spares.tcl flow/spare_plan.txt $(FLOW_COMMON) $(FLOW_RESULTS)/2_2_scan.odb $(FLOW_SDC) /opt/signoff/sdc.tcl,$(PNR) -version)
+	$(call content_stamp,$@,flow/place.tcl flow/spares.tcl $(SPARE_PLAN) $(FLOW_COMMON) $(FLOW_RESULTS)/2_2_scan.odb $(FLOW_SDC) /opt/signoff/sdc.tcl,$(PNR) -version)
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.inputs
 	$(call flow_stage,3_place,flow/place.tcl)
@@ -72,7 +80,7 @@ SPARE_TEST := $(FLOW_RESULTS)/spare_test
 
 spare-report: $(SPARE_REPORT_DEF)
 	@mkdir -p $(FLOW_LOGS)
-	@python3 flow/spare_report.py --def $< --plan flow/spare_plan.txt $(addprefix --lef ,$(SPARE_LEFS)) \
+	@python3 flow/spare_report.py --def $< --plan $(SPARE_PLAN) $(addprefix --lef ,$(SPARE_LEFS)) \
 	  $(SPARE_REPORT_OPTIONS) > $(FLOW_LOGS)/spares_$(notdir $(basename $<)).rpt; \
 	status=$$?; sed -n '/^islands:/,$$p' $(FLOW_LOGS)/spares_$(notdir $(basename $<)).rpt; exit $$status
 

@@ -84,6 +84,18 @@ def inside_polygon(x, y, polygon):
     return inside
 
 
+def clear_of_edges(x0, y0, x1, y1, keep, polygon):
+    # The box grown by keep lies inside the rectilinear outline: its corners
+    # inside, and no corner of the outline strictly inside it
+    if len(polygon) == 2:
+        (ax, ay), (bx, by) = polygon
+        polygon = [(ax, ay), (bx, ay), (bx, by), (ax, by)]
+    x0, y0, x1, y1 = x0 - keep, y0 - keep, x1 + keep, y1 + keep
+    if not all(inside_polygon(cx, cy, polygon) for cx, cy in ((x0, y0), (x1, y0), (x0, y1), (x1, y1))):
+        return False
+    return not any(x0 < px < x1 and y0 < py < y1 for px, py in polygon)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -124,6 +136,7 @@ def main():
         raise SystemExit("spare report: FAIL, no spare cells in the layout")
     wanted = collections.Counter({master: count for master, count in plan["cells"]})
     halo = plan.get("halo", 1.08)
+    edge_keep = plan.get("edge_keep")
     rams = [(x, y, x + sizes[m][0], y + sizes[m][1])
             for m, x, y, _ in components.values() if m.startswith("fakeram")]
 
@@ -141,6 +154,8 @@ def main():
             corners = [(x, y), (x + width, y), (x, y + height), (x + width, y + height)]
             if not all(inside_polygon(cx, cy, die) for cx, cy in corners):
                 island_faults.append(f"{name} outside the outline")
+            elif edge_keep is not None and not clear_of_edges(x, y, x + width, y + height, edge_keep, die):
+                island_faults.append(f"{name} within {edge_keep:.1f} um of the die's edge")
             for rx0, ry0, rx1, ry1 in rams:
                 if x < rx1 + halo and x + width > rx0 - halo and y < ry1 + halo and y + height > ry0 - halo:
                     island_faults.append(f"{name} in a RAM halo")

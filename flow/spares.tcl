@@ -1,4 +1,4 @@
-# Spare-cell islands from flow/spare_plan.txt, placed FIRM after global placement
+# Spare-cell islands from the spare plan, placed FIRM after global placement
 
 set spare_db [ord::get_db]
 set spare_block [ord::get_db_block]
@@ -6,7 +6,13 @@ set spare_dbu [$spare_block getDbUnitsPerMicron]
 
 # Plan
 set spare_cells {}
-set plan_file [open [file join [file dirname [info script]] spare_plan.txt]]
+# The base's plan is flow/spare_plan.txt; a grade names its own in SPARE_PLAN.
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+  set plan_path $::env(SPARE_PLAN)
+} else {
+  set plan_path [file join [file dirname [info script]] spare_plan.txt]
+}
+set plan_file [open $plan_path]
 foreach line [split [read $plan_file] "\n"] {
   set line [string trim [regsub {#.*$} $line ""]]
   if {$line eq ""} {
@@ -67,9 +73,64 @@ proc row_orient {y x} {
   error "no row at [expr {$x}], $y"
 }
 
+# Edge keep
+# A plan may keep islands a distance (edge_keep, um) from every edge of the
+# die, notch edges too, since the abstract keeps the drawn shapes of a band
+# along the edges and a metal-only fix there would change it. The island's
+# box grown by that distance must then lie inside the outline: its corners
+# inside, and no corner of the outline inside it.
+set die_polygon [lmap point [[$spare_block getDieAreaPolygon] getPoints] {lassign $point x y; list $x $y}]
+
+proc inside_die {x y} {
+  global die_polygon
+  set inside 0
+  set count [llength $die_polygon]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $die_polygon $i] ax ay
+    lassign [lindex $die_polygon [expr {($i + 1) % $count}]] bx by
+    if {$ax == $bx && $x == $ax && $y >= min($ay, $by) && $y <= max($ay, $by)} {
+      return 1
+    }
+    if {$ay == $by && $y == $ay && $x >= min($ax, $bx) && $x <= max($ax, $bx)} {
+      return 1
+    }
+    if {($ay > $y) != ($by > $y) && $x < $ax + double($y - $ay) * ($bx - $ax) / ($by - $ay)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+proc clear_of_edges {x0 y0 x1 y1} {
+  global spare_plan die_polygon
+  if {![info exists spare_plan(edge_keep)]} {
+    return 1
+  }
+  set keep [to_dbu $spare_plan(edge_keep)]
+  set x0 [expr {$x0 - $keep}]
+  set y0 [expr {$y0 - $keep}]
+  set x1 [expr {$x1 + $keep}]
+  set y1 [expr {$y1 + $keep}]
+  foreach corner [list [list $x0 $y0] [list $x1 $y0] [list $x0 $y1] [list $x1 $y1]] {
+    if {![inside_die {*}$corner]} {
+      return 0
+    }
+  }
+  foreach point $die_polygon {
+    lassign $point x y
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc island_fits {x0 y0} {
   global spare_plan row_height
   set x1 [expr {$x0 + [to_dbu $spare_plan(island_width)]}]
+  if {![clear_of_edges $x0 $y0 $x1 [expr {$y0 + $spare_plan(island_rows) * $row_height}]]} {
+    return 0
+  }
   for {set row 0} {$row < $spare_plan(island_rows)} {incr row} {
     if {![row_covers [expr {$y0 + $row * $row_height}] $x0 $x1]} {
       return 0
@@ -134,6 +195,131 @@ for {set j 0} {1} {incr j} {
   }
 }
 puts "Spare islands: [llength $islands] placed, $moved moved along their row, $dropped dropped"
+
+# Gap fill
+# Near the edge keep, the RAMs and the notch the grid leaves gaps. A plan
+# with fill_reach (um) adds islands until every place on the rows, sampled
+# every eight rows and every 2.16 um along them, lies within that distance
+# (Manhattan) of an island's centre. The farthest place comes first, and
+# the new island goes where it covers the most places still beyond the
+# reach, among the legal places that overlap no other island.
+# A place with no legal island near it is reported and left.
+proc island_centre {island} {
+  global width height
+  lassign $island x0 y0
+  return [list [expr {$x0 + $width / 2}] [expr {$y0 + $height / 2}]]
+}
+
+proc island_clear {x0 y0} {
+  global islands width height
+  foreach island $islands {
+    lassign $island ox oy
+    if {$x0 < $ox + $width && $ox < $x0 + $width && $y0 < $oy + $height && $oy < $y0 + $height} {
+      return 0
+    }
+  }
+  return 1
+}
+
+if {[info exists spare_plan(fill_reach)]} {
+  set fill_limit [to_dbu $spare_plan(fill_reach)]
+  set step_x [to_dbu 2.16]
+  set samples {}
+  set distances {}
+  set row_index 0
+  foreach y [lsort -integer [array names row_pieces]] {
+    if {$row_index % 8 == 0} {
+      foreach piece $row_pieces($y) {
+        for {set x [lindex $piece 0]} {$x <= [lindex $piece 1]} {incr x $step_x} {
+          lappend samples [list $x [expr {$y + $row_height / 2}]]
+        }
+      }
+    }
+    incr row_index
+  }
+  foreach sample $samples {
+    lassign $sample sx sy
+    set nearest inf
+    foreach island $islands {
+      lassign [island_centre $island] cx cy
+      set nearest [expr {min($nearest, abs($sx - $cx) + abs($sy - $cy))}]
+    }
+    lappend distances $nearest
+  }
+  set filled 0
+  set unfilled 0
+  while {1} {
+    set far_index -1
+    set far_distance $fill_limit
+    for {set k 0} {$k < [llength $distances]} {incr k} {
+      if {[lindex $distances $k] > $far_distance} {
+        set far_distance [lindex $distances $k]
+        set far_index $k
+      }
+    }
+    if {$far_index < 0} {
+      break
+    }
+    lassign [lindex $samples $far_index] sx sy
+    # Legal places that bring the sample within the fill reach, in steps of
+    # two rows and four sites; the one that covers the most places still
+    # beyond the reach is taken, the nearest of those first
+    set uncovered {}
+    for {set k 0} {$k < [llength $distances]} {incr k} {
+      if {[lindex $distances $k] > $fill_limit} {
+        lappend uncovered [lindex $samples $k]
+      }
+    }
+    set x_base [expr {$core_x0 + (($sx - $width / 2 - $core_x0) / $site_width) * $site_width}]
+    set y_base [expr {$core_y0 + (($sy - $height / 2 - $core_y0) / $row_height) * $row_height}]
+    set found ""
+    set best_count 0
+    set best_cost inf
+    set row_steps [expr {$fill_limit / $row_height}]
+    set site_steps [expr {$fill_limit / $site_width}]
+    for {set dy [expr {-$row_steps}]} {$dy <= $row_steps} {incr dy 4} {
+      set y0 [expr {$y_base + $dy * $row_height}]
+      for {set dx [expr {-$site_steps}]} {$dx <= $site_steps} {incr dx 8} {
+        set x0 [expr {$x_base + $dx * $site_width}]
+        set cost [expr {abs($dx * $site_width) + abs($dy * $row_height)}]
+        if {$cost > $fill_limit || ![island_fits $x0 $y0] || ![island_clear $x0 $y0]} {
+          continue
+        }
+        lassign [island_centre [list $x0 $y0]] cx cy
+        set count 0
+        foreach place $uncovered {
+          lassign $place px py
+          if {abs($px - $cx) + abs($py - $cy) <= $fill_limit} {
+            incr count
+          }
+        }
+        if {$count > $best_count || ($count == $best_count && $cost < $best_cost)} {
+          set found [list $x0 $y0]
+          set best_count $count
+          set best_cost $cost
+        }
+      }
+    }
+    if {$found eq ""} {
+      puts [format "Spare gap fill: no island fits near %.2f %.2f (%.1f um from the nearest)" \
+        [expr {$sx / double($spare_dbu)}] [expr {$sy / double($spare_dbu)}] [expr {$far_distance / double($spare_dbu)}]]
+      lset distances $far_index 0
+      incr unfilled
+      continue
+    }
+    lappend islands $found
+    incr filled
+    lassign [island_centre $found] cx cy
+    for {set k 0} {$k < [llength $samples]} {incr k} {
+      lassign [lindex $samples $k] px py
+      set d [expr {abs($px - $cx) + abs($py - $cy)}]
+      if {$d < [lindex $distances $k]} {
+        lset distances $k $d
+      }
+    }
+  }
+  puts "Spare gap fill: $filled islands added, $unfilled places left beyond [format %.1f $spare_plan(fill_reach)] um"
+}
 set spare_islands $islands
 
 # Channel reserves

@@ -9,6 +9,8 @@ VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_FROM ?= $(BUILD)/eco/recovered
 VIEWS_NETLIST ?= $(VIEWS_FROM).v
 VIEWS_CORNERS := SS TT FF
+# The constraints that the hand-off SDC copies come from (a grade's own)
+VIEWS_SDC_DIR ?= constraints
 
 LAYOUT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
                $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -60,17 +62,17 @@ $(VIEWS_DIR)/$(TOP).v: $(VIEWS_NETLIST)
 # budget helper. The hand-off copies name the register that the helper picks
 # on this layout instead, so they read in any timing session.
 $(VIEWS_DIR)/reference_pins.txt: $(VIEWS_DIR)/layout.inputs $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF) \
-                                 constraints/func.sdc flow/reference_pins.tcl | kit-libs
+                                 $(VIEWS_SDC_DIR)/func.sdc flow/reference_pins.tcl | kit-libs
 	@echo "reference pins: $@"
 	@REFERENCE_LIBS="$(foreach corner,SS TT FF,$(corner) {$(call kit_libs,$(corner),RVT LVT SLVT) $(MACRO_LIBS)})" \
 	  REFERENCE_NETLIST=$(VIEWS_DIR)/$(TOP).v REFERENCE_TOP=$(TOP) REFERENCE_SPEF=$(VIEWS_SPEF) \
-	  REFERENCE_SDC=constraints/func.sdc REFERENCE_OUT=$@ \
+	  REFERENCE_SDC=$(VIEWS_SDC_DIR)/func.sdc REFERENCE_OUT=$@ \
 	  $(STA) -no_splash -exit flow/reference_pins.tcl > $(VIEWS_LOGS)/reference_pins.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_LOGS)/reference_pins.log; rm -f $@; exit 1; }
 	@test "$$(wc -l < $@)" -eq 2 || { echo "$@ does not hold one pin for each clock"; rm -f $@; exit 1; }
 	@cat $@
 
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(VIEWS_DIR)/reference_pins.txt flow/handoff_sdc.py
+$(VIEWS_DIR)/%.sdc: $(VIEWS_SDC_DIR)/%.sdc $(VIEWS_DIR)/reference_pins.txt flow/handoff_sdc.py
 	$(PYTHON) flow/handoff_sdc.py --sdc $< --pins $(VIEWS_DIR)/reference_pins.txt \
 	  --layout "the layout $(VIEWS_FROM).def" --out $@
 

@@ -1,0 +1,88 @@
+# lomnica_pucch scan shift mode, 1228.8 MHz grade (ps, fF)
+# The 1105.92 MHz constraints but for the crossing bounds, which stay below
+# one functional core cycle (checked by make sdc-grades).
+
+# Clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The flow sets clock_tree_built and reads this file again once the tree
+# exists, so latencies and port budgets then come from the built tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The RAMs have a typical view only, so their own delays get 10%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# Test pins
+# Scan shift is on, so every scan flop takes its scan input and only the chains are timed
+set_case_analysis 1 [get_ports scan_en]
+# Test mode bypasses both reset synchronizers and opens every clock gate during shift
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Ports on core_clk, 4 ns outside in both directions
+set core_inputs [get_ports {re_tdata[*] re_tuser[*] re_tvalid re_tlast ce_tdata[*] ce_tuser[*] ce_tvalid ce_tlast out_tready
+  core_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {re_tready ce_tready out_tdata[*] out_tuser[*] out_tvalid out_tlast
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 4000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 4000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# Ports on ring_clk, with scan chain 7
+set ring_inputs [get_ports {ring_i_valid ring_i_data[*] ring_o_ready ring_rst_n scan_in[7]}]
+set ring_outputs [get_ports {ring_i_ready ring_o_valid ring_o_data[*] scan_out[7]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# The enable also reaches the ring_clk chain
+set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+
+# Reset pins in shift
+# While scan_en is high every scan flop takes SI and ignores D, so the path
+# from a reset pin to the D pin of its synchronizer's first flop is never
+# captured in this mode. Its hold check is cut. Setup keeps the 4 ns budget.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to [get_pins {u_core_reset.meta*/D u_ring_reset.meta*/D}]
+
+# Asynchronous inputs
+# The ring address strap never changes while the ring runs, so it gets the
+# same bound as an asynchronous input and no hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {ring_node_id[*]}]
+set_false_path -hold -from [get_ports {ring_node_id[*]}]
+
+# Crossings between core_clk and ring_clk
+# The functional crossings of cfg_sync stay bounded as in functional mode,
+# since both clocks still run apart during shift.
+set ring_to_core [get_cells {u_cfg_sync.u_settings_request_sync.meta* u_cfg_sync.core_mask* u_cfg_sync.core_floor* u_cfg_sync.u_status_ack_sync.meta*}]
+set core_to_ring [get_cells {u_cfg_sync.u_status_request_sync.meta* u_cfg_sync.ring_status* u_cfg_sync.u_settings_ack_sync.meta*}]
+# Settings bus and its request, ring to core, within one core cycle
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core
+# No hold between the unrelated edges of the two clocks
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core
+# Status bus and its request, core to ring, within one core cycle
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring
+# No hold between the unrelated edges of the two clocks
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring

@@ -453,3 +453,142 @@ stops, each with its settings crossing, covers what one instance can't
 show: a broadcast reaching all four, a broadcast against a ring reset of one
 instance, and the settings of all four after the frame's return. The model computes samples only and carries neither the sideband
 nor the ring, so its outputs do not change and it has no patch.
+
+1228.8 MHz grade (release 1.4)
+------------------------------
+
+Release 1.4 adds a second speed grade of the same macro: release 1.3's
+function, with its core clock at 1228.8 MHz (813.80 ps, ten times the
+122.88 MHz sample rate), in the same outline and with the same pins, so that
+an SoC can take either grade without a change to its floorplan. It is a
+layout of its own, from synthesis up. Releases 1.2 and 1.3 stay as they are
+and keep building. The grade's limits are the specification's with three
+changes: the core period, the crossing and asynchronous-input bound (0.8 ns
+in place of 0.9 ns) and the RAM power (2.23 and 1.34 mW, scaled by the
+clock ratio). Everything else holds as for the 1105.92 MHz grade: port
+budgets in time, uncertainty, derates, corners, scan, clock gating, layers,
+drop, the Vt bars, throughput and the outline. The grade has two levels,
+``lomnica_pucch_fast`` (closed) and ``lomnica_pucch_fast_recovered`` (the
+leakage-recovery ECO on the closed database, frozen as for the base), with
+the clocks and modes of the base. No RTL changes: the grade is built from
+the patched copy of release 1.3 with ``ISSUE_CYCLES`` at 96.
+
+Paths that the period cuts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period falls by 90.4 ps. Every path of release 1.3 with less setup
+slack than that at SS misses at the new period unless the implementation
+speeds it up. Sign-off's slack list of release 1.3 (run 20, SS, functional
+mode) holds 1,054 such ends, all of them in the arithmetic pipelines:
+
+==================================  =====  ===========  ==========================================
+Group (start unit to end unit)      Ends   Worst (ps)   What the paths are
+==================================  =====  ===========  ==========================================
+``u_lanes`` to ``u_lanes``          382    +15.3        Complex MAC lanes, multiplier to accumulator
+``u_apply`` to ``u_apply``          317    +15.3        Apply MAC (``round_mac``), operand to product
+``u_ldl`` to ``u_ldl``              157    +15.1        LDL^H products and the reciprocal's Newton step
+``u_idft`` to ``u_idft``            118    +15.6        IDFT butterflies and scaling
+``u_norm`` to ``u_norm``            28     +18.8        Normalizer shifts
+``u_seq`` to ``u_seq``              23     +40.0        Issue counters and context
+``re_tuser``, ``ce_tuser``,         21     +51.3        Input port to the ingest's first register
+``ce_tvalid`` to the ingest units
+``u_core_reset`` to ``u_idft``,     6      +33.5        Synchronized reset's fan-out
+``u_framer``
+scan outputs (``u_rob``,            2      +67.7        Chain ends to ``scan_out`` at the port budget
+``u_ce_ingest``)
+==================================  =====  ===========  ==========================================
+
+Release 1.3 is the recovered layout, at +15 ps. Its closed database had
++36.9 ps with 4.8% of its cells SLVT, so the grade must find about 75 ps on
+the worst of these paths. The longest is in the apply unit's ``round_mac``: a 12-bit half of a 24-bit
+operand times a 40-bit operand, with its partial-product tree and final
+adder in one cycle, about 20 cells deep. The grade finds the time where the base left it: synthesis maps at
+the new period, and timing repair after the tree and on global routes may
+use SLVT up to the ceiling, which the base used for under 5% of its cells.
+Three synthesis settings were compared at the grade's period on the
+estimate of the layout and then at placement (``runs/r22_fast_placement.rst``):
+the base's settings, SLVT in synthesis, and full-adder cells barred. The
+base's settings came out best at placement for the fewest cells, so the
+grade keeps them and changes only the constraints.
+
+Port budgets at 813.8 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port budgets stay in time, since the neighbours are the same, and count
+from the mean clock arrival at the registers, as in the base. An output
+therefore leaves within 813.8 - 410 - 27 = 376.8 ps of that mean edge, and
+that time holds the launching register's latency above the mean (up to
++19.6 ps at SS on the grade's tree), the 5% late derate on its clock path
+(about 13 ps), clock-to-output, the output buffer and the wire to the pin.
+Every output is driven by a register through an inverter and a buffer
+(about 100 ps at SS), so each keeps over 200 ps. An RE input must reach its
+register within 813.8 - 450 - 27 = 336.8 ps of the mean edge, less the
+capture register's latency below the mean (down to -22 ps) and the early
+derate, and a channel input within 426.8 ps; the ingest units take each
+input through one buffer and at most a multiplexer. The ring ports keep
+4 ns of 10 ns.
+
+Every input has a minimum delay of 0 from the mean edge, so a capture
+register later than the mean needs that lateness, the 8 ps of hold
+uncertainty and its hold time as delay on the input's path. On the grade's
+tree at FF the registers arrive between 143.9 and 178.7 ps against a mean of
+161.9 ps, so an input path needs up to about 30 ps of delay, which is where
+the port hold buffers come from (release 1.2 had 946).
+
+Vt plan
+~~~~~~~
+
+Synthesis maps to RVT and LVT as for the base. Placement repair has no SLVT,
+so that the tree and the timing repairs after it have the whole SLVT
+allowance, and the tree is LVT. Setup repair after the tree and on global
+routes may take SLVT; hold cells are RVT or LVT. The ceiling of 35% of
+cells binds at every stage, and the recovery ECO then moves cells towards
+RVT by slack until at least 30% of cells are RVT with setup and hold met.
+
+Clock tree
+~~~~~~~~~~
+
+The grade keeps the base's tree settings: the gates resized to ICGx4, leaf
+clusters of up to 32 sinks over 60 um at 55 ps of slew at SS, an LVT tree,
+no skew on purpose, and the RAM clock pins moved to buffers of their own
+after the tree. The targets are the base's as built: a mean latency of
+about 260 ps at SS with under 45 ps of skew. The first register of each
+input stream stays on an ungated leaf, and the port budgets count from the
+register nearest the mean arrival, which sign-off picks at each corner.
+
+Hold plan
+~~~~~~~~~
+
+Hold is repaired to 0 ps at the tree and route stages, at the ends that
+miss only, and to 5 ps in the closure ECO. The base's ECO times the router's
+extraction and reads the constraints before it. On the grade's first layout
+that left 15 input-port ends up to 2.5 ps short of hold at sign-off: with
+no wires loaded, the constraints counted the port budgets from another
+register than sign-off does, one whose fast-corner arrival was 6.5 ps
+later. The grade's ECO therefore times sign-off's extraction (OpenROAD's)
+and reads the constraints after it, and so counts from the register that
+sign-off counts from. The base keeps the order it was released with.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's base layers carry spare islands with the base's mix. The reach
+follows from the same rule as the base's: a hop from logic to a spare and
+back should cost about 3.3% of the period (30 ps at 25 um against
+904.22 ps). Delay per micrometre does not change with the clock, so at
+813.8 ps the reach is 25 um x 0.9 = 22.5 um, and the grid is the base's
+scaled by the same factor (27.216 x 23.22 um). No island may come within
+3 um of the die's edges, notch edges included, so that a metal-only fix
+never draws in the band that the abstract keeps. Where the grid leaves gaps
+(at the edge keep, the RAMs and the notch), islands are added until every
+place on the rows lies within 20 um of an island's centre, so that every
+cell is within the reach (``flow/spare_plan_fast.txt``).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so the workload's power at TT rises by
+about 11%, from 54.3 mW to about 60 mW, of which the RAMs take about
+43.6 mW at the scaled figures. Leakage changes only with the cells and
+their thresholds. The drop scales with the current: the base's 0.92% at
+54.3 mW becomes about 1.0%, within the 3% per rail, on the same grid.

@@ -210,3 +210,47 @@ C9    Every run checks the symbol field of every beat, ``test=stalls`` sends bea
 C10   ``ring4_tb``: broadcasts to 0x03 and 0xFF return unchanged. On the release 1.2 RTL the
       patched testbench sees them answered as responses
 ====  ==================================================================================================
+
+Review of the 1228.8 MHz grade
+------------------------------
+
+The grade's plan (the specification's section on the 1228.8 MHz grade) was
+reviewed against the requirements, the rest of the specification, the
+grade's limits and constraints, and the grade's first closed layout
+(sign-off slack lists, tree and hold reports, recovery report). The
+findings and what was done with them:
+
+====  ========  ============================================================  ========================================================  ============================================
+ID    Severity  Failing case                                                  Fix                                                       Covered by
+====  ========  ============================================================  ========================================================  ============================================
+G1    serious   Input hold was derived at FF only, from the capture           Derived at both corners as late capture less early        Sign-off's hold rows of the port groups at
+                register's lateness. The reference is timed at its early      reference, with no credit: 30 to 40 ps at FF, 50 to 65    SS and FF, and the hold classes by corner in
+                arrival with no reconvergence credit, so ``ce_tdata[38]``     ps at SS. SS decides many port hold cells, which cost     the run record
+                needs 29.7 ps at FF but 51.0 ps at SS                         the RE inputs setup time
+G2    minor     The setup budgets left out the reference's derate, said       A port table with every budget and the time left, the     Sign-off's setup rows of the port groups at
+                every output keeps over 200 ps (``re_tready`` +169.3 ps,      clock term (about 53 ps at SS) counted, and the sideband  SS, on both levels
+                ``scan_out[5]`` +116.8 ps), and said inputs pass one buffer   inputs named as the tightest (``re_tuser[0]`` +42.5 ps)
+                and a multiplexer
+G3    minor     The plan said the ECO counts from sign-off's register. It     Stated as such. The pick lies within 0.1 ps of each       The ECO's reference pin set beside
+                picks one register for both corners, sign-off one at each     corner's mean on the grade's layout                       sign-off's ``reference`` rows in the run
+                                                                                                                                        record
+G4    minor     The cut-path count used 90.0 ps, not 90.42 ps (1,054 for      Table corrected to 1,056 and 384                          Release 1.3's sign-off slack list
+                1,056 ends, 382 for 384 in the lanes)
+G5    minor     The RAMs' 43.6 mW was called the scaled figures, which give   Split into Liberty power and the scaled figures. The      Sign-off's power and ir on both levels
+                16.06 mW. The base section still gave a 1.22% drop            base section gives release 1.3's 0.92%
+G6    minor     The reach rule counted one wire per hop (3.3%), where a hop   Round trip stated (6.6% of the period), the row snapping  ``make spare-report`` on both levels
+                is two (6.6%). The row pitch is 86 rows, not 0.9 x 25.92 um,  and the 67 islands given
+                and the island count was missing
+G7    minor     The base's claim that RAM hold needs no cells fails on the    The plan states both effects of where a RAM pin lands     Hold classes (RAM input) and the RAM offsets
+                grade: ``u_re_ram0`` sits 2.9 ps before the mean and took 7                                                             of the tree report, in the run record
+                hold cells, ``u_re_ram1`` 34.8 ps before it, which costs its
+                input setup
+G8    minor     The interface and integration documents give the base's       A section on the grade in both, with its clock, figures,  ``make views-fast`` with the LEF comparison,
+                clock, arrivals, spares and chains only, and no hand-off      views and chain list                                      and the grade's scan-shift chain list
+                views of the grade
+====  ========  ============================================================  ========================================================  ============================================
+
+The review was made on the closed layout while its first whole sign-off run
+was going, so its power, drop and verdict, and the recovered level, were
+not in it. Its recomputed power (about 60.3 mW) and drop (about 1.0%) are
+set beside the measured figures in the run record.

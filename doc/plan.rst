@@ -238,9 +238,9 @@ M9          1.6 um     21.6 um      Pairs, the block's supply pins
 
 The drop is mostly in the rails between M5 straps and in the via stacks from
 M2 to M5, so M5 and M6 are dense and M7 to M9 only spread the current from
-the pins. At the workload's 54.4 mW (TT, RAMs at the figures above) the
-sign-off drop analysis, fed at the M9 pins, gives 1.22% (8.5 mV) on the
-worst rail. A top adds its own drop to this, and the two share the 3%.
+the pins. At the workload's 54.3 mW (TT, RAMs at the figures above) the
+sign-off drop analysis, fed at the M9 pins, gives 0.92% (6.5 mV) on the
+worst rail (release 1.3, run 20). A top adds its own drop to this, and the two share the 3%.
 
 The core-clock tree is built with the RAMs attached, because taking them off
 left the builder 110 ps of register skew against 24 ps. Afterwards each RAM
@@ -479,12 +479,13 @@ Paths that the period cuts
 The period falls by 90.4 ps. Every path of release 1.3 with less setup
 slack than that at SS misses at the new period unless the implementation
 speeds it up. Sign-off's slack list of release 1.3 (run 20, SS, functional
-mode) holds 1,054 such ends, all of them in the arithmetic pipelines:
+mode) holds 1,056 ends below 90.42 ps, nearly all of them in the arithmetic
+pipelines:
 
 ==================================  =====  ===========  ==========================================
 Group (start unit to end unit)      Ends   Worst (ps)   What the paths are
 ==================================  =====  ===========  ==========================================
-``u_lanes`` to ``u_lanes``          382    +15.3        Complex MAC lanes, multiplier to accumulator
+``u_lanes`` to ``u_lanes``          384    +15.3        Complex MAC lanes, multiplier to accumulator
 ``u_apply`` to ``u_apply``          317    +15.3        Apply MAC (``round_mac``), operand to product
 ``u_ldl`` to ``u_ldl``              157    +15.1        LDL^H products and the reciprocal's Newton step
 ``u_idft`` to ``u_idft``            118    +15.6        IDFT butterflies and scaling
@@ -515,25 +516,43 @@ Port budgets at 813.8 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Port budgets stay in time, since the neighbours are the same, and count
-from the mean clock arrival at the registers, as in the base. An output
-therefore leaves within 813.8 - 410 - 27 = 376.8 ps of that mean edge, and
-that time holds the launching register's latency above the mean (up to
-+19.6 ps at SS on the grade's tree), the 5% late derate on its clock path
-(about 13 ps), clock-to-output, the output buffer and the wire to the pin.
-Every output is driven by a register through an inverter and a buffer
-(about 100 ps at SS), so each keeps over 200 ps. An RE input must reach its
-register within 813.8 - 450 - 27 = 336.8 ps of the mean edge, less the
-capture register's latency below the mean (down to -22 ps) and the early
-derate, and a channel input within 426.8 ps; the ingest units take each
-input through one buffer and at most a multiplexer. The ring ports keep
-4 ns of 10 ns.
+from the register nearest the mean clock arrival, as in the base. Sign-off
+picks that register at each corner and times it at its early or late
+arrival with no reconvergence credit, and at SS a register's early and late
+arrivals lie about 21 ps either side of its mean (12 ps at FF). An output
+on the 410 ps budget leaves within 813.8 - 410 - 27 = 376.8 ps of the mean
+edge, and that time holds the launching register's lateness (up to +12 ps
+for the port registers at SS), both derates (about 43 ps together),
+clock-to-output, the output buffer and the wire to the pin, so about 320 ps
+remain for a path that is a register, an inverter and a buffer (about
+110 ps). The ready outputs and the scan outputs have the 450, 360 and
+410 ps budgets of their interfaces.
 
-Every input has a minimum delay of 0 from the mean edge, so a capture
-register later than the mean needs that lateness, the 8 ps of hold
-uncertainty and its hold time as delay on the input's path. On the grade's
-tree at FF the registers arrive between 143.9 and 178.7 ps against a mean of
-161.9 ps, so an input path needs up to about 30 ps of delay, which is where
-the port hold buffers come from (release 1.2 had 946).
+========================  ===========  =============  ======================================
+Ports                     Budget       Left (ps)      Path
+========================  ===========  =============  ======================================
+``out_*``                 410 ps       376.8          Register, inverter, buffer
+``re_tready``             450 ps       336.8          Register, inverter, buffer
+``ce_tready``             360 ps       426.8          Register, inverter, buffer
+``scan_out[*]``           410 ps       376.8          Last flop of a chain (func mode)
+``re_*`` inputs           450 ps       336.8          Buffer, ingest logic, hold cells
+``ce_*`` inputs           360 ps       426.8          Buffer, ingest logic, hold cells
+``ring_*``                4 ns         5,973          Ring stop, at 10 ns
+========================  ===========  =============  ======================================
+
+An input's register must be reached within the time left, less the clock
+term (the reference's late arrival against the capture register's early
+one, about 53 ps at SS). The sideband inputs (``re_tuser``, ``ce_tuser``)
+feed the ingest's bank and sequence logic, about 240 ps deep at SS, and are
+the tightest inputs. The ring ports keep 4 ns of 10 ns.
+
+Every input has a minimum delay of 0 from the mean edge, so the capture
+register's late arrival less the reference's early arrival, the 8 ps of
+hold uncertainty and the hold time must be found as delay on the input's
+path. That is about 30 to 40 ps at FF and 50 to 65 ps at SS, where the
+derates are twice as wide, so SS decides many of the port hold cells, and
+those cells come out of the RE inputs' setup time. This is where the port
+hold buffers come from (release 1.2 had 946).
 
 Vt plan
 ~~~~~~~
@@ -553,8 +572,11 @@ clusters of up to 32 sinks over 60 um at 55 ps of slew at SS, an LVT tree,
 no skew on purpose, and the RAM clock pins moved to buffers of their own
 after the tree. The targets are the base's as built: a mean latency of
 about 260 ps at SS with under 45 ps of skew. The first register of each
-input stream stays on an ungated leaf, and the port budgets count from the
-register nearest the mean arrival, which sign-off picks at each corner.
+input stream stays on an ungated leaf, and the port registers must lie
+within 30 ps of the mean at each corner. The RAM clock pins are fed ahead of
+the register mean; a RAM whose pin lands within a few ps of the mean needs
+hold cells on its inputs, and one far ahead of it gives up that time from
+its input setup.
 
 Hold plan
 ~~~~~~~~~
@@ -566,29 +588,36 @@ that left 15 input-port ends up to 2.5 ps short of hold at sign-off: with
 no wires loaded, the constraints counted the port budgets from another
 register than sign-off does, one whose fast-corner arrival was 6.5 ps
 later. The grade's ECO therefore times sign-off's extraction (OpenROAD's)
-and reads the constraints after it, and so counts from the register that
-sign-off counts from. The base keeps the order it was released with.
+and reads the constraints after it. With both corners loaded it still picks
+one register for both corners where sign-off picks one at each, but the
+pick then lies within 0.1 ps of each corner's mean. The base keeps the
+order it was released with.
 
 Spare cells
 ~~~~~~~~~~~
 
 The grade's base layers carry spare islands with the base's mix. The reach
-follows from the same rule as the base's: a hop from logic to a spare and
-back should cost about 3.3% of the period (30 ps at 25 um against
-904.22 ps). Delay per micrometre does not change with the clock, so at
-813.8 ps the reach is 25 um x 0.9 = 22.5 um, and the grid is the base's
-scaled by the same factor (27.216 x 23.22 um). No island may come within
+follows from the same rule as the base's: each wire from logic to a spare
+costs about 30 ps at 25 um, so a hop there and back costs about 60 ps, or
+6.6% of 904.22 ps. Delay per micrometre does not change with the clock, so
+the same share of 813.8 ps gives a reach of 25 um x 0.9 = 22.5 um, and the
+grid is the base's scaled by the same factor (27.216 um along the rows, and
+23.22 um between them, which is 86 rows where 0.9 x 25.92 um would fall
+between rows). No island may come within
 3 um of the die's edges, notch edges included, so that a metal-only fix
 never draws in the band that the abstract keeps. Where the grid leaves gaps
 (at the edge keep, the RAMs and the notch), islands are added until every
 place on the rows lies within 20 um of an island's centre, so that every
-cell is within the reach (``flow/spare_plan_fast.txt``).
+cell is within the reach (``flow/spare_plan_fast.txt``). That gives 67
+islands (1,608 cells) against the base's 52, and 14 of them fill gaps.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 Dynamic power scales with the clock, so the workload's power at TT rises by
-about 11%, from 54.3 mW to about 60 mW, of which the RAMs take about
-43.6 mW at the scaled figures. Leakage changes only with the cells and
-their thresholds. The drop scales with the current: the base's 0.92% at
-54.3 mW becomes about 1.0%, within the 3% per rail, on the same grid.
+about 11%, from 54.3 mW (release 1.3) to about 60.3 mW. The RAMs take about
+43.6 mW of it: 27.6 mW of their Liberty's own power and 16.06 mW of the
+specification's scaled figures (6 x 2.23 and 2 x 1.34 mW). Leakage changes
+only with the cells and their thresholds. The drop scales with the current:
+release 1.3's 0.92% at 54.3 mW becomes about 1.0%, within the 3% per rail,
+on the same grid.

@@ -65,7 +65,8 @@ from = ["ring_node_id"]
 reason = "strap tied at the SoC level that never changes while the ring runs"
 
 [power]
-workload = "test=workload"
+# The bench runs the core clock at the grade's period
+workload = "test=workload +period_ns=0.8138"
 
 # Four ring stops with their settings crossings, for what one instance can't show
 [[extra_bench]]

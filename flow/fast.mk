@@ -44,7 +44,7 @@ fast-recover: fast
 	$(FAST_MAKE) recover
 
 fast-picture: fast-recover
-	$(FAST_MAKE) placement-picture
+	$(FAST_MAKE) placement-picture PICTURE_LAYOUT="the 1228.8 MHz grade's recovered layout"
 
 signoff-fast: fast
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS)

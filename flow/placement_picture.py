@@ -359,6 +359,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--layout", default="the recovered layout", help="what the title calls the layout")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -467,7 +468,7 @@ def main():
 
     # Title
     title_base = die_box.top + um(24)
-    title = f"{design}: placement of the recovered layout, die {die_box.width():.2f} x {die_box.height():.2f} um"
+    title = f"{design}: placement of {args.layout}, die {die_box.width():.2f} x {die_box.height():.2f} um"
     canvas.text(ink, title, left + um(8), title_base, TITLE_PX)
     view_top = title_base + um(TITLE_PX + 14)
 

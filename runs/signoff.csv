@@ -14,6 +14,36 @@ lomnica_pucch,setup_slack_ns,0.036914
 lomnica_pucch,synth_cells,49649
 lomnica_pucch,timed_endpoints,55190
 lomnica_pucch,wire_length_um,405443
+lomnica_pucch_fast,bench_prb_cycles,11520
+lomnica_pucch_fast,bench_stall_cycles,28800
+lomnica_pucch_fast,cell_area_um2,9450.3
+lomnica_pucch_fast,core_area_um2,43861.3
+lomnica_pucch_fast,die_area_um2,44789.8
+lomnica_pucch_fast,excepted_endpoints,314
+lomnica_pucch_fast,exceptions,19
+lomnica_pucch_fast,hold_slack_ns,0.003401
+lomnica_pucch_fast,max_delays_ns,0.8
+lomnica_pucch_fast,period_ns,0.8138
+lomnica_pucch_fast,power_mw,60.5064
+lomnica_pucch_fast,setup_slack_ns,0.02999
+lomnica_pucch_fast,synth_cells,50841
+lomnica_pucch_fast,timed_endpoints,55194
+lomnica_pucch_fast,wire_length_um,410568
+lomnica_pucch_fast_recovered,bench_prb_cycles,11520
+lomnica_pucch_fast_recovered,bench_stall_cycles,28800
+lomnica_pucch_fast_recovered,cell_area_um2,9450.3
+lomnica_pucch_fast_recovered,core_area_um2,43861.3
+lomnica_pucch_fast_recovered,die_area_um2,44789.8
+lomnica_pucch_fast_recovered,excepted_endpoints,314
+lomnica_pucch_fast_recovered,exceptions,19
+lomnica_pucch_fast_recovered,hold_slack_ns,0.003401
+lomnica_pucch_fast_recovered,max_delays_ns,0.8
+lomnica_pucch_fast_recovered,period_ns,0.8138
+lomnica_pucch_fast_recovered,power_mw,60.3575
+lomnica_pucch_fast_recovered,setup_slack_ns,0.015079
+lomnica_pucch_fast_recovered,synth_cells,50841
+lomnica_pucch_fast_recovered,timed_endpoints,55194
+lomnica_pucch_fast_recovered,wire_length_um,410568
 lomnica_pucch_r13,bench_prb_cycles,11520
 lomnica_pucch_r13,bench_stall_cycles,28800
 lomnica_pucch_r13,cell_area_um2,9408.65

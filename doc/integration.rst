@@ -168,6 +168,41 @@ Chain  Clock         Flops, release 1.2   Flops, release 1.3
 ``scan_out``. The list is written by the scan-shift check
 (``build/checks/scan-shift/chains.rpt``) for each layout.
 
+1228.8 MHz grade
+----------------
+
+Release 1.4 adds a faster grade of release 1.3: the same function, ports,
+pins, outline and ring, closed with ``core_clk`` at 1228.8 MHz (813.80 ps,
+ten times the sample rate) on base layers of its own. Its abstract has the
+outline and every pin of release 1.2's, so the SoC's floorplan, pin
+assignment and top-level routing serve either grade, and ``make
+views-fast`` shows the LEFs equal (only the obstructions inside the L
+differ). For the SoC the grades differ in these views:
+
+=================  ==========================================  ==========================================
+Item               1105.92 MHz (releases 1.2, 1.3)             1228.8 MHz (release 1.4)
+=================  ==========================================  ==========================================
+``core_clk``       904.22 ps                                   813.80 ps
+Port budgets       RE 450, channel 360, output 410 ps,         The same in time
+                   ring 4 ns
+Crossing bounds    0.9 ns                                      0.8 ns
+Hand-off SDC       ``build/views/func.sdc``, ``shift.sdc``      ``build/fast/views/func.sdc``, ``shift.sdc``
+Liberty            ``build/views/lomnica_pucch_*.lib``          ``build/fast/views/lomnica_pucch_*.lib``
+Mean ``core_clk``  259.0 ps at SS, 161.8 ps at FF              259.6 ps at SS, 161.8 ps at FF
+arrival
+Scan chains        Chain 7 of 263 flops in release 1.3,        Chains of its own, chain 7 of 263 flops
+                   stitched in metal                           (odd), as listed by its scan-shift check
+Spare cells        1,248 in 52 islands, reach 25 um            1,608 in 67 islands, reach 22.5 um, none
+                                                               within 3 um of the die's edges
+=================  ==========================================  ==========================================
+
+A chip team takes the grade whose period matches the core clock that it
+distributes to the carriers. Both grades take a PRB every 11,520 cycles, so
+the faster one finishes a PRB in 9.4 us rather than 10.4 us, for about 11%
+more power at the workload. Where the slower clock is enough, it leaves
+more setup margin and less power. Swapping grades changes the clock, the
+Liberty, the SDC and the scan chain list, and nothing in the floorplan.
+
 Metal-only changes
 ------------------
 
@@ -232,7 +267,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views`` from the recovered
-layout (``build/eco/recovered.def`` and its netlist). Each view is rewritten
+layout (``build/eco/recovered.def`` and its netlist), and ``make
+views-fast`` the same views of the 1228.8 MHz grade into
+``build/fast/views`` from its recovered layout. Each view is rewritten
 when the layout's content changes, and ``make signoff`` rebuilds the layout
 and the views from the committed files.
 

@@ -13,7 +13,8 @@ Ports
 =================  =====  =========  ==========================================
 Port               Dir    Clock      Use
 =================  =====  =========  ==========================================
-core_clk           in     --         Core clock, 1105.92 MHz (904.22 ps)
+core_clk           in     --         Core clock, 1105.92 MHz (904.22 ps), or
+                                     1228.8 MHz (813.80 ps) in the fast grade
 core_rst_n         in     async      Core reset, active low
 re_tdata[255:0]    in     core_clk   Received data RE, eight antennas
 re_tuser[8:0]      in     core_clk   ``{seq[7:0], sop}``

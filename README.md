@@ -7,13 +7,19 @@ for every data RE, applies it, and removes each user's transform precoding
 with a 12-point IDFT. It is one flat ASAP7 hard macro, `lomnica_pucch`, with
 an L-shaped outline, eight SRAM macros and a 1105.92 MHz core clock. The SoC
 carries four instances, one per 100 MHz carrier, chained on a register ring.
+The macro comes in two speed grades with the same pins and outline: the
+1105.92 MHz grade of releases 1.0 to 1.3 and, from release 1.4, a
+1228.8 MHz grade (`lomnica_pucch_fast`) with base layers of its own.
 
 ![Placement of the recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout.png)
 
-The picture shows the placement of release 1.2, which release 1.3 keeps
-cell for cell, drawn by
-`flow/placement_picture.py` (`make placement-picture`). The routed layout is
-in [runs/layout_routed.png](runs/layout_routed.png).
+![Placement of the 1228.8 MHz grade's recovered layout](runs/layout_fast.png)
+
+The first picture shows the placement of release 1.2, which release 1.3 keeps
+cell for cell, and the second that of the 1228.8 MHz grade (run 22), both
+drawn by `flow/placement_picture.py` (`make placement-picture`, `make
+fast-picture`). The routed layout of release 1.2 is in
+[runs/layout_routed.png](runs/layout_routed.png).
 
 **Status: release 1.3, commit 60ac44b (build), 2af747d (DRC seeds and cover).**
 Release 1.3 is the base layers of

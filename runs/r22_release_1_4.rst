@@ -105,3 +105,31 @@ func hold, SS / FF (ps)    +15.6 / +3.4     +15.6 / +3.4     +17.8 / +2.9
 shift setup, SS / FF (ps)  +461.1 / +637.5  +461.1 / +637.5  +330.3 / +636.9
 shift hold, SS / FF (ps)   +15.6 / +3.4     +15.6 / +3.4     +17.8 / +2.9
 =========================  ===============  ===============  ===============
+
+Power is 60.51 mW closed and 60.36 mW recovered at the workload (TT), with
+the bench at 0.8138 ns, against the plan's 60.3 mW; the drop is 1.00%
+(7.0 mV) against the plan's 1.0%. The review's figures are in the design
+review document.
+
+Tree and hold cells (``make tree-report hold-report`` on the closed layout):
+
+.. code-block:: text
+
+    region     sinks      min     mean      max     skew   (SS)
+    all        12977    237.4    259.6    279.2     41.8
+    region     sinks      min     mean      max     skew   (FF)
+    all        12977    143.9    161.9    178.7     34.8
+
+    Hold buffers in the final layout: 1605.
+    class               tree  route  eco  total
+    5 margin alone        14     51  345    410
+    1 port at 0 ps       595     36   71    702
+    2 RAM input            2      0    5      7
+    4 scan shift (SI)    274     86  101    461
+    3 far leaves          23      2    0     25
+
+Sign-off's DRC drew 94 windows in each whole run, 178 different windows of
+the die's 468 over both levels. Four more draws of the recovered layout
+(``--only drc --seed`` 101, 202, 303 and 404) brought that to 303 of 468
+(``r22_drc_windows.txt``), each with no marker beyond the rules that stock
+blocks break. The other 165 windows were not checked.

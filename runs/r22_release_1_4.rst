@@ -80,7 +80,12 @@ Router's extraction, margin 10 ps              1,664                +2.6 ps     
 Sign-off's extraction, constraints after it    522                  +3.4 ps               0
 =============================================  ===================  ====================  ==========================
 
-The grade's ECO takes the last row. A 10 ps margin also closes hold, but
+The grade's ECO takes the last row. It still picks one register for both
+corners: on the final closed layout, computed from sign-off's register
+arrivals, that is ``u_lanes.g_lane[0].u_lane.round_product``, 0.04 ps
+before the SS mean and 0.03 ps before the FF mean, where sign-off takes
+``u_lanes.g_h_user[1].g_h_pass[1].g_h_antenna[1].value[27]`` at SS
+(259.6 ps) and ``u_re_ingest.wr_data[95]`` at FF (161.8 ps). A 10 ps margin also closes hold, but
 with three times the buffers. The base keeps the order that it was
 released with, so releases 1.2 and 1.3 rebuild byte for byte.
 

@@ -38,6 +38,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 20     c26ba2b    release 1.3 ECO again   +15.1      0           +2.9         --        0      9,409     `r20_release_1_3 <r20_release_1_3.rst>`_
 21     60ac44b    release 1.3, clean      +15.1      0           +2.9         --        0      9,409     `r21_release_1_3 <r21_release_1_3.rst>`_
 22     c8d8fa9    1228.8 MHz, record      +30.0      0           +3.4         11        0      9,450     `r22_release_1_4 <r22_release_1_4.rst>`_
+23     4b69cdf    release 1.4, clean      +30.0      0           +3.4         11        0      9,450     `r23_release_1_4 <r23_release_1_4.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -67,5 +68,8 @@ run 18's layout of release 1.3 and the draws that reached them,
 ``r20_drc_windows.txt`` those of run 20's layout in the working build, and
 ``r21_drc_windows.txt`` those of the clean rebuild, with all nine seeds.
 ``layout_fast.png`` is the placement of the 1228.8 MHz grade's recovered
-layout from run 22 (``make fast-picture``). Run 22's slack is the grade's
+layout from run 22 (``make fast-picture``). ``signoff_fast.txt`` and
+``signoff_fast_recovered.txt`` are excerpts of run 23's release runs of the
+grade, ``r23_views_fast.txt`` its LEF comparison and hand-off timing, and
+``r22_drc_windows.txt`` the DRC windows drawn on the grade. Run 22's slack is the grade's
 closed level at 813.80 ps; its recovered level has +15.1 ps.

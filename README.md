@@ -21,38 +21,103 @@ drawn by `flow/placement_picture.py` (`make placement-picture`, `make
 fast-picture`). The routed layout of release 1.2 is in
 [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.3, commit 60ac44b (build), 2af747d (DRC seeds and cover).**
-Release 1.3 is the base layers of
-release 1.2 with new metal and vias. It carries the OFDM symbol number in
-the symbol field of `out_tuser` and takes broadcast writes on the register
-ring (`doc/interface.rst`). Both changes were made as a metal-only ECO on
-the release 1.2 recovered layout: 37 gates and one flop on 38 spare cells,
-11 pins of old cells rewired, no cell added, removed or moved, new routes
-on M2 to M5 only, none in the 2 um edge band that the abstract keeps, and
-the masks from V5 to M9 as released. The patches to
-RTL and testbench are in `eco/r13/`, so the frozen RTL (commit 341391d), the
-locked testbench and the release 1.2 layouts still build. `make signoff`
-from a clean checkout of commit 60ac44b (run 21, empty build and HOME, 165
-minutes) rebuilt both: the DEFs of release 1.2's recovered layout and of
-release 1.3 came out byte for byte as in runs 17 and 20, and every sign-off
-run ended in SIGNOFF PASS with the release bars: the closed design (29
-passed), the recovery ECO (30) and the release 1.3 ECO (30). Every own
-check passed, and the release 1.3 LEF equals release 1.2's. The DRC seeds
-over the change were found while run 21 ran: its last step,
-`r13-drc-cover`, ran at commit e02496c (eight seeds, one window undrawn,
-failed) and again in the same build at commit 2af747d, which adds seed 525
-and corrects the cover report and its make step, and changes nothing else
-that the build reads; there the whole run and the nine seeds drew all 36
-windows over the change, each with no marker beyond the rules that stock
-blocks break, and the step passed
-(`runs/r21_release_1_3.rst`). Later commits change records and documents.
-Release 1.2 (commit 06c5672, run 17) added the spare cells; its figures
-stand in `runs/r17_release_1_2.rst`. The trial change of release 1.2 is
-retired: its files were removed after commit 2fc067e, where it still runs,
-and its record is `runs/r15_metal_eco_trial.rst`. Nothing is pending. What
-is open is listed under known weaknesses below.
+**Status: release 1.4, commit 4b69cdf, run 23.** Release 1.4 adds the
+1228.8 MHz grade of release 1.3: the same RTL, testbench and pins, closed at
+813.80 ps on base layers of its own, in two levels, the closed design
+(`lomnica_pucch_fast`) and its leakage-recovery ECO
+(`lomnica_pucch_fast_recovered`). `make signoff` from a clean checkout of
+commit 4b69cdf (run 23, empty build and HOME, 162 minutes) rebuilt and
+signed off all five configurations with the release bars: the 1105.92 MHz
+closed and recovered designs of release 1.2, the metal-only ECO of release
+1.3, and both levels of the grade, with every own check of each. Every run ended in SIGNOFF PASS: the closed design 29
+passed, its recovery 30, release 1.3 30, the grade's closed level 29 and its
+recovered level 30, each with its record within bounds, and the last line
+was `make signoff: every step passed` (`runs/r23_release_1_4.rst`).
+The grade's figures were first made and recorded in the working build
+(run 22, `runs/r22_release_1_4.rst`), and run 23 reproduced its layouts byte
+for byte. Later commits change records and documents only. CI
+(`.ci/run`, fresh clone, empty home) passed on commit 4b69cdf in 448 s,
+with the grade's synthesis, placement, floorplan check and early sign-off
+in it. Nothing is pending. What is open is listed under known weaknesses
+below.
+
+Release 1.3 (commit 60ac44b, run 21) is the base layers of release 1.2 with
+new metal and vias. It carries the OFDM symbol number in the symbol field
+of `out_tuser` and takes broadcast writes on the register ring
+(`doc/interface.rst`). Both changes were made as a metal-only ECO on the
+release 1.2 recovered layout: 37 gates and one flop on 38 spare cells, 11
+pins of old cells rewired, no cell added, removed or moved, new routes on
+M2 to M5 only, none in the 2 um edge band that the abstract keeps, and the
+masks from V5 to M9 as released. The patches to RTL and testbench are in
+`eco/r13/`, so the frozen RTL (commit 341391d), the locked testbench and the
+release 1.2 layouts still build (`runs/r21_release_1_3.rst`). Release 1.2
+(commit 06c5672, run 17) added the spare cells; its figures stand in
+`runs/r17_release_1_2.rst`. The trial change of release 1.2 is retired: its
+files were removed after commit 2fc067e, where it still runs, and its record
+is `runs/r15_metal_eco_trial.rst`.
 
 ## Targets and results
+
+### Both grades
+
+The 1105.92 MHz column gives release 1.3 (run 20, commit c26ba2b, repeated
+by the clean runs 21 and 23) where the figure changed with it, and release
+1.2 (run 17, commit 06c5672) otherwise. The 1228.8 MHz column gives run 22
+(commit c8d8fa9, the grade's whole sign-off runs with `--record` in the
+working build), which run 23 (commit 4b69cdf, clean, `--release`)
+repeated on byte-identical layouts. Where a cell holds two figures, they
+are the closed design's and, for the 1105.92 MHz grade, release 1.3's (the
+metal-only ECO on the recovered layout) or, for the 1228.8 MHz grade, the
+recovered level's.
+
+| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Source | State |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +36.9 / +15.1 ps | 813.80 ps: setup +30.0 / +15.1 ps | slack, func SS | met, both |
+| Setup at FF | +255.0 / +238.7 ps | +171.2 / +171.7 ps | slack, func FF | met, both |
+| Hold at SS and FF | +18.1 and +2.9 ps; release 1.3 +17.8 and +2.9 ps | +15.6 and +3.4 ps, both levels | slack, func | met, both |
+| Scan shift and ring at 100 MHz | shift setup +330.3 ps (release 1.3), hold as func | shift setup +461.1 ps, hold as func | slack, shift | met, both |
+| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns, worst `ring_node_id` +461.1 ps at SS | sdc, constrained | met, both |
+| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | as constrained, port skew 17.8 ps | sdc, clocks | met, both |
+| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | sdc, corners | met, both |
+| Full scan, clock gating | 8 chains, 500 bits through each; chain 7 of 263 flops in release 1.3 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, both |
+| SLVT at most 35% of cells | 4.8% / 0.5% | 7.2% / 1.7% | `make vt-mix` | met, both |
+| RVT at least 30% after recovery | 82.3% | 76.8% | `make vt-mix` | met, both |
+| Recovery with no new violations, closed database frozen | SIGNOFF PASS (run 17) | SIGNOFF PASS, 7,447 cells resized, nothing added, moved or rerouted | frozen, goals | met, both |
+| Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | ir | met, both (estimate, abstract RAMs) |
+| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | routing | met, both |
+| L outline, die area at most 44,789.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | goals | met, both |
+| Same pins and outline in both grades | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`build/fast/views/lef_compare.txt`) | `make views-fast` | met |
+| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
+| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | bench | met, both |
+| Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | bench, coverage, mutants | met, both |
+| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | `make equiv-layout` | met, both |
+| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
+| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | `make handoff-timing` | met, both |
+
+### Cost of the 1228.8 MHz grade
+
+Against release 1.3, whose base layers are release 1.2's. Tree and hold
+figures are from `make tree-report` and `make hold-report` (run 16 for
+release 1.2, run 22 for the grade), power and drop from sign-off at the
+workload (TT), and the cells' own leakage at SS from `make power-report`.
+
+| Figure | Release 1.3 | 1228.8 MHz grade |
+|---|---|---|
+| Standard-cell area | 9,408.6 um2 | 9,450.3 um2 (+0.4%) |
+| Placed cells, of them spares | 57,193, 1,248 | 58,283, 1,608 |
+| Cells at synthesis | 49,691 | 50,841 |
+| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 68.0%, 24.8%, 7.2% |
+| Vt mix recovered | 82.3%, 17.2%, 0.5% | 76.8%, 21.5%, 1.7% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,605 (410, 702, 7, 461, 25) |
+| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 237.4 / 259.6 / 279.2 ps, 41.8 ps |
+| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 161.9 ps, 34.8 ps |
+| Power at the workload (TT), recovered | 54.33 mW | 60.36 mW (+11.1%) |
+| Clock power (TT) | 3.03 mW | 3.19 mW |
+| Static IR drop | 0.92% (6.5 mV) | 1.00% (7.0 mV) |
+| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.061 mW |
+| Cells' own leakage after recovery, SS | 0.216 mW | 0.268 mW (+24%) |
+
+### The 1105.92 MHz grade in detail
 
 Figures of the base are from the sign-off command's whole run of the closed
 design in run 17 (release 1.2, commit 06c5672, `runs/signoff_closed.txt`)
@@ -119,6 +184,38 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 ## Known weaknesses
 
+The 1228.8 MHz grade:
+
+- Hold at FF is +3.4 ps on both levels, at the channel-estimate input
+  `ce_tdata[38]`. The grade's closure ECO repairs hold to 5 ps on sign-off's
+  extraction with the constraints read after it. With both corners loaded it
+  counts the port budgets from one register for both corners, where
+  sign-off picks one at each; on the grade's layout the two lie within
+  0.1 ps of each corner's mean (`runs/r22_release_1_4.rst`).
+- The base's closure ECO still reads the constraints before the extraction,
+  so that releases 1.2 and 1.3 rebuild as released. On a new base layout
+  its port budgets can count from a register several ps off sign-off's,
+  which the grade's first layout showed (15 input ends short by up to
+  2.5 ps).
+- After recovery the grade's setup margin at SS is +15.1 ps, the
+  recovery's floor, against +30.0 ps closed.
+- The grade carries 1,608 spare cells (2.8% of its cells) against the
+  base's 1,248 (2.2%), since its reach is 22.5 um and no island may lie in
+  the edge band; 14 of its 67 islands fill gaps off the grid.
+- DRC of the grade was drawn by its two whole runs and four seeds: 303 of
+  the die's 468 windows, with no marker beyond the rules that stock blocks
+  break. The other 165 windows were not checked.
+- `u_re_ram0`'s clock pin lands 2.9 ps before the register mean at SS and
+  its inputs took 7 hold buffers, while `u_re_ram1` is clocked 34.8 ps early,
+  which costs setup into it.
+- The SDC sets no slew limit on clock paths, so no own check of clock slew
+  runs. Sign-off's clocks check judges the tree's slew (36.7 ps).
+- The grade's sign-off reads release 1.3's patched design description,
+  whose flow entry names the base's constraints; sign-off notes this, and
+  times the grade's own SDC, which its modes name.
+
+The 1105.92 MHz grade and earlier releases:
+
 - Sign-off's `rtl` check is not a full proof: 917 of 40,683 compare points
   (the apply accumulators) rest on 20,000 random cycles. The full proof of
   the routed and recovered netlists against the RTL is the equivalence
@@ -126,8 +223,9 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 - DRC was run on part of the die's 468 windows only (see the table). The
   other windows were not checked.
 - Hold slack at FF is 2.9 ps, at the channel-estimate input ports. The
-  closure ECO repairs hold to 5 ps on the router's extraction, which reads
-  hold a few ps kinder than sign-off.
+  closure ECO repairs hold to 5 ps on the router's extraction, with the
+  constraints read before it, which reads hold a few ps kinder than
+  sign-off (the cause is in the grade's first item above).
 - The spare islands raised the hold buffers from 1,477 to 2,383 (input
   ports 946, scan shift 842, margin 571). The islands change the placement
   and the tree; the classes are in `runs/r16_release_1_2.rst`, and the
@@ -178,8 +276,8 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, the floorplan and scan check, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL |
-| `make signoff` | Every stage from RTL to GDS, the closure and recovery ECOs, the whole sign-off of both, the project's own checks and the hand-off views |
+| `make test` | The CI checks: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, the floorplan and scan check, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL; the SDC comparison of the grades; and the 1228.8 MHz grade's synthesis, placement, floorplan check and early sign-off |
+| `make signoff` | Every stage from RTL to GDS, the closure and recovery ECOs, the whole sign-off of both, the project's own checks and the hand-off views, for releases 1.2, 1.3 and 1.4 (five configurations) |
 | `make bench` | The twelve testbench runs at `ISSUE_CYCLES` 96 (`make bench-issue` at 48 and 64) |
 | `make model-check model-loss cases` | The reference model's self-test, its loss table and the bench vectors |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/views` (listed in `doc/integration.rst`) |
@@ -188,6 +286,9 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 | `make spare-report` | The spare islands of the final layout, their mix and the largest distance from a logic cell (`spare-report-test` feeds it a broken island) |
 | `make r13` | Release 1.3: the patched copy (`make r13-source`), its synthesis, the metal-only ECO on the release 1.2 layout, the recheck, the equivalence proof, the spare report and the mask comparison |
 | `make signoff-r13 own-checks-r13 views-r13` | Release 1.3's whole sign-off run, its scan shift, masks and DRC windows, and its views timed beside sign-off; `make signoff` runs all of these after release 1.2 |
+| `make fast fast-recover` | Release 1.4: the 1228.8 MHz grade from synthesis to GDS in `build/fast`, and its recovery ECO (`flow/fast.mk`) |
+| `make signoff-fast signoff-fast-recovered own-checks-fast own-checks-fast-recovered views-fast` | The grade's whole sign-off runs, its own checks on both levels, and its views with the LEF comparison against release 1.2's; `make signoff` runs all of these after release 1.3 |
+| `make sdc-grades` | Checks that the grade's SDC differs from the base's only in the period and the crossing bounds (`sdc-grades-test` feeds it a changed budget) |
 
 CI runs `.ci/run`, which calls `make test`. `build/` may be a link to a
 cache folder; every result is rebuilt from the committed files.
@@ -206,7 +307,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `tb/` | The top-level testbench, its run table and the RAM and clock-gate simulation models |
 | `model/` | Bit-exact model, floating-point reference, signal generator, loss report |
 | `tests/` | Vector sets (`tests/cases`, generated by `model/gen_cases.py`) and unit benches |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, and the 1228.8 MHz grade's in `constraints/fast/` |
 | `flow/` | The layout flow, one Tcl script per stage, and its make rules |
 | `eco/` | The leakage-recovery ECO on the closed database, the metal-only ECO flow on the spare cells, and release 1.3's patches (`eco/r13/`) |
 | `checks/` | The project's own checks: scan shift simulation and Vt mix |

@@ -86,7 +86,7 @@ recovered level's.
 | Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | ir | met, both (estimate, abstract RAMs) |
 | Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | routing | met, both |
 | L outline, die area at most 44,789.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | goals | met, both |
-| Same pins and outline in both grades | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`build/fast/views/lef_compare.txt`) | `make views-fast` | met |
+| Same pins and outline in both grades | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`runs/r23_views_fast.txt`) | `make views-fast` | met |
 | Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
 | Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | bench | met, both |
 | Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | bench, coverage, mutants | met, both |

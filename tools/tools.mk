@@ -46,11 +46,13 @@ kit-libs: $(call kit_libs,SS,RVT LVT SLVT) $(call kit_libs,FF,RVT LVT SLVT) $(ca
 
 # $(call content_stamp,STAMP,FILES,VERSION COMMAND)
 # The stamp is rewritten only when a hash changes, so make reruns a stage on
-# changed content and never on a touched date.
+# changed content and never on a touched date. Each make writes its own
+# temporary copy, because the builds of make signoff may look at one stamp
+# at the same time.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ $(3); sha256sum $(2); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+	@new=$(1).new.$$$$; { $(3); sha256sum $(2); } > $$new || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $(1); then rm -f $$new; else mv $$new $(1); echo "inputs changed: $(1)"; fi
 endef
 
 # Synthesis

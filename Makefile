@@ -18,6 +18,7 @@ include tools/tools.mk
 -include checks/checks.mk
 -include flow/views.mk
 -include flow/fast.mk
+-include flow/rect.mk
 -include flow/picture.mk
 -include flow/reports.mk
 -include eco/eco.mk
@@ -34,6 +35,7 @@ help:
 	@echo "make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make r13       release 1.3: the metal-only ECO on the release 1.2 layout, with its own checks"
 	@echo "make fast      release 1.4: the 1228.8 MHz grade to GDS (fast-recover, signoff-fast, views-fast)"
+	@echo "make rect      release 1.5: the rectangular derivative to GDS (rect-recover, signoff-rect, views-rect)"
 
 clean:
 	rm -rf $(BUILD)/*
@@ -52,25 +54,74 @@ ci-flow: place check-floorplan sdc-grades sdc-grades-test
 	$(MAKE) fast-place
 	$(FAST_MAKE) check-floorplan
 	signoff run $(FAST_CONFIG) --early $(FAST)/flow/3_place.def --out $(CI)/early-fast
+	$(MAKE) rect-place
+	$(RECT_MAKE) check-floorplan
+	signoff run $(RECT_CONFIG) --early $(RECT)/flow/3_place.def --out $(CI)/early-rect
 
-# Whole sign-off: layout to GDS, the command's whole run, the project's own
-# checks, the recovery ECO with its own run, and the hand-off views. Every
-# step runs, and the target fails at the end if any of them failed.
-SIGNOFF_STEPS := signoff-closed own-checks signoff-recovered own-checks-recovered views handoff-timing \
-                 r13 signoff-r13 own-checks-r13 views-r13 r13-drc-cover \
-                 signoff-fast own-checks-fast signoff-fast-recovered own-checks-fast-recovered views-fast \
-                 sdc-grades sdc-grades-test lef-compare-test
+# Whole sign-off: every configuration from RTL to GDS, the command's whole
+# runs, the project's own checks and the hand-off views. Every step runs, and
+# the target fails at the end if any of them failed.
+#
+# The three layouts (the L with its recovery and release 1.3's ECO, the
+# 1228.8 MHz grade, the rectangular derivative) are built side by side at
+# their pinned four threads. Then the whole runs go one at a time, with the
+# views after them, while the own checks run beside them. The steps that
+# read both (the DRC cover of release 1.3, the LEF comparisons) come last.
+# Each step's output goes to $(SIGNOFF_LOGS), with one line here.
+SIGNOFF_PREPARE := kit-libs r13-source floorplan
+SIGNOFF_LAYOUTS := signoff-layouts-base signoff-layouts-fast signoff-layouts-rect
+SIGNOFF_RUNS := signoff-closed signoff-recovered signoff-r13 signoff-fast signoff-fast-recovered \
+                signoff-rect signoff-rect-recovered views handoff-timing views-r13 views-fast views-rect
+SIGNOFF_CHECKS := r13-drc-seeds own-checks own-checks-recovered own-checks-r13 own-checks-fast own-checks-fast-recovered \
+                  own-checks-rect own-checks-rect-recovered sdc-grades sdc-grades-test rect-floorplan-test
+SIGNOFF_LAST := r13-drc-cover lef-compare-test lef-shapes-test
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # Whole runs apply the release bars, so nothing may be left open
 SIGNOFF_FLAGS ?= --release
 
-signoff: gds picture placement-picture fast fast-picture
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+.PHONY: signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-lane-runs signoff-lane-checks
+
+# $(call signoff_steps,STEPS): each step in turn, logged, with its time
+define signoff_steps
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for step in $(1); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
+	  else result=FAILED; echo $$step >> $(SIGNOFF_LOGS)/failed.txt; fi; \
+	  echo "$$(date +%H:%M) $$step: $$result in $$(( $$(date +%s) - start )) s$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -n 1 | sed 's/^/, /')"; \
+	done
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	start=$$(date +%s); echo "make signoff: started $$(date '+%Y-%m-%d %H:%M')"; \
+	$(MAKE) --no-print-directory SIGNOFF_STAGE_STEPS="$(SIGNOFF_PREPARE)" signoff-stage; \
+	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_LAYOUTS); \
+	$(MAKE) --no-print-directory -j 2 signoff-lane-runs signoff-lane-checks; \
+	$(MAKE) --no-print-directory SIGNOFF_STAGE_STEPS="$(SIGNOFF_LAST)" signoff-stage; \
+	echo "make signoff: ended $$(date '+%Y-%m-%d %H:%M'), $$(( ($$(date +%s) - start) / 60 )) min"; \
+	if [ -s $(SIGNOFF_LOGS)/failed.txt ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed.txt)"; exit 1; fi; \
 	echo "make signoff: every step passed"
+
+.PHONY: signoff-stage
+signoff-stage:
+	$(call signoff_steps,$(SIGNOFF_STAGE_STEPS))
+
+signoff-layouts-base:
+	$(call signoff_steps,gds picture placement-picture r13)
+
+signoff-layouts-fast:
+	$(call signoff_steps,fast-layout)
+
+signoff-layouts-rect:
+	$(call signoff_steps,rect-layout)
+
+signoff-lane-runs:
+	$(call signoff_steps,$(SIGNOFF_RUNS))
+
+signoff-lane-checks:
+	$(call signoff_steps,$(SIGNOFF_CHECKS))
 
 signoff-closed:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

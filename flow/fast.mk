@@ -28,7 +28,7 @@ FAST_SETTINGS = BUILD=$(FAST) KIT=$(KIT) \
   REPORT_SDC=constraints/fast/func.sdc HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_fast_recovered/report.json
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_SETTINGS)
 
-.PHONY: fast-inputs fast-place fast fast-recover signoff-fast signoff-fast-recovered \
+.PHONY: fast-inputs fast-place fast fast-recover fast-layout signoff-fast signoff-fast-recovered \
         own-checks-fast own-checks-fast-recovered views-fast fast-picture sdc-grades sdc-grades-test lef-compare-test
 
 # The patched sources and the base's floorplan come first, from this make
@@ -43,8 +43,16 @@ fast: fast-inputs
 fast-recover: fast
 	$(FAST_MAKE) recover
 
+FAST_PICTURE := placement-picture PICTURE_LAYOUT="the 1228.8 MHz grade's recovered layout"
+
 fast-picture: fast-recover
-	$(FAST_MAKE) placement-picture PICTURE_LAYOUT="the 1228.8 MHz grade's recovered layout"
+	$(FAST_MAKE) $(FAST_PICTURE)
+
+# The layout alone, for make signoff, which builds the shared inputs first
+# and then this beside the other layouts
+fast-layout:
+	$(FAST_MAKE) gds picture recover
+	$(FAST_MAKE) $(FAST_PICTURE)
 
 signoff-fast: fast
 	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS)

@@ -1,6 +1,16 @@
-# L-shaped outline, RAM placement, pins and taps
+# Outline, RAM placement, pins and taps
+#
+# OUTLINE names the outline: the L (the default, releases 1.2 to 1.4) or
+# rect, the 3:2 rectangle of the derivative for an SoC that places the
+# channel estimator beside the block's east edge (doc/plan.rst, rectangular
+# derivative). Both are sized by the same rule from the same basis.
 
 source [file dirname [info script]]/setup.tcl
+
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "L"}]
+if {$outline ni {L rect}} {
+  error "unknown outline '$outline' (L or rect)"
+}
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design lomnica_pucch
@@ -42,24 +52,31 @@ if {$outline_cell_area ne ""} {
 puts [format "Outline basis: cells %.1f um2 (scan netlist), RAMs %.1f um2" $cell_area $macro_area]
 
 # Die and core
-# The die is a 3:2 box without its northeast corner (0.4 of the width by 0.5
-# of the height). The core is the die less core_margin on every edge, notch
-# edges included. The die height is a multiple of 0.54 um, so that half of
-# it, 0.6 and 0.4 of the width and the margin all land on rows and sites.
+# The L is a 3:2 box without its northeast corner (0.4 of the width by 0.5
+# of the height); the rectangle is the 3:2 box itself. The core is the die
+# less core_margin on every edge, notch edges included. The die height is a
+# multiple of 0.54 um, so that half of it, 0.6 and 0.4 of the width and the
+# margin all land on rows and sites. The smallest such outline whose core
+# holds the basis at the target utilization is taken.
 set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
 set grid 0.54
-set steps [expr {int(ceil(sqrt($core_needed / 1.2) / $grid))}]
+set box_share [expr {$outline eq "L" ? 1.2 : 1.5}]
+set steps [expr {int(ceil(sqrt($core_needed / $box_share) / $grid))}]
 while 1 {
   set die_height [expr {$steps * $grid}]
   set die_width [expr {1.5 * $die_height}]
   set core_l_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - 0.2 * $die_width * $die_height}]
+  if {$outline eq "rect"} {
+    set core_l_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+  }
   if {$core_l_area >= $core_needed} {
     break
   }
   incr steps
 }
-set notch_x [expr {0.6 * $die_width}]
-set notch_y [expr {0.5 * $die_height}]
+# The rectangle has no notch: its corner stands at the die's corner
+set notch_x [expr {$outline eq "L" ? 0.6 * $die_width : $die_width}]
+set notch_y [expr {$outline eq "L" ? 0.5 * $die_height : $die_height}]
 
 set x0 $core_margin
 set y0 $core_margin
@@ -68,14 +85,25 @@ set y1 [expr {$die_height - $core_margin}]
 set xn [expr {$notch_x - $core_margin}]
 set yn [expr {$notch_y - $core_margin}]
 
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
-  -core_area [list $x0 $y0 $x1 $y0 $x1 $yn $xn $yn $xn $y1 $x0 $y1]
+if {$outline eq "L"} {
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height] \
+    -core_area [list $x0 $y0 $x1 $y0 $x1 $yn $xn $yn $xn $y1 $x0 $y1]
+} else {
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $x0 $y0 $x1 $y1]
+}
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-puts [format "Die %.2f x %.2f um, notch %.2f x %.2f um" $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
-puts [format "L core %.1f um2, utilization %.1f%%" $core_l_area [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+if {$outline eq "L"} {
+  puts [format "Die %.2f x %.2f um, notch %.2f x %.2f um" $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+  puts [format "L core %.1f um2, utilization %.1f%%" $core_l_area [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+} else {
+  puts [format "Die %.2f x %.2f um (%.1f um2), rectangle" $die_width $die_height [expr {$die_width * $die_height}]]
+  puts [format "Rectangle core %.1f um2, utilization %.1f%%" $core_l_area [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
+}
 
 # RAMs by name
 foreach inst [$block getInsts] {
@@ -122,8 +150,13 @@ proc place_pair {west east x y} {
 set pair_width [expr {2 * $ram_width + $channel + 0.048}]
 
 # Channel RAMs: upper leg, against the top edge, ce_ingest strip at the notch
+# In the rectangle they take the northeast corner, against the top edge,
+# with the ce_ingest strip at the east edge, which faces the estimator.
 set ce_top [expr {$y1 - $ce_height}]
 set ce_east_pair [expr {$xn - $strip - $pair_width}]
+if {$outline eq "rect"} {
+  set ce_east_pair [expr {$x1 - $strip - $pair_width}]
+}
 # The two pairs stand back to back with one halo between them, since the
 # macros' M4 shapes at touching edges break the M4 spacing rule.
 set ce_west_pair [expr {$ce_east_pair - $pair_width - $halo}]
@@ -140,9 +173,20 @@ if {$y0 + $re_height + $halo > $ce_top && $re_pair + $pair_width + $halo > $ce_w
 }
 
 # Reorder RAMs: under the notch against its lower edge, IDFT and framer below
-set rob_top [expr {$yn - $rob_height}]
-set rob_pair [expr {($xn + $x1 - $pair_width) / 2.0}]
-place_pair $rams(rob,0) $rams(rob,1) $rob_pair $rob_top
+# In the rectangle the channel RAMs' channels open south, so the reorder
+# pair stands in the southeast corner, against the bottom and east edges,
+# its channel opening north into the band under the channel RAMs.
+if {$outline eq "L"} {
+  set rob_top [expr {$yn - $rob_height}]
+  set rob_pair [expr {($xn + $x1 - $pair_width) / 2.0}]
+  place_pair $rams(rob,0) $rams(rob,1) $rob_pair $rob_top
+} else {
+  set rob_pair [expr {$x1 - $pair_width - 0.048}]
+  place_pair $rams(rob,0) $rams(rob,1) $rob_pair [expr {$y0 + 0.048}]
+  if {$y0 + 0.048 + $rob_height + $halo > $ce_top} {
+    error "reorder and channel RAMs overlap: widen the outline"
+  }
+}
 
 # Rows, end caps and taps
 # Rows keep a halo of 1.08 um from every RAM. Every row piece gets a tap at
@@ -184,9 +228,14 @@ foreach port [get_ports ce_*] {
   lappend ce_pins [get_name $port]
 }
 set ce_pins [lsort -dictionary $ce_pins]
-set ce_first [expr {$notch_y + 2.0}]
+# In the rectangle ce_* stands at the east edge, in its upper half, beside
+# the channel RAMs and facing the estimator.
+set ce_first [expr {$outline eq "L" ? $notch_y + 2.0 : $die_height / 2 + 2.0}]
 set ce_step [expr {floor(($die_height - 2.0 - $ce_first) / [llength $ce_pins] / 0.048) * 0.048}]
 set ce_x [expr {$notch_x - 2 * 0.048 - $pin_length / 2}]
+if {$outline eq "rect"} {
+  set ce_x [expr {$die_width - $pin_length / 2}]
+}
 set y $ce_first
 foreach pin $ce_pins {
   place_pin -pin_name $pin -layer M4 -location [list $ce_x [m4_track $y]]
@@ -195,14 +244,26 @@ foreach pin $ce_pins {
 
 # The core clock enters at the middle of the west edge, on M6 like the
 # other west pins, which pass over the RE RAM beside them
-place_pin -pin_name core_clk -layer M6 -location [list [expr {$pin_length / 2}] [m6_track [expr {$die_height / 2}]]]
-
+# In the rectangle the middle of the west edge lies beside the RE RAMs, so
+# the clock enters just above them, between re_* and ring_* as in the L.
 set re_end [expr {$y0 + $re_height}]
+set clock_y [expr {$outline eq "L" ? $die_height / 2 : $re_end + 2.0}]
+place_pin -pin_name core_clk -layer M6 -location [list [expr {$pin_length / 2}] [m6_track $clock_y]]
+
 set ring_end [expr {$re_end + 40.0}]
 set_io_pin_constraint -pin_names [get_ports {re_* core_rst_n}] -region left:2-$re_end
 set_io_pin_constraint -pin_names [get_ports ring_*] -region left:[expr {$re_end + 4}]-$ring_end
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] -region left:[expr {$ring_end + 2}]-[expr {$die_height - 2}]
-set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:[expr {$notch_x + 2}]-[expr {$die_width - 2}]
+# out_* leaves the south edge below the notch in the L, and in the
+# rectangle along the south edge west of the reorder RAMs, beside the
+# framer, over 100 um, about the L's span (99.68 um)
+if {$outline eq "L"} {
+  set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:[expr {$notch_x + 2}]-[expr {$die_width - 2}]
+} else {
+  set out_end [expr {$rob_pair - 2.0}]
+  set out_start [expr {$out_end - 100.0}]
+  set_io_pin_constraint -pin_names [get_ports out_*] -region bottom:$out_start-$out_end
+}
 place_pins -hor_layers M6 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Pins of another grade

@@ -12,6 +12,8 @@ FLOW_COMMON := flow/setup.tcl
 SPARE_PLAN ?= flow/spare_plan.txt
 PIN_PLACES_DEF ?=
 ECO_SDC_ON_PARASITICS ?=
+# The outline (flow/floorplan.tcl): empty for the L, rect for the derivative
+OUTLINE ?=
 
 .PHONY: floorplan place check-floorplan
 
@@ -24,7 +26,7 @@ define flow_stage
 	@echo "layout stage $(1)"
 	@start=$$(date +%s); \
 	RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) \
-	SPARE_PLAN=$(SPARE_PLAN) PIN_PLACES_DEF=$(PIN_PLACES_DEF) ECO_SDC_ON_PARASITICS=$(ECO_SDC_ON_PARASITICS) \
+	SPARE_PLAN=$(SPARE_PLAN) PIN_PLACES_DEF=$(PIN_PLACES_DEF) ECO_SDC_ON_PARASITICS=$(ECO_SDC_ON_PARASITICS) OUTLINE=$(OUTLINE) \
 	$(PNR) -exit $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; rm -f $(FLOW_RESULTS)/$(1).odb; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log
@@ -32,13 +34,13 @@ endef
 
 # Stages rerun when the content of their inputs changes, never on dates
 $(FLOW_RESULTS)/1_floorplan.inputs: FORCE $(FLOW_NETLIST) $(PIN_PLACES_DEF)
-	$(call content_stamp,$@,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(PIN_PLACES_DEF),$(PNR) -version; echo $(FLOW_HOME))
+	$(call content_stamp,$@,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(PIN_PLACES_DEF),$(PNR) -version; echo $(FLOW_HOME)$(if $(OUTLINE),; echo "outline $(OUTLINE)"))
 
 $(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.inputs
 	$(call flow_stage,1_floorplan,flow/floorplan.tcl)
 
 $(FLOW_RESULTS)/2_1_pdn.inputs: FORCE $(FLOW_RESULTS)/1_floorplan.odb
-	$(call content_stamp,$@,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/1_floorplan.odb,$(PNR) -version)
+	$(call content_stamp,$@,flow/pdn.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/1_floorplan.odb,$(PNR) -version$(if $(OUTLINE),; echo "outline $(OUTLINE)"))
 
 $(FLOW_RESULTS)/2_1_pdn.odb: $(FLOW_RESULTS)/2_1_pdn.inputs
 	$(call flow_stage,2_1_pdn,flow/pdn.tcl)
@@ -59,9 +61,9 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.inputs
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(FLOW_LOGS)
-	@RESULTS_DIR=$(FLOW_RESULTS) CHECK_DB=$(FLOW_RESULTS)/3_place.odb \
+	@RESULTS_DIR=$(FLOW_RESULTS) CHECK_DB=$(FLOW_RESULTS)/3_place.odb OUTLINE=$(OUTLINE) \
 	$(PNR) -exit flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
-	status=$$?; grep -E "^  (pass|FAIL)|^ +chain|FLOORPLAN CHECK" $(FLOW_LOGS)/check_floorplan.log; \
+	status=$$?; grep -E "^  (pass|FAIL|note)|^ +chain|FLOORPLAN CHECK" $(FLOW_LOGS)/check_floorplan.log; \
 	grep -q "FLOORPLAN CHECK PASSED" $(FLOW_LOGS)/check_floorplan.log && test $$status -eq 0
 
 -include flow/back.mk

@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# The strip between the channel RAMs and the notch holds the 256-bit input
+# The strip between the channel RAMs and the notch (the east edge in the
+# rectangle) holds the 256-bit input
 # registers of ce_ingest and draws the most current per area, so the M7 and
 # M9 straps are shifted to put one pair of each over it.
 set block [ord::get_db_block]
@@ -32,6 +33,10 @@ foreach inst [$block getInsts] {
 }
 set core_west [[$block getCoreArea] xMin]
 set notch_edge [expr {0.6 * [[$block getDieArea] xMax] - $core_west}]
+# In the rectangle (OUTLINE rect) the strip lies at the east edge of the die
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) eq "rect"} {
+  set notch_edge [expr {[[$block getDieArea] xMax] - $core_west}]
+}
 set strip_middle [expr {double($ram_east + $notch_edge) / 2 / $dbu}]
 set core_x [expr {double($core_west) / $dbu}]
 proc pair_offset {middle width spacing pitch} {

@@ -72,6 +72,37 @@ set notch_x 155.52
 set notch_y 86.40
 set elbow_low 60.0
 set elbow_high 110.0
+set region_names {all lower upper elbow}
+set region_heading leg
+
+# Thirds of the rectangle
+# OUTLINE=rect reads the rectangle as west, middle and east thirds of the
+# die's width. The channel RAMs' band (east of their west edge and above
+# their lower edge, with the ce_ingest strip) is counted beside the thirds,
+# as the elbow is beside the legs.
+set outline [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "L"}]
+if {$outline ni {L rect}} {
+  error "unknown outline '$outline' (L or rect)"
+}
+if {$outline eq "rect"} {
+  set third [expr {[[$block getDieArea] xMax] / 3.0 / $microns}]
+  set band_x ""
+  set band_y ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_ce_ram* [$inst getName]]} {
+      set box [$inst getBBox]
+      set band_x [expr {$band_x eq "" ? [$box xMin] : min($band_x, [$box xMin])}]
+      set band_y [expr {$band_y eq "" ? [$box yMin] : min($band_y, [$box yMin])}]
+    }
+  }
+  if {$band_x eq ""} {
+    error "no channel RAM u_ce_ram* in $database"
+  }
+  set band_x [expr {$band_x / double($microns)}]
+  set band_y [expr {$band_y / double($microns)}]
+  set region_names {all west middle east ce_band}
+  set region_heading third
+}
 
 proc inst_center {inst} {
   global microns
@@ -81,7 +112,15 @@ proc inst_center {inst} {
 }
 
 proc regions {x y} {
-  global notch_x notch_y elbow_low elbow_high
+  global notch_x notch_y elbow_low elbow_high outline
+  if {$outline eq "rect"} {
+    global third band_x band_y
+    set found [list [lindex {west middle east} [expr {min(2, int($x / $third))}]]]
+    if {$x >= $band_x && $y >= $band_y} {
+      lappend found ce_band
+    }
+    return $found
+  }
   set found [list [expr {$y < $notch_y ? "lower" : "upper"}]]
   if {$x < $notch_x && $y > $elbow_low && $y < $elbow_high} {
     lappend found elbow
@@ -218,11 +257,21 @@ lappend lines "Latency is the mean of the early and late rising arrival at the c
 lappend lines ""
 
 # Latency by region
-lappend lines "Registers by region (lower leg y < $notch_y um, upper leg above, elbow x < $notch_x um and $elbow_low < y < $elbow_high um)"
+if {$outline eq "L"} {
+  lappend lines "Registers by region (lower leg y < $notch_y um, upper leg above, elbow x < $notch_x um and $elbow_low < y < $elbow_high um)"
+} else {
+  lappend lines [format "Registers by region (thirds of the width split at x = %.2f and %.2f um, ce_band x > %.2f um and y > %.2f um)" \
+    $third [expr {2 * $third}] $band_x $band_y]
+}
 lappend lines [format "%-8s %7s %8s %8s %8s %8s %9s %9s" region sinks min mean max skew "min early" "max late"]
-set region_latency [dict create all {} lower {} upper {} elbow {}]
-set region_early [dict create all {} lower {} upper {} elbow {}]
-set region_late [dict create all {} lower {} upper {} elbow {}]
+set region_latency [dict create]
+set region_early [dict create]
+set region_late [dict create]
+foreach region $region_names {
+  dict set region_latency $region {}
+  dict set region_early $region {}
+  dict set region_late $region {}
+}
 foreach record $registers {
   lassign $record name pin level gate after_gate early late latency x y
   foreach region [concat all [regions $x $y]] {
@@ -231,7 +280,7 @@ foreach record $registers {
     dict lappend region_late $region $late
   }
 }
-foreach region {all lower upper elbow} {
+foreach region $region_names {
   set values [dict get $region_latency $region]
   set early [dict get $region_early $region]
   set late [dict get $region_late $region]
@@ -270,8 +319,9 @@ lappend lines ""
 # Levels above a gate are buffers from the port to its CLK pin; levels
 # below are buffers from GCLK to the registers behind it.
 lappend lines "Clock gates ([dict size $gates]) and the registers behind each"
-lappend lines [format "%-48s %7s %7s %-5s %5s %7s %8s %6s %8s %8s %8s %8s" \
-  gate x y leg above "at CLK" registers below min mean max spread]
+set region_width [expr {$outline eq "L" ? 5 : 6}]
+lappend lines [format "%-48s %7s %7s %-${region_width}s %5s %7s %8s %6s %8s %8s %8s %8s" \
+  gate x y $region_heading above "at CLK" registers below min mean max spread]
 set behind [dict create none {}]
 foreach record $registers {
   lassign $record name pin level gate after_gate early late latency
@@ -288,7 +338,7 @@ foreach gate [lsort [dict keys $gates]] {
   if {[llength $below]} {
     set below_text "[tcl::mathfunc::min {*}$below]-[tcl::mathfunc::max {*}$below]"
   }
-  lappend lines [format "%-48s %7.2f %7.2f %-5s %5d %7.1f %8d %6s %8s %8s %8s %8s" \
+  lappend lines [format "%-48s %7.2f %7.2f %-${region_width}s %5d %7.1f %8d %6s %8s %8s %8s %8s" \
     [sta_name $gate] $x $y [lindex [regions $x $y] 0] $level [expr {($early + $late) / 2.0}] [llength $entries] $below_text \
     {*}[spread $latencies]]
   if {$upper_gate ne "none"} {
@@ -296,7 +346,7 @@ foreach gate [lsort [dict keys $gates]] {
   }
 }
 set ungated [lmap entry [dict get $behind none] {lindex $entry 1}]
-lappend lines [format "%-48s %7s %7s %-5s %5s %7s %8d %6s %8s %8s %8s %8s" \
+lappend lines [format "%-48s %7s %7s %-${region_width}s %5s %7s %8d %6s %8s %8s %8s %8s" \
   "(no gate)" - - - - - [llength $ungated] - {*}[spread $ungated]]
 lappend lines ""
 

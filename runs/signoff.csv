@@ -74,3 +74,33 @@ lomnica_pucch_recovered,setup_slack_ns,0.015332
 lomnica_pucch_recovered,synth_cells,49649
 lomnica_pucch_recovered,timed_endpoints,55190
 lomnica_pucch_recovered,wire_length_um,405443
+lomnica_pucch_rect,bench_prb_cycles,11520
+lomnica_pucch_rect,bench_stall_cycles,28800
+lomnica_pucch_rect,cell_area_um2,9293.16
+lomnica_pucch_rect,core_area_um2,34948.3
+lomnica_pucch_rect,die_area_um2,35777.6
+lomnica_pucch_rect,excepted_endpoints,314
+lomnica_pucch_rect,exceptions,19
+lomnica_pucch_rect,hold_slack_ns,0.004099
+lomnica_pucch_rect,max_delays_ns,0.9
+lomnica_pucch_rect,period_ns,0.90422
+lomnica_pucch_rect,power_mw,54.2296
+lomnica_pucch_rect,setup_slack_ns,0.03786
+lomnica_pucch_rect,synth_cells,49691
+lomnica_pucch_rect,timed_endpoints,55194
+lomnica_pucch_rect,wire_length_um,398809
+lomnica_pucch_rect_recovered,bench_prb_cycles,11520
+lomnica_pucch_rect_recovered,bench_stall_cycles,28800
+lomnica_pucch_rect_recovered,cell_area_um2,9293.16
+lomnica_pucch_rect_recovered,core_area_um2,34948.3
+lomnica_pucch_rect_recovered,die_area_um2,35777.6
+lomnica_pucch_rect_recovered,excepted_endpoints,314
+lomnica_pucch_rect_recovered,exceptions,19
+lomnica_pucch_rect_recovered,hold_slack_ns,0.004099
+lomnica_pucch_rect_recovered,max_delays_ns,0.9
+lomnica_pucch_rect_recovered,period_ns,0.90422
+lomnica_pucch_rect_recovered,power_mw,54.1189
+lomnica_pucch_rect_recovered,setup_slack_ns,0.015176
+lomnica_pucch_rect_recovered,synth_cells,49691
+lomnica_pucch_rect_recovered,timed_endpoints,55194
+lomnica_pucch_rect_recovered,wire_length_um,398809

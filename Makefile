@@ -72,7 +72,7 @@ SIGNOFF_PREPARE := kit-libs r13-source floorplan
 SIGNOFF_LAYOUTS := signoff-layouts-base signoff-layouts-fast signoff-layouts-rect
 SIGNOFF_RUNS := signoff-closed signoff-recovered signoff-r13 signoff-fast signoff-fast-recovered \
                 signoff-rect signoff-rect-recovered views handoff-timing views-r13 views-fast views-rect
-SIGNOFF_CHECKS := r13-drc-seeds own-checks own-checks-recovered own-checks-r13 own-checks-fast own-checks-fast-recovered \
+SIGNOFF_CHECKS := signoff-drc-seeds own-checks own-checks-recovered own-checks-r13 own-checks-fast own-checks-fast-recovered \
                   own-checks-rect own-checks-rect-recovered sdc-grades sdc-grades-test rect-floorplan-test
 SIGNOFF_LAST := r13-drc-cover lef-compare-test lef-shapes-test
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
@@ -122,6 +122,11 @@ signoff-lane-runs:
 
 signoff-lane-checks:
 	$(call signoff_steps,$(SIGNOFF_CHECKS))
+
+# Release 1.3's DRC draws, two at a time beside the whole runs
+.PHONY: signoff-drc-seeds
+signoff-drc-seeds:
+	$(MAKE) --no-print-directory -j 2 r13-drc-seeds
 
 signoff-closed:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

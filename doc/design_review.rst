@@ -254,3 +254,48 @@ The review was made on the closed layout while its first whole sign-off run
 was going, so its power, drop and verdict, and the recovered level, were
 not in it. Its recomputed power (about 60.3 mW) and drop (about 1.0%) are
 set beside the measured figures in the run record.
+
+Review of the rectangular derivative
+------------------------------------
+
+The derivative's plan (the specification's section on the rectangular
+derivative) was reviewed against the requirements, the rest of the
+specification, the derivative's limits and constraints, the placement
+trial in both outlines (run 24) and the first closed layout of the
+rectangle (run 25, read while its first whole sign-off run was going). The
+review looked for faults between the parts: port budgets and pin sides, RAM
+and lane distances, the tree, hold at both corners, the Vt mix and the
+drop. The findings and what was done with them:
+
+====  ========  ============================================================  ========================================================  ============================================
+ID    Severity  Failing case                                                  Fix                                                       Covered by
+====  ========  ============================================================  ========================================================  ============================================
+X1    moderate  The band between the channel RAMs and the reorder RAMs (x     Three floorplans were tried (run 26): a partial           The band's line in the floorplan check
+                131.5 to 231.7 um, y 43.1 to 69.3 um), where three channels   blockage of 55% over the band, the reorder pair moved     (``density_band``, printed as a known
+                open, holds 64.1% of its rows at placement and 65.0% on the   under the west channel pair, and a blockage of 95%.       exception), sign-off's routing and drc
+                final layout, over the plan's 60% per region. The floorplan   Each lost the placement (placed setup -95.5, -195.9 and   checks on both levels
+                check measured only the whole southeast (49.2%)               -1,011.4 ps), so the first floorplan stands. The check
+                                                                              prints the band, and the excess is listed as open
+X2    minor     The global route's tightest spot moved into the               The plan says how ``ce_*`` leaves the strip (west on M6   Sign-off's routing check (overflow, router
+                ``ce_ingest`` strip at the east edge (104% of its tracks,     over the RAM backs and south through the band). The       violations) and drc on both levels
+                against 95% at the L's elbow), where 495 of the 1,489 hold    detailed route ends with no violation, so the strip
+                buffers stand                                                 keeps its 10 um
+X3    minor     The plan's group table left out lane to lane, the one group   The table gives every group with its worst path's wire,   ``make placed-groups`` (run 24), and the
+                that the rectangle made worse (+23.0 ps placed, against       and the plan states the tree stage's first setup figure   tree stage's log
+                +45.6 ps in the L), and the channel-to-lane worst path's      on the lanes
+                wire (132.7 um)
+X4    minor     The closure ECO repairs hold to 5 ps, but its own route       The plan states the margin that is kept (+4.1 ps at FF    Sign-off's FF hold rows of the port groups
+                leaves ``re_tdata[6]`` at +4.1 ps at FF, and the route        on both levels) and that the route stage's figure is on   on both levels, and the ECO log
+                stage hands over -6.0 ps, where the plan said 0               the router's extraction. The ECO keeps the base's
+                                                                              margin, since the L's layouts may not change
+X5    minor     The RAM clock pins sit -15.1 to -31.1 ps from the register    The plan gives a window of -35 to 0 ps at SS and the      The RAM rows of the tree report at SS and FF
+                mean at SS, the far ones furthest ahead, and the plan's       measured offsets in place of the distance sentence
+                "none far ahead" had no number
+X6    minor     The block's own share of the 3% drop was not stated           The plan states the block's measured drop (0.80%) and     Sign-off's ir check on both levels
+                                                                              that the rest of the 3% is the top's. The locked limit
+                                                                              stays as it is
+====  ========  ============================================================  ========================================================  ============================================
+
+The review found the pin sides, port budgets, tree latency and skew, RAM
+timing, Vt mix, spare islands, scan chains and outline sound. Its figures
+are those of run 25, and the recovered level's run came after it.

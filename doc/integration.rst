@@ -203,6 +203,230 @@ more power at the workload. Where the slower clock is enough, it leaves
 more setup margin and less power. Swapping grades changes the clock, the
 Liberty, the SDC and the scan chain list, and nothing in the floorplan.
 
+Rectangular derivative
+----------------------
+
+Release 1.5 is release 1.3's function at 1105.92 MHz in a 3:2 rectangle. It
+is meant for a second SoC, which places the uplink channel estimator
+against the macro's east edge rather than in the notch. The derivative was
+laid out on base layers of its own, from synthesis up, and ``make
+views-rect`` writes its views into ``build/rect/views`` from its recovered
+layout (``build/rect/eco/recovered.def``). Ports, clocks, port budgets,
+ring, resets, scan and spare rules are release 1.3's, so the rest of these
+notes holds for it. What changes for the SoC is the outline, the places of
+the pins, the reference pins of the hand-off SDC and the figures of the
+timing views.
+
+Choosing the outline
+~~~~~~~~~~~~~~~~~~~~
+
+The L suits a floorplan that puts the channel estimator in the notch. The
+estimator's box then overlaps the macro's, ``ce_*`` faces it across the
+notch, and the output stream leaves south under the notch.
+
+The rectangle suits a floorplan that abuts the estimator against the
+macro's east edge. ``ce_*`` lies in the upper half of that edge, facing
+the estimator, ``out_*`` leaves the south edge toward the UCI decoder, and
+the RE stream, ring, clocks, resets and test pins enter from the west as in
+the L. The rectangle gives up the notch, so no other block can sit inside
+its box, but it is 54 um2 smaller than the L and its own wiring is shorter
+(see Power and sign-off figures below). In either floorplan the
+estimator must stay against ``ce_*``, because the 360 ps channel budget
+assumes short wires between the two.
+
+Outline and abstract
+~~~~~~~~~~~~~~~~~~~~
+
+=========================  ==========================================  ==========================================
+Item                       L (releases 1.2 to 1.4)                     Rectangle (release 1.5)
+=========================  ==========================================  ==========================================
+Die                        259.20 x 172.80 um less the                 231.66 x 154.44 um
+                           103.68 x 86.40 um notch
+Die area                   35,831.8 um2                                35,777.6 um2
+Core                       The die less 1.08 um on every edge,         The die less 1.08 um on every edge,
+                           notch edges included                        229.50 x 152.28 um (34,948.3 um2)
+OVERLAP polygon            The L, six corners                          The rectangle, four corners
+Obstructions               M1 to M8 inside the L, the notch open       M1 to M8 over the whole rectangle
+Obstruction rectangles,    20,513, 3,070, 1,802, 1,561, 858, 817,      14,414, 2,242, 1,616, 1,440, 840, 745,
+M1 to M8                   223, 6 (release 1.2)                        236, 1
+Supply pins                12 M9 straps per net, 1.6 um wide, five     11 M9 straps per net, 1.6 um wide, each
+                           of them ending at the notch                 over the core's full height
+Liberty ``area``           19,040.2 um2 (releases 1.2 and 1.3)         18,924.7 um2
+=========================  ==========================================  ==========================================
+
+The figures are those of the hand-off LEFs and Liberty views, and the
+rectangle counts come from the LEF comparison that ``make views-rect``
+writes. Both abstracts keep every drawn shape in a 2 um band along the
+die's edges, where the pins are, and block all of M1 to M8 inside that
+band. Neither has an obstruction on M9, which carries only the supply pins.
+The rectangle's OVERLAP polygon is its own box, so a placer or checker that
+compares bounding boxes sees the true footprint. The abstract still names
+the OVERLAP layer, so a top whose technology LEF lacks one must declare it,
+as for the L.
+
+Pins
+~~~~
+
+The derivative's LEF has every pin of release 1.2's, with the same name,
+layer and shape, and ``make views-rect`` fails if one differs or is added.
+Only the places change:
+
+==========================  =====  =====  ===========================================  ===========================================
+Pins                        Count  Layer  L                                            Rectangle
+==========================  =====  =====  ===========================================  ===========================================
+``ce_*``                    300    M4     Notch edge (x = 155.52), y 88.38 to 160.14   East edge (x = 231.66), y 79.21 to 150.97
+``out_*``                   148    M5     South edge, x 158.56 to 196.96               South edge, x 148.96 to 178.04
+``re_*``, ``core_rst_n``    269    M6     West edge, y 34.64 to 85.07                  West edge, y 34.00 to 85.07
+``core_clk``                1      M6     West edge, y 86.42                           West edge, y 87.06
+``ring_*``                  72     M6     West edge, y 115.92 to 125.01                West edge, y 115.41 to 125.01
+``test_mode``, ``scan_*``   18     M6     West edge, y 127.18 to 170.70                West edge, y 127.18 to 152.40
+==========================  =====  =====  ===========================================  ===========================================
+
+Places are the pin centres of the two hand-off LEFs, in um from the die's
+lower left corner, and the north edge has no pins in either outline. The
+``ce_*`` pins cover the same 71.76 um at the same 0.24 um pitch in both. In
+the L their shapes stand 0.096 um back from the notch's edge, and in the
+rectangle they reach the die's edge. On the west edge the groups keep the
+L's order from south to north, but each pin lies beside the registers it
+serves, so the order of the bits inside a group is not the L's. For
+example, ``re_tdata[0]`` is at y = 35.15 um in the rectangle and at y =
+35.92 um in the L. The top's pin assignment must therefore be taken from
+the derivative's own LEF.
+
+Constraints
+~~~~~~~~~~~
+
+The derivative's hand-off ``func.sdc`` and ``shift.sdc`` are release 1.3's
+line for line, with the same budgets, uncertainties, derates, exceptions
+and modes. Only the reference pins differ, together with the comments that
+name the layout and give the reference arrivals:
+
+==========  ===============================================  ===============================================
+Clock       L, release 1.3                                   Rectangle
+==========  ===============================================  ===============================================
+core_clk    ``u_lanes.g_lane[0].u_lane.ir_low[3]$_DFF_P_``   ``u_apply.g_output[5].value[3]$_DFF_P_``
+            ``/CLK``, 259.0, 196.6 and 161.8 ps              ``/CLK``, 233.4, 176.5 and 145.1 ps
+ring_clk    ``u_cfg_sync.settings_bus[20]$_DFFE_PP_/CLK``,   ``u_ring.spare_data[3]$_DFFE_PP_/CLK``,
+            91.9, 69.0 and 56.5 ps                           89.7, 66.9 and 54.5 ps
+==========  ===============================================  ===============================================
+
+The arrivals are at SS, TT and FF. The rectangle's ``core_clk`` tree is
+shorter, so the port budgets count from an edge 25.6 ps earlier at SS and
+16.7 ps earlier at FF than in the L.
+
+Timing views
+~~~~~~~~~~~~
+
+The Liberty views are written as the L's are, one corner at a time. The
+tables below compare the hand-off Liberty of release 1.3 with the
+derivative's at SS and FF. Each figure is the entry at the smallest index
+of its table, that is a transition of 0 ps on the clock and the data pin
+and, for an output, a load of only the pin's own capacitance (nothing
+outside the macro). Setup, hold and late output delay take the larger of
+the rise and fall entries, and early output delay the smaller. "Worst bit"
+is the largest value over the bus, or the smallest for an early delay.
+Every time is in ps against the rising edge of ``core_clk`` at the pin.
+Release 1.2's views agree with release 1.3's within 0.3 ps on every arc
+below and within 0.8 ps on the minimum period.
+
+========================  =====  =========  =========  =========  =========
+Input                     Arc    L, SS      Rect, SS   L, FF      Rect, FF
+========================  =====  =========  =========  =========  =========
+``re_tdata[0]``           setup  -98.5      -108.2     -76.8      -77.3
+``re_tdata[0]``           hold   181.9      183.5      126.9      124.3
+``re_tdata``, worst bit   setup  -67.3      -37.9      -64.3      -48.8
+``re_tdata``, worst bit   hold   213.8      192.9      139.1      126.1
+``re_tvalid``             setup  50.3       104.0      6.9        33.4
+``re_tvalid``             hold   192.8      166.4      129.6      110.3
+``ce_tdata[0]``           setup  -97.3      -83.8      -77.2      -67.6
+``ce_tdata[0]``           hold   174.3      163.6      125.8      115.8
+``ce_tdata``, worst bit   setup  -63.5      -53.5      -67.2      -56.2
+``ce_tdata``, worst bit   hold   203.7      184.7      135.7      123.5
+``ce_tvalid``             setup  156.4      151.9      47.6       62.8
+``ce_tvalid``             hold   191.3      90.9       126.6      63.4
+``out_tready``            setup  65.2       59.6       8.8        7.6
+``out_tready``            hold   184.0      157.5      130.5      105.3
+``core_rst_n``            setup  -149.8     -125.5     -105.3     -92.4
+========================  =====  =========  =========  =========  =========
+
+A negative setup time means that the data may arrive after the clock edge
+at the pin, because the tree delays the clock more than the input path
+delays the data. Both outlines give ``core_rst_n`` a setup arc and no
+hold arc.
+
+==========================  =====  =========  =========  =========  =========
+Output                      Delay  L, SS      Rect, SS   L, FF      Rect, FF
+==========================  =====  =========  =========  =========  =========
+``out_tdata[0]``            late   361.4      339.1      213.7      200.7
+``out_tdata[0]``            early  339.7      318.0      202.5      189.7
+``out_tdata``, worst bit    late   373.5      353.5      219.8      208.2
+``out_tdata``, worst bit    early  337.4      315.4      200.9      188.5
+``out_tvalid``              late   383.6      370.3      223.3      210.3
+``out_tvalid``              early  358.0      347.9      211.9      200.1
+``re_tready``               late   423.6      383.5      239.7      219.4
+``re_tready``               early  396.9      351.8      228.7      207.0
+``ce_tready``               late   431.5      481.8      246.0      263.7
+``ce_tready``               early  399.0      446.8      234.2      249.6
+==========================  =====  =========  =========  =========  =========
+
+The output pin's own capacitance differs between the outlines (for
+``ce_tready``, 15.73 fF in the L and 1.19 fF in the rectangle), so a top
+with long wires on an output should read the tables at its own load.
+
+The Liberty also gives the clock pin's insertion delay, as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk``,
+and the minimum period:
+
+=========================================  =========  =========  =========  =========
+``core_clk``                               L, SS      Rect, SS   L, FF      Rect, FF
+=========================================  =========  =========  =========  =========
+Insertion delay, late                      276.4      245.4      173.4      156.6
+Insertion delay, early                     221.3      190.2      142.8      115.0
+Minimum period                             890.0      889.2      495.9      503.1
+Mean arrival at the registers (hand-off    259.0      233.4      161.8      145.1
+SDC)
+=========================================  =========  =========  =========  =========
+
+The rectangle's insertion delay is about 31 ps shorter at SS and 17 to 28 ps
+at FF, so most arcs move earlier. The outputs leave 10 to 45 ps sooner, and most
+inputs need less hold time. A top that balances its own clock tree against
+the macro's ``core_clk`` pin must take the new insertion delays. A few arcs
+move the other way. ``ce_tready`` leaves about 50 ps later at SS (18 ps at
+FF), ``re_tvalid`` needs its data 54 ps earlier at SS, and ``ce_tdata[0]``
+and the worst bits of ``ce_tdata`` and ``re_tdata`` need theirs 10 to 29 ps
+earlier at SS. Every port still meets its budget in sign-off of the
+recovered derivative (run 25), where ``ce_tready`` keeps 234.6 ps of setup
+slack at SS and 106.8 ps of hold slack at FF (318.0 and 76.7 ps in release
+1.3).
+
+Power and sign-off figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is that of the workload at TT, and the drop is the static drop of
+the worse rail.
+
+==============================  ====================  ====================  ====================
+Figure                          L, release 1.3        Rectangle, closed     Rectangle, recovered
+                                (run 20)              (run 25)              (run 25)
+==============================  ====================  ====================  ====================
+Power                           54.33 mW              54.23 mW              54.12 mW
+Clock power                     3.03 mW               2.91 mW               2.91 mW
+Leakage                         1.053 mW              1.076 mW              1.053 mW
+Static drop                     0.92% (6.5 mV)        0.80% (5.6 mV)        0.80% (5.6 mV)
+Routed wire                     406,728 um            398,809 um            398,809 um
+Mean ``core_clk`` arrival, SS   259.0 ps              233.4 ps              233.4 ps
+Skew, SS                        37.4 ps               26.7 ps               26.7 ps
+Worst setup slack, SS           +15.1 ps              +37.9 ps              +15.2 ps
+Worst hold slack, FF            +2.9 ps               +4.1 ps               +4.1 ps
+==============================  ====================  ====================  ====================
+
+The recovered derivative is the one handed off. It draws 0.21 mW less than
+release 1.3 at the same leakage, about half of it in the clock, and its
+routed wire is 1.9% shorter. Its drop of 0.80% leaves 2.2% of the supply
+for the SoC's grid and bumps, where the L leaves 2.08%. Leakage recovery
+costs the derivative 22.7 ps of setup slack at SS and leaves hold as it
+was.
+
 Metal-only changes
 ------------------
 
@@ -267,9 +491,12 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views`` from the recovered
-layout (``build/eco/recovered.def`` and its netlist), and ``make
+layout (``build/eco/recovered.def`` and its netlist), ``make
 views-fast`` the same views of the 1228.8 MHz grade into
-``build/fast/views`` from its recovered layout. Each view is rewritten
+``build/fast/views`` from its recovered layout, and ``make views-rect``
+those of the rectangular derivative into ``build/rect/views``, together
+with the comparison of its LEF with release 1.2's
+(``build/rect/views/lef_compare.txt``). Each view is rewritten
 when the layout's content changes, and ``make signoff`` rebuilds the layout
 and the views from the committed files.
 

@@ -317,3 +317,15 @@ are high and both clocks run at 100 MHz. Chains 0 to 6 are on ``core_clk``
 and chain 7 is on ``ring_clk``. ``test_mode`` bypasses both reset
 synchronizers, so the reset pins drive the resets directly, and it enables
 every clock gate. Both resets must be applied after leaving shift mode.
+
+Rectangular derivative
+----------------------
+
+Release 1.5 puts release 1.3's function into a rectangular outline, for an
+SoC that places the channel estimator beside the block's east edge. Its
+ports, clocks (``core_clk`` at 1105.92 MHz, ``ring_clk`` at 100 MHz),
+streams, register ring with broadcast writes, registers, resets and test
+pins are those of release 1.3 as given on this page, and the same
+testbench checks it. Only the places of the pins on the block's edges
+change, with ``ce_*`` on the east edge and ``out_*`` on the south edge. The
+integration notes give every place (section Rectangular derivative).

@@ -621,3 +621,386 @@ specification's scaled figures (6 x 2.23 and 2 x 1.34 mW). Leakage changes
 only with the cells and their thresholds. The drop scales with the current:
 release 1.3's 0.92% at 54.3 mW becomes about 1.0%, within the 3% per rail,
 on the same grid.
+
+Rectangular derivative (release 1.5)
+------------------------------------
+
+Release 1.5 is a derivative of the 1105.92 MHz grade for a second SoC. That
+SoC places the uplink channel estimator beside the block's east edge rather
+than in the L's notch, so the notch would only be waste there, and the block
+becomes a plain 3:2 rectangle no larger than the L (35,831.8 um2). The
+derivative has release 1.3's function, built from the patched copy of
+release 1.3 with ``ISSUE_CYCLES`` at 96, on a 1105.92 MHz core clock
+(904.22 ps). It is a layout of its own, from synthesis up, and releases 1.2
+to 1.4 stay as they are and keep building.
+
+Everything but the outline holds as for release 1.3: the port budgets (RE
+450 ps, channel estimates 360 ps, output 410 ps, ring 4 ns), 27 ps of setup
+and 8 ps of hold uncertainty, 5% derates (10% on the RAMs), setup at SS and
+hold at SS and FF, scan shift and the ring at 100 MHz, signals on M1 to M7
+and the supply on M8 and M9, a drop of at most 3% per rail, the RAM power
+figures (2 and 1.2 mW), at most 35% SLVT cells at every stage and at least
+30% RVT after recovery. The derivative has two levels,
+``lomnica_pucch_rect`` (closed) and ``lomnica_pucch_rect_recovered`` (the
+leakage-recovery ECO on the closed database, frozen as for the base), with
+the clocks and modes of the base.
+
+The floorplan follows from the data flow as in the L. Received REs still
+enter at the west edge, and channel estimates now enter at the east edge,
+so the lanes, which read both, sit between the two RAM groups.
+
+Outline and sizing
+~~~~~~~~~~~~~~~~~~
+
+The rectangle is sized by the L's own rule, which takes the smallest 3:2 box
+whose height is a multiple of 0.54 um and whose core, the die less 1.08 um
+on every edge, holds the outline basis at 53%. The basis is the same as the
+L's, 8,654.8 um2 of scan-netlist cells and 9,831.4 um2 of RAMs, so the core
+must hold 18,486.2 / 0.53 = 34,879.6 um2. For a die of height h the core is
+(1.5 h - 2.16) x (h - 2.16) um:
+
+======================  ================  ================  ===========  ===========
+Height (0.54 um steps)  Die (um)          Core (um)         Core (um2)   Die (um2)
+======================  ================  ================  ===========  ===========
+285                     230.85 x 153.90   228.69 x 151.74   34,701.4     35,527.8
+286                     231.66 x 154.44   229.50 x 152.28   34,948.3     35,777.6
+287                     232.47 x 154.98   230.31 x 152.82   35,196.0     36,028.2
+======================  ================  ================  ===========  ===========
+
+285 steps leave the core 178 um2 short, and 286 steps give a die of
+231.66 x 154.44 um, whose core carries the basis at 52.9%. It is 54.2 um2
+smaller than the L. The next step would already break the L's area, so the
+rule and the limit leave exactly one outline.
+
+RAM places and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+  x (um)   0          44.6                132.5     187.0      220.5  231.7
+   y=154.4 +------------+-------------------+--------------------+------+
+  scan_*  >| ring,      | sequencer,        | CE RAM    CE RAM   | ce_  |
+  ring_*  >| crossings, | lanes,            | pair 0-1  pair 2-3 | in-  |<- ce_* (M4)
+           | LDL^H      | normalizer, LDL^H | channels open south| gest |   estimator
+ core_clk >+------------+                   |                    |      |   (east)
+   re_*   >| RE RAM x2  |                   +--------------------+------+ y=69.3
+           | re_ingest  | lanes, apply      | IDFT, channel mouths      |
+           | in their   |                   +---------+-----------------+ y=43.1
+           | channel    |                   | framer  | reorder RAM x2  |
+    y=0    +------------+-------------------+---------+-----------------+
+                                             out_* (M5, south)
+
+The RE pair stands in the southwest corner as in the L, and ``re_*`` enters
+on M6 over the west RAM, so ``re_ingest`` sits in the pair's channel. The
+channel RAMs stand as two facing pairs against the top edge at the east,
+one halo apart, with a 10.05 um strip for ``ce_ingest`` between the east
+pair and the core's east edge. Against the top edge their channels can
+open only to the south. The reorder pair stands in the southeast corner
+against the bottom and east core edges, and its channel opens north into
+the 26.2 um band between its top and the channel RAMs' bottom, the band
+that the channel RAMs' channel mouths also need. As in the L, every
+``fakeram`` has its pins on its west edge, so the west RAM of each pair is
+mirrored and its pins face the channel.
+
+=========================  ==============================================  ===========  ==============
+RAMs                       Lower left corners (um)                         Orientation  Channel opens
+=========================  ==============================================  ===========  ==============
+u_re_ram0, u_re_ram1       (1.10, 1.10), (27.84, 1.10)                     MY, R0       north
+u_ce_ram0 to u_ce_ram3     (132.48, 69.31), (159.22, 69.31),               MY, R0,      south
+                           (177.07, 69.31), (203.81, 69.31)                MY, R0
+u_rob_ram0, u_rob_ram1     (187.01, 1.10), (213.74, 1.10)                  MY, R0       north
+=========================  ==============================================  ===========  ==============
+
+Unit regions
+~~~~~~~~~~~~
+
+The rectangle's trial placement (run 24) put the units where the data flow
+takes them. The lanes fill the middle, the normalizer and the inversion lie
+west of them above the RE RAMs, and the apply stage lies south of the
+lanes. The IDFT takes the band under the channel RAMs and the room west of
+the reorder RAMs, with the framer at the south edge beside them. Cell area
+(cells, taps and spares) over row area by region, on that placement before
+the tree and hold repair:
+
+=======================================  ==============  ==============  ==============  =============
+Region                                   x (um)          y (um)          Row area (um2)  Cell density
+=======================================  ==============  ==============  ==============  =============
+RE RAM column                            0 to 49.6       0 to 85.1       979             25.4%
+Above the RE RAMs (lanes, inversion,     0 to 131.5      85.1 to 154.4   8,846           40.6%
+normalizer, ring)
+Lower middle (lanes, apply)              49.6 to 131.5   0 to 85.1       6,882           38.5%
+Channel RAMs and strip                   131.5 to 231.7  69.3 to 154.4   2,070           11.1%
+Southeast (IDFT, reorder, framer)        131.5 to 231.7  0 to 69.3       5,076           49.2%
+Band under the channel RAMs (part of     131.5 to 231.7  43.1 to 69.3    2,459           64.1%
+the southeast)
+Framer and reorder RAMs (the rest)       131.5 to 231.7  0 to 43.1       2,617           35.3%
+=======================================  ==============  ==============  ==============  =============
+
+The five regions are drawn from the RAMs' edges as the L's are, and each
+stays under the 60% that the floorplan check allows. Cells, taps and RAMs
+fill 54.5% of the rectangle's core. The southeast region hides a band at
+64.1%, though, and 65.0% on the final layout. The band under the channel
+RAMs holds most of the IDFT's registers, the channel RAMs' read registers
+at their channel mouths and part of the reorder unit, and 80 hold buffers
+land there. Three floorplans were tried to bring it under 60% (run 26):
+
+========================================  ============  ===============  ============
+Floorplan                                 Band density  Placed setup SS  HPWL (um)
+========================================  ============  ===============  ============
+Reorder pair in the southeast corner      64.1%         +9.3 ps          342,350
+(taken)
+Partial blockage of 55% over the band     4.1%          -95.5 ps         401,498
+Reorder pair under the west channel pair  59.5%         -195.9 ps        382,087
+Partial blockage of 95% over the band     4.1%          -1,011.4 ps      540,725
+========================================  ============  ===============  ============
+
+The placer keeps cells out of a partial blockage almost entirely, whatever
+its density, so a cap empties the band and pushes the IDFT away from the
+reorder RAMs. Moving the reorder pair west freed the southeast corner, and
+the lanes split between it and the middle. The first floorplan stands. The
+detailed route over the band is clean, and the floorplan check prints the
+band's density on every run as a known exception to the 60% rule.
+
+Pin places
+~~~~~~~~~~
+
+Each interface faces its neighbour or the unit that serves it, so that no
+port budget pays for a wire across the die:
+
+========================  =====  =====  ======  ==============================================
+Ports                     Pins   Layer  Edge    Place on the trial placement (um)
+========================  =====  =====  ======  ==============================================
+``ce_*``                  300    M4     east    y 79.21 to 150.97, upper half, beside the strip
+``out_*``                 148    M5     south   x 148.96 to 178.04, of the span 85.04 to 185.04
+``re_*``, core_rst_n      269    M6     west    y 34.00 to 85.07, beside the RE RAMs
+core_clk                  1      M6     west    y 87.06, just above the RE RAMs
+``ring_*``                72     M6     west    y 115.41 to 125.01
+``scan_*``, test_mode     18     M6     west    y 127.18 to 152.40
+========================  =====  =====  ======  ==============================================
+
+``ce_*`` faces the estimator across the east edge, in the upper half where
+``ce_ingest`` and the channel RAMs are. The strip's 300 input pins stand
+five M4 tracks apart, as in the L, and no RAM pin faces the strip. Every ``ce_ingest`` net therefore leaves it
+west on M6 over the RAMs' backs, along the top margin, or south through
+the band of the channel mouths. The global route's tightest spot lies in
+the strip (104% of its tracks, against 95% at the L's elbow), together
+with 495 of the 1,489 hold buffers, and the detailed route over it is
+clean. The output stream leaves the south
+edge in a 100 um span that ends 2 um west of the reorder RAMs, about the
+L's span (99.68 um), beside the framer. Every other pin keeps the L's west
+edge and order. In the rectangle the middle of the west edge lies beside
+the RE RAMs, so the core clock enters just above them, between ``re_*``
+and ``ring_*``.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the L's, with the same layers, widths and pitches. The M7 and
+M9 pairs are shifted so that one pair of each lies over the ``ce_ingest``
+strip, which holds the 256-bit input registers and draws the most current
+per area. The strip lies at the east edge now, and its M9 pair stands at
+x = 223.45 (VSS) and 226.05 um (VDD). The rectangle has 11 M9 pairs, each
+over the core's full height (152.3 um), where the L has 12 pairs, five of
+which end at the notch. The supply pins then carry 1,675 um of M9 per net
+against the L's 1,616 um.
+
+Clock tree
+~~~~~~~~~~
+
+The derivative keeps the base's tree settings: the gates resized to ICGx4,
+leaf clusters of up to 32 sinks over 60 um at 55 ps of slew at SS, an LVT
+tree and the RAM clock pins moved to buffers of their own after the tree.
+The targets come from the L's closed layout of release 1.2 (see Power and
+clock):
+
+===========================================  ====================  ======================================
+Figure                                       L (release 1.2)       Rectangle target
+===========================================  ====================  ======================================
+Mean latency of core_clk, SS                 259.0 ps              at most about 260 ps
+Skew, SS and FF                              37.5 ps, 23.6 ps      under 45 ps
+RAM clock pins from the register mean, SS    -24.1 to +5.4 ps      ahead of the mean, none far ahead
+Port registers from the register mean        not measured          within 30 ps at each corner
+===========================================  ====================  ======================================
+
+The RAM clock pins must stay within -35 to 0 ps of the register mean at
+SS. The rectangle should reach these or better, because its sinks lie
+nearer the clock pin. The core clock now enters just above the RE RAMs, and the
+farthest register is 293.7 um (Manhattan) from the pin, a ``ce_ingest``
+input register in the northeast corner. In the L the pin is at the middle
+of the west edge and the farthest register is 324.5 um away, an IDFT
+register in the southeast corner of the lower leg. Distances from
+core_clk on the trial placements:
+
+===================================  =======================  =======================
+Sinks                                Rectangle (um)           L (um)
+===================================  =======================  =======================
+Farthest register                    293.7                    324.5
+Mean over every register             142.1 (13,223)           160.0 (13,224)
+``re_ingest`` registers, mean, max   39.8, 114.2              38.6, 135.4
+``ce_ingest`` registers, mean, max   237.6, 293.7             168.3, 235.0
+Framer registers, mean, max          241.5, 261.8             263.2, 287.1
+u_re_ram0, u_re_ram1 clock pins      20.2, 30.2               19.5, 29.5
+u_ce_ram0 to u_ce_ram3 clock pins    215.0 to 269.6           157.9 to 212.5
+u_rob_ram0, u_rob_ram1 clock pins    248.0, 258.0             202.6, 212.6
+===================================  =======================  =======================
+
+A balanced tree's latency follows its longest route, which is 9.5% shorter
+here, so we expect no deeper tree than the L's 5 to 7 buffer levels. The
+channel and reorder RAMs' clock pins lie 45 to 57 um farther from the pin
+than in the L, near the far end of the tree. Each takes its own buffer from
+the leaf nearest to it. On the closed layout (run 25) the far ones are the
+furthest ahead: the channel and reorder RAMs sit -22.3 to -31.1 ps from
+the register mean at SS and the RE RAMs -15.1 and -24.8 ps, all inside the
+window (-8.7 to -24.2 ps at FF). The first register of each
+input stream stays on an ungated leaf. The tree's figures at both corners
+are recorded with the derivative's tree and sign-off runs.
+
+Hold plan
+~~~~~~~~~
+
+Every input's budget counts from the register nearest the mean clock
+arrival, and every input has a minimum delay of 0 from that edge:
+
+=============================================  =========  ========  ========  ====================
+Inputs                                         Clock      Max (ps)  Min (ps)  Left for setup (ps)
+=============================================  =========  ========  ========  ====================
+``re_tdata``, ``re_tuser``, ``re_tvalid``,     core_clk   450       0         427.2
+``re_tlast``
+``ce_tdata``, ``ce_tuser``, ``ce_tvalid``,     core_clk   360       0         517.2
+``ce_tlast``
+``out_tready``                                 core_clk   410       0         467.2
+``scan_in[0]`` to ``scan_in[6]``               core_clk   450       0         427.2
+``ring_*`` inputs                              ring_clk   4,000     0         5,973
+``scan_in[7]``                                 ring_clk   450       0         9,523
+=============================================  =========  ========  ========  ====================
+
+The time left for setup is the period less the budget and the 27 ps of
+uncertainty, before the clock term. With a minimum delay of 0, the capture
+register's late arrival less the reference register's early arrival, the
+8 ps of hold uncertainty and the hold time must all be found as delay on
+the input's path. At FF a register's early and late arrivals lie about
+12 ps either side of its mean (21 ps at SS), so a capture register on the
+mean needs about 30 to 40 ps at FF and 50 to 65 ps at SS, as release 1.4
+found. Every ps by which the tree clocks a port register later than the
+reference adds a ps to that, and every ps earlier takes one off but costs
+the same in setup. In the rectangle the ``ce_ingest`` registers are the
+farthest sinks and the ``re_ingest`` registers the nearest, so the 30 ps
+bound on the port registers matters at both ends. Late ``ce_ingest``
+registers may need up to 30 ps more hold delay on ``ce_*``, which the
+360 ps budget can afford, and early ``re_ingest`` registers take setup
+time from ``re_*``, the inputs with the least of it.
+
+Hold is repaired to 0 ps at the tree and route stages, at the ends that
+miss only, and to 5 ps in the closure ECO. The route stage's figures are
+on the router's extraction, and on sign-off's the route stage of run 25
+hands over -6.0 ps. The ECO's own route then takes up to 0.9 ps back, so
+the closed layout keeps +4.1 ps at FF (``re_tdata[6]``), not 5 ps. The
+ECO keeps the base's margin, since the L's layouts may not change. The
+derivative's closure ECO
+times sign-off's extraction and reads the constraints after it, as release
+1.4 found was needed for the port budgets (see the run record of run 22).
+The 1105.92 MHz L keeps the order it was released with. Hold slack and
+buffer counts at SS and FF are recorded with the derivative's runs.
+
+Spare reach
+~~~~~~~~~~~
+
+The derivative runs at the base's period, so it keeps the base's grid
+(centres 30.24 um apart along rows 25.92 um apart) and the base's reach of
+25 um, which follows from the wire delay at SS at 904.22 ps (see Spare
+cells). It adds the grade's 3 um edge keep, so that a metal-only fix never
+draws in the band that the abstract keeps, and a gap fill to 22.5 um, so
+that every cell lies within the reach where the grid leaves gaps. On the
+trial placement (run 24):
+
+=======================================  =============  =============
+Figure                                   Rectangle      L, same plan
+=======================================  =============  =============
+Islands from the grid                    45             47
+... of which moved along their row       18             19
+Grid places dropped                      3              16
+Islands added in gaps                    5              4
+Islands (spare cells)                    50 (1,200)     51 (1,224)
+Farthest logic cell from a centre (um)   24.0           23.5
+=======================================  =============  =============
+
+With no notch, the rectangle drops far fewer grid places than the L. The
+islands were counted by the spare cells' names (``spare_*``) in the
+placement, and the spare report passes on both placements, every island
+3 um or more inside the die.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The derivative has release 1.3's function, clock and RAMs, so we expect the
+workload's power at TT to be about release 1.3's 54.3 mW, and the drop
+about its 0.92% (run 20), on the same grid. What changes is the wire. At
+placement the rectangle's nets are 2.8% shorter (342,350 um of HPWL against
+352,090 um for the same netlist in the L), and the tree's routes should be
+shorter too. The grid changes only at the M9 pins, which carry about 4%
+more strap per net, spread evenly over the die, and at the strip's pairs,
+which now sit at the die's edge. The budget is 3% per rail, shared with
+the top. The closed layout drops 0.80% (5.6 mV) at 54.2 mW (run 25), which
+leaves 2.2% of the supply for the SoC's grid and bumps.
+
+The L's risk, measured
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the L the lanes sit in the upper leg west of the channel RAMs and
+continue into the lower leg beside the RE RAMs, so they are near both RAM
+groups. The rectangle puts the two groups at opposite edges, with 88 um
+between the RE pair and the channel RAMs, so the lanes could have ended
+far from one of them. The same netlist (release 1.3's RTL synthesized at
+904.22 ps, 49,699 cells) was placed in both outlines with the derivative's
+settings. The trial's aim was placed setup at SS within
+about 5% of the period (45 ps), before the tree and routing. The groups
+are timed at SS on placement estimates by ``make placed-groups``, which
+takes only data ends and one path for each (the placed-groups report of
+run 24):
+
+===================  =========  =====  ==========  ============  ============  ============  ============
+Group                Outline    Ends   Worst (ps)  Worst path,   Worst path,   Mean start    Mean wire
+                                                   span (um)     wire (um)     to end (um)   (um)
+===================  =========  =====  ==========  ============  ============  ============  ============
+RAM to lane          Rectangle  512    +539.1      74.2          75.2          37.9          39.7
+RAM to lane          L          512    +528.7      93.4          93.4          41.6          43.4
+Channel to lane      Rectangle  256    +552.5      51.0          132.7         45.1          47.8
+Channel to lane      L          256    +571.4      79.6          79.6          39.8          42.0
+RE to lane           Rectangle  256    +539.1      74.2          75.2          30.6          31.7
+RE to lane           L          256    +528.7      93.4          93.4          43.3          44.8
+Lane to lane         Rectangle  3,352  +23.0       31.6          307.3         34.7          53.0
+Lane to lane         L          3,352  +45.6       20.5          23.5          44.5          58.5
+===================  =========  =====  ==========  ============  ============  ============  ============
+
+The span is from the worst path's start pin to its end pin, and the wire
+is summed pin to pin along the path. The channel-to-lane paths are 5.3 um
+longer on average in the rectangle and the RE-to-lane paths 12.7 um
+shorter. Every one of them runs from a RAM's read register through one or
+two gates to a lane register and keeps over 500 ps of slack in both
+outlines, so the wire between the RAMs and the lanes limits neither outline
+at placement.
+
+The one group that the rectangle makes worse is inside the lanes. Their
+broadcast operands now cross the 88 um between the two RAM groups, and
+the worst lane-to-lane path (``u_lanes.gram_antenna[1]`` to lane 0's
+``b_im[2]``) carries 307 um of wire over a 31.6 um span. It is the worst
+end after the tree (-24.0 ps before repair, 70 ends failing, in run 25),
+and the tree stage's repair closes it with Vt swaps and sizing. The
+closed layout's worst ends are back in the arithmetic units.
+
+===========================  ===================================  ===================================
+Whole design, placed         Rectangle                            L
+===========================  ===================================  ===================================
+HPWL                         342,350 um                           352,090 um
+Worst setup slack, SS        +9.3 ps                              -14.0 ps
+Worst end                    IDFT row register (``u_idft``        ``re_ingest`` high-half register,
+                             to ``u_idft``)                       at the end of a buffered enable
+Ends under +45 ps            141 (IDFT, apply, lanes, LDL^H)      61 (LDL^H, apply, IDFT, re_ingest)
+===========================  ===================================  ===================================
+
+Both outlines meet the aim. The rectangle's worst ends lie inside the
+arithmetic units, as in release 1.3. The L's worst lies inside
+``re_ingest``, where a buffered enable reaches a register 61 um from the one
+that drives it. No end under +45 ps crosses between a RAM group and the
+lanes in either outline. Routed slack at both corners is recorded with the
+derivative's route and sign-off runs.

@@ -108,8 +108,10 @@ signoff:
 signoff-stage:
 	$(call signoff_steps,$(SIGNOFF_STAGE_STEPS))
 
+# Release 1.3's ECO compares its masks with the recovered layout's GDS, so
+# the recovery comes first
 signoff-layouts-base:
-	$(call signoff_steps,gds picture placement-picture r13)
+	$(call signoff_steps,gds picture placement-picture recover r13)
 
 signoff-layouts-fast:
 	$(call signoff_steps,fast-layout)
@@ -123,10 +125,11 @@ signoff-lane-runs:
 signoff-lane-checks:
 	$(call signoff_steps,$(SIGNOFF_CHECKS))
 
-# Release 1.3's DRC draws, two at a time beside the whole runs
+# Release 1.3's DRC draws, two at a time on four cores each, beside the
+# whole runs
 .PHONY: signoff-drc-seeds
 signoff-drc-seeds:
-	$(MAKE) --no-print-directory -j 2 r13-drc-seeds
+	$(MAKE) --no-print-directory -j 2 r13-drc-seeds R13_SEED_CORES=4
 
 signoff-closed:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -51,6 +51,7 @@ r13-bench: $(R13_SOURCE)/design.json
 # which stands in and does not make the target pass.
 R13_DRC_SEEDS = $(shell grep -v '^\#' eco/r13/drc_seeds.txt)
 R13_DRC_RUNS = $(addprefix $(R13)/drc_seeds/,$(R13_DRC_SEEDS))
+R13_SEED_CORES ?=
 
 .PHONY: r13-drc-seeds r13-drc-cover
 
@@ -58,7 +59,8 @@ r13-drc-seeds: $(addsuffix /drc.done,$(R13_DRC_RUNS))
 
 $(R13)/drc_seeds/%/drc.done: $(R13)/layout/eco.gds
 	@mkdir -p $(R13)/drc_seeds
-	signoff run signoff/$(TOP)_r13.toml --only drc --seed $* --out $(R13)/drc_seeds/$* > $(R13)/drc_seeds/$*.log 2>&1 \
+	signoff run signoff/$(TOP)_r13.toml --only drc --seed $* $(if $(R13_SEED_CORES),-j $(R13_SEED_CORES)) \
+	  --out $(R13)/drc_seeds/$* > $(R13)/drc_seeds/$*.log 2>&1 \
 	  || { tail -n 5 $(R13)/drc_seeds/$*.log; exit 1; }
 	@touch $@
 

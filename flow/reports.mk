@@ -125,3 +125,22 @@ placed-groups: flow/placed_groups.tcl $(REPORT_INPUTS) | kit-libs
 	  echo; cat $(PLACED_GROUPS_DIR)/placed_groups_L.txt; } > $(PLACED_GROUPS_OUT).partial
 	@mv $(PLACED_GROUPS_OUT).partial $(PLACED_GROUPS_OUT)
 	@echo "written: $(PLACED_GROUPS_OUT)"
+
+# Worst slack by path group on the hand-off views (VIEWS_DIR): setup at SS
+# and hold at FF, each corner in a session of its own
+GROUP_RUNS := setup_SS hold_FF
+
+.PHONY: group-slack
+
+group-slack: $(foreach run,$(GROUP_RUNS),$(VIEWS_DIR)/group_slack_$(run).txt)
+	@cat $^
+
+$(VIEWS_DIR)/group_slack_%.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEF) $(VIEWS_DIR)/func.sdc flow/group_slack.tcl | kit-libs
+	@mkdir -p $(VIEWS_LOGS)
+	@check=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	GROUP_LIBS="$(call kit_libs,$(word 2,$(subst _, ,$*)),RVT LVT SLVT) $(MACRO_LIBS)" \
+	  GROUP_NETLIST=$(VIEWS_DIR)/$(TOP).v GROUP_TOP=$(TOP) GROUP_SPEF=$(VIEWS_SPEF) GROUP_SDC=$(VIEWS_DIR)/func.sdc \
+	  GROUP_CHECK=$$check GROUP_CORNER=$$corner GROUP_OUT=$@ \
+	  $(STA) -no_splash -exit flow/group_slack.tcl > $(VIEWS_LOGS)/group_slack_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_LOGS)/group_slack_$*.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }

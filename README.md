@@ -10,15 +10,23 @@ carries four instances, one per 100 MHz carrier, chained on a register ring.
 The macro comes in two speed grades with the same pins and outline: the
 1105.92 MHz grade of releases 1.0 to 1.3 and, from release 1.4, a
 1228.8 MHz grade (`lomnica_pucch_fast`) with base layers of its own.
+Release 1.5 adds a rectangular derivative (`lomnica_pucch_rect`): release
+1.3's function at 1105.92 MHz with the same pins in a 3:2 rectangle no
+larger than the L, for an SoC that places the channel estimator beside
+the block's east edge.
 
 ![Placement of the recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout.png)
 
 ![Placement of the 1228.8 MHz grade's recovered layout](runs/layout_fast.png)
 
+![Placement of the rectangular derivative's recovered layout](runs/layout_rect.png)
+
 The first picture shows the placement of release 1.2, which release 1.3 keeps
-cell for cell, and the second that of the 1228.8 MHz grade (run 22), both
-drawn by `flow/placement_picture.py` (`make placement-picture`, `make
-fast-picture`). The routed layout of release 1.2 is in
+cell for cell, the second that of the 1228.8 MHz grade (run 22) and the
+third that of the rectangular derivative (run 25), all drawn by
+`flow/placement_picture.py` (`make placement-picture`, `make
+fast-picture`, `make rect-picture`). The picture's title is cut at its right
+edge on the grade's and the derivative's. The routed layout of release 1.2 is in
 [runs/layout_routed.png](runs/layout_routed.png).
 
 **Status: release 1.4, commit 4b69cdf, run 23.** Release 1.4 adds the
@@ -58,7 +66,7 @@ is `runs/r15_metal_eco_trial.rst`.
 
 ## Targets and results
 
-### Both grades
+### The L's grades and the rectangular derivative
 
 The 1105.92 MHz column gives release 1.3 (run 20, commit c26ba2b, repeated
 by the clean runs 21 and 23) where the figure changed with it, and release
@@ -68,31 +76,33 @@ working build), which run 23 (commit 4b69cdf, clean, `--release`)
 repeated on byte-identical layouts. Where a cell holds two figures, they
 are the closed design's and, for the 1105.92 MHz grade, release 1.3's (the
 metal-only ECO on the recovered layout) or, for the 1228.8 MHz grade, the
-recovered level's.
+recovered level's. The derivative's column gives run 25 (commit 07ae177's
+flow, both levels' whole sign-off runs with `--record` in the working
+build), the closed level's figure first and the recovered level's second.
 
-| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Source | State |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +36.9 / +15.1 ps | 813.80 ps: setup +30.0 / +15.1 ps | slack, func SS | met, both |
-| Setup at FF | +255.0 / +238.7 ps | +171.2 / +171.7 ps | slack, func FF | met, both |
-| Hold at SS and FF | +18.1 and +2.9 ps; release 1.3 +17.8 and +2.9 ps | +15.6 and +3.4 ps, both levels | slack, func | met, both |
-| Scan shift and ring at 100 MHz | shift setup +330.3 ps (release 1.3), hold as func | shift setup +461.1 ps, hold as func | slack, shift | met, both |
-| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns, worst `ring_node_id` +461.1 ps at SS | sdc, constrained | met, both |
-| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | as constrained, port skew 17.8 ps | sdc, clocks | met, both |
-| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | sdc, corners | met, both |
-| Full scan, clock gating | 8 chains, 500 bits through each; chain 7 of 263 flops in release 1.3 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, both |
-| SLVT at most 35% of cells | 4.8% / 0.5% | 7.2% / 1.7% | `make vt-mix` | met, both |
-| RVT at least 30% after recovery | 82.3% | 76.8% | `make vt-mix` | met, both |
-| Recovery with no new violations, closed database frozen | SIGNOFF PASS (run 17) | SIGNOFF PASS, 7,447 cells resized, nothing added, moved or rerouted | frozen, goals | met, both |
-| Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | ir | met, both (estimate, abstract RAMs) |
-| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | routing | met, both |
-| L outline, die area at most 44,789.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | goals | met, both |
-| Same pins and outline in both grades | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`runs/r23_views_fast.txt`) | `make views-fast` | met |
-| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
-| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | bench | met, both |
-| Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | bench, coverage, mutants | met, both |
-| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | `make equiv-layout` | met, both |
-| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
-| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | `make handoff-timing` | met, both |
+| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Source | State |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +36.9 / +15.1 ps | 813.80 ps: setup +30.0 / +15.1 ps | 904.22 ps: setup +37.9 / +15.2 ps | slack, func SS | met, all three |
+| Setup at FF | +255.0 / +238.7 ps | +171.2 / +171.7 ps | +250.3 / +235.5 ps | slack, func FF | met, all three |
+| Hold at SS and FF | +18.1 and +2.9 ps; release 1.3 +17.8 and +2.9 ps | +15.6 and +3.4 ps, both levels | +13.7 and +4.1 ps, both levels | slack, func | met, all three |
+| Scan shift and ring at 100 MHz | shift setup +330.3 ps (release 1.3), hold as func | shift setup +461.1 ps, hold as func | shift setup +586.2 ps, hold as func | slack, shift | met, all three |
+| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns, worst `ring_node_id` +461.1 ps at SS | 0.9 ns | sdc, constrained | met, all three |
+| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | as constrained, port skew 17.8 ps | as constrained, port skew 12.9 ps | sdc, clocks | met, all three |
+| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | as constrained | sdc, corners | met, all three |
+| Full scan, clock gating | 8 chains, 500 bits through each; chain 7 of 263 flops in release 1.3 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, all three |
+| SLVT at most 35% of cells | 4.8% / 0.5% | 7.2% / 1.7% | 5.1% / 0.8% | `make vt-mix` | met, all three |
+| RVT at least 30% after recovery | 82.3% | 76.8% | 83.9% | `make vt-mix` | met, all three |
+| Recovery with no new violations, closed database frozen | SIGNOFF PASS (run 17) | SIGNOFF PASS, 7,447 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,327 cells resized, nothing added, moved or rerouted | frozen, goals | met, all three |
+| Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | 0.80% (5.6 mV) at 54.1 mW | ir | met, all three (estimate, abstract RAMs) |
+| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | the same | routing | met, all three |
+| Outline: the L at most 44,789.8 um2 (its box), the rectangle at most 35,831.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | 3:2 rectangle at most 35,831.8 um2 (locked): 231.66 x 154.44 um, 35,777.6 um2 | goals | met, all three |
+| Same pins in every configuration | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`runs/r23_views_fast.txt`) | all 810 pins of release 1.2 with the same name, layer and shape; `ce_*` east in its upper half, `out_*` south, the rest west in the L's order (`runs/r25_views_rect.txt`) | `make views-fast`, `make views-rect` | met, both |
+| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | 1,200 in 50 islands, reach 25 um (24.0 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
+| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | bench | met, all three |
+| Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | bench, coverage, mutants | met, all three |
+| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | `make equiv-layout` | met, all three |
+| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 77 windows of 384 that the whole runs drew; LVS clean | drc, lvs | met in the windows drawn |
+| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | `make handoff-timing` | met, all three |
 
 ### Cost of the 1228.8 MHz grade
 
@@ -116,6 +126,44 @@ workload (TT), and the cells' own leakage at SS from `make power-report`.
 | Static IR drop | 0.92% (6.5 mV) | 1.00% (7.0 mV) |
 | Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.061 mW |
 | Cells' own leakage after recovery, SS | 0.216 mW | 0.268 mW (+24%) |
+
+### Cost and gain of the rectangular derivative
+
+Against release 1.3, whose function it has. Slack by path group is from
+`make group-slack` on the hand-off views of both recovered layouts
+(`runs/r25_group_slack.txt`), tree and hold figures from `make tree-report`
+and `make hold-report` (run 16 for release 1.2's base layers, run 25 for the
+derivative), power and drop from sign-off at the workload (TT), and the
+cells' own leakage at SS from `make power-report`.
+
+| Figure | Release 1.3 (L) | Rectangular derivative |
+|---|---|---|
+| Die area | 35,831.8 um2 (the L; its box 44,789.8 um2) | 35,777.6 um2 (-0.2%) |
+| Routed wire length | 406,728 um | 398,809 um (-1.9%) |
+| Placed wire (HPWL), the same netlist in both outlines (run 24) | 352,090 um | 342,350 um (-2.8%) |
+| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.2, +15.3, +17.0, +24.6, +17.3 ps |
+| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +60.7, +48.1, +590.5, +277.7 ps |
+| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps (lanes) | +3.4, +10.0, +4.8 ps (lanes) |
+| Standard-cell area | 9,408.6 um2 | 9,293.2 um2 (-1.2%) |
+| Placed cells, of them spares | 57,193, 1,248 | 56,256, 1,200 |
+| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 75.3%, 19.6%, 5.1% |
+| Vt mix recovered | 82.3%, 17.2%, 0.5% | 83.9%, 15.3%, 0.8% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,489 (406, 851, 0, 232, 0) |
+| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 220.4 / 233.4 / 247.1 ps, 26.7 ps |
+| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 145.1 ps, 23.7 ps |
+| Power at the workload (TT), recovered | 54.33 mW | 54.12 mW (-0.4%) |
+| Clock power (TT) | 3.03 mW | 2.91 mW |
+| Static IR drop | 0.92% (6.5 mV) | 0.80% (5.6 mV) |
+| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.053 mW |
+| Cells' own leakage after recovery, SS | 0.216 mW | 0.212 mW |
+
+The rectangle pays nothing for its shape. The clock enters just above the
+RE RAMs and reaches every register within 294 um, so the tree is 26 ps
+shallower and 11 ps tighter, and the smaller skew needs 894 fewer hold
+buffers, most of them on scan shift paths. The cost is in the middle of
+the die: the lanes' broadcast operands cross the 88 um between the RE RAMs
+and the channel RAMs (run 24), and the band where three RAM channels open
+is over the plan's 60% density (run 26).
 
 ### The 1105.92 MHz grade in detail
 
@@ -183,6 +231,34 @@ to 259.0 ps and the skew fell from 54.3 to 37.5 ps. The before-and-after
 figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 ## Known weaknesses
+
+The rectangular derivative:
+
+- The band between the channel RAMs and the reorder RAMs, where three RAM
+  channels open, holds 64.1% of its rows at placement and 65.0% on the
+  final layout, over the plan's 60% per region. Three floorplans were tried
+  and each lost the placement (`runs/r26_band_trials.rst`), so the band is
+  printed by the floorplan check as a known exception and not judged. Its
+  detailed route is clean.
+- The global route's tightest spot lies in the `ce_ingest` strip at the
+  east edge (104% of its tracks, 19 gcell edges over after the last pass,
+  none short of tracks). The detailed route has no violation.
+- Hold at FF is +4.1 ps on both levels, at `re_tdata[6]`. The closure ECO
+  repairs hold to 5 ps, and its own route takes 0.9 ps of that back.
+- After recovery the setup margin at SS is +15.2 ps, the recovery's floor,
+  against +37.9 ps closed.
+- DRC of the derivative was drawn by its two whole runs only: 77 of the
+  die's 384 windows, with no marker beyond the rules that stock blocks
+  break. No seed was run for it, and the other 307 windows were not
+  checked.
+- The lanes' broadcast operands cross the 88 um between the two RAM
+  groups. At placement their worst path read +23.0 ps against +45.6 ps in
+  the L, and after the tree -24.0 ps, which the tree stage's repair closed.
+- The pin placer keeps the L's order of the pin groups on the west edge,
+  but within a group the bits lie in an order of their own, so the SoC must
+  take the derivative's pin places from its own LEF.
+- The outline basis (8,654.8 um2 of cells) is written in both the floorplan
+  script and the floorplan check.
 
 The 1228.8 MHz grade:
 
@@ -276,8 +352,8 @@ The 1105.92 MHz grade and earlier releases:
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, the floorplan and scan check, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL; the SDC comparison of the grades; and the 1228.8 MHz grade's synthesis, placement, floorplan check and early sign-off |
-| `make signoff` | Every stage from RTL to GDS, the closure and recovery ECOs, the whole sign-off of both, the project's own checks and the hand-off views, for releases 1.2, 1.3 and 1.4 (five configurations) |
+| `make test` | The CI checks: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, the floorplan and scan check, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL; the SDC comparison of the grades; and the synthesis, placement, floorplan check and early sign-off of the 1228.8 MHz grade and of the rectangular derivative |
+| `make signoff` | Every stage from RTL to GDS, the closure and recovery ECOs, the whole sign-off of both, the project's own checks and the hand-off views, for releases 1.2 to 1.5 (seven configurations); the three layouts are built side by side, and the own checks run beside the whole runs, which go one at a time |
 | `make bench` | The twelve testbench runs at `ISSUE_CYCLES` 96 (`make bench-issue` at 48 and 64) |
 | `make model-check model-loss cases` | The reference model's self-test, its loss table and the bench vectors |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/views` (listed in `doc/integration.rst`) |
@@ -289,6 +365,11 @@ The 1105.92 MHz grade and earlier releases:
 | `make fast fast-recover` | Release 1.4: the 1228.8 MHz grade from synthesis to GDS in `build/fast`, and its recovery ECO (`flow/fast.mk`) |
 | `make signoff-fast signoff-fast-recovered own-checks-fast own-checks-fast-recovered views-fast` | The grade's whole sign-off runs, its own checks on both levels, and its views with the LEF comparison against release 1.2's; `make signoff` runs all of these after release 1.3 |
 | `make sdc-grades` | Checks that the grade's SDC differs from the base's only in the period and the crossing bounds (`sdc-grades-test` feeds it a changed budget) |
+| `make rect rect-recover` | Release 1.5: the rectangular derivative from synthesis to GDS in `build/rect`, and its recovery ECO (`flow/rect.mk`) |
+| `make signoff-rect signoff-rect-recovered own-checks-rect own-checks-rect-recovered views-rect` | The derivative's whole sign-off runs, its own checks on both levels, and its views with the pin comparison against release 1.2's LEF by name, layer and shape |
+| `make rect-trial` | The placement trial: the derivative's netlist placed in the rectangle and in the L, and both timed by unit group (`make placed-groups`) |
+| `make rect-floorplan-test lef-shapes-test` | The rectangle's floorplan check fed a `ce_*` pin on the west edge and reorder RAMs out of their corner, and the pin comparison fed moved, widened and re-layered pins |
+| `make group-slack` | Worst slack by path group on the hand-off views, setup at SS and hold at FF |
 
 CI runs `.ci/run`, which calls `make test`. `build/` may be a link to a
 cache folder; every result is rebuilt from the committed files.
@@ -308,7 +389,7 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `model/` | Bit-exact model, floating-point reference, signal generator, loss report |
 | `tests/` | Vector sets (`tests/cases`, generated by `model/gen_cases.py`) and unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes, and the 1228.8 MHz grade's in `constraints/fast/` |
-| `flow/` | The layout flow, one Tcl script per stage, and its make rules |
+| `flow/` | The layout flow, one Tcl script per stage, and its make rules, with the grade's (`fast.mk`) and the derivative's (`rect.mk`) settings |
 | `eco/` | The leakage-recovery ECO on the closed database, the metal-only ECO flow on the spare cells, and release 1.3's patches (`eco/r13/`) |
 | `checks/` | The project's own checks: scan shift simulation and Vt mix |
 | `signoff/` | Sign-off configurations, the locked limits and the pending list |

@@ -29,25 +29,32 @@ fast-picture`, `make rect-picture`). The picture's title is cut at its right
 edge on the grade's and the derivative's. The routed layout of release 1.2 is in
 [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.4, commit 4b69cdf, run 23.** Release 1.4 adds the
-1228.8 MHz grade of release 1.3: the same RTL, testbench and pins, closed at
-813.80 ps on base layers of its own, in two levels, the closed design
-(`lomnica_pucch_fast`) and its leakage-recovery ECO
-(`lomnica_pucch_fast_recovered`). `make signoff` from a clean checkout of
-commit 4b69cdf (run 23, empty build and HOME, 162 minutes) rebuilt and
-signed off all five configurations with the release bars: the 1105.92 MHz
-closed and recovered designs of release 1.2, the metal-only ECO of release
-1.3, and both levels of the grade, with every own check of each. Every run ended in SIGNOFF PASS: the closed design 29
-passed, its recovery 30, release 1.3 30, the grade's closed level 29 and its
-recovered level 30, each with its record within bounds, and the last line
-was `make signoff: every step passed` (`runs/r23_release_1_4.rst`).
-The grade's figures were first made and recorded in the working build
-(run 22, `runs/r22_release_1_4.rst`), and run 23 reproduced its layouts byte
-for byte. Later commits change records and documents only. CI
-(`.ci/run`, fresh clone, empty home) passed on commit 4b69cdf in 448 s,
-with the grade's synthesis, placement, floorplan check and early sign-off
-in it. Nothing is pending. What is open is listed under known weaknesses
-below.
+**Status: release 1.5, commit 14f80f7, run 27.** Release 1.5 adds the
+rectangular derivative of release 1.3: the same RTL, testbench and pins,
+closed at 904.22 ps in a 3:2 rectangle of 231.66 x 154.44 um (35,777.6 um2,
+no larger than the L) on base layers of its own, in two levels, the closed
+design (`lomnica_pucch_rect`) and its leakage-recovery ECO
+(`lomnica_pucch_rect_recovered`). `make signoff` from a clean checkout of
+commit 14f80f7 (run 27, empty build and HOME, 154 minutes, the three
+layouts built side by side) rebuilt and signed off all seven
+configurations with the release bars: the 1105.92 MHz closed and recovered
+designs of release 1.2, the metal-only ECO of release 1.3, both levels of
+the 1228.8 MHz grade of release 1.4 and both levels of the derivative, with
+every own check of each. Every run ended in SIGNOFF PASS (29, 30, 30, 29,
+30, 29 and 30 passed), each with its record within bounds, the L's layouts
+came out byte for byte as released, and the last line was `make signoff:
+every step passed` (`runs/r27_release_1_5.rst`). The derivative's figures
+were first made and recorded in the working build (run 25,
+`runs/r25_release_1_5.rst`), and run 27 reproduced its layouts byte for
+byte. Later commits change records and documents only. CI (`.ci/run`,
+fresh clone, empty home) passed on commit 14f80f7 in 602 s, with the
+derivative's synthesis, placement, floorplan check and early sign-off in
+it. Nothing is pending. What is open, first of all the derivative's dense
+band under the channel RAMs, is listed under known weaknesses below.
+
+Release 1.4 (commit 4b69cdf, run 23) is the 1228.8 MHz grade of release
+1.3, closed at 813.80 ps in the L on base layers of its own
+(`runs/r23_release_1_4.rst`).
 
 Release 1.3 (commit 60ac44b, run 21) is the base layers of release 1.2 with
 new metal and vias. It carries the OFDM symbol number in the symbol field
@@ -78,7 +85,9 @@ are the closed design's and, for the 1105.92 MHz grade, release 1.3's (the
 metal-only ECO on the recovered layout) or, for the 1228.8 MHz grade, the
 recovered level's. The derivative's column gives run 25 (commit 07ae177's
 flow, both levels' whole sign-off runs with `--record` in the working
-build), the closed level's figure first and the recovered level's second.
+build), which run 27 (commit 14f80f7, clean, `--release`) repeated on
+byte-identical layouts, the closed level's figure first and the recovered
+level's second.
 
 | Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Source | State |
 |---|---|---|---|---|---|

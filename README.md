@@ -47,9 +47,10 @@ every step passed` (`runs/r27_release_1_5.rst`). The derivative's figures
 were first made and recorded in the working build (run 25,
 `runs/r25_release_1_5.rst`), and run 27 reproduced its layouts byte for
 byte. Later commits change records and documents only. CI (`.ci/run`,
-fresh clone, empty home) passed on commit 14f80f7 in 602 s, with the
-derivative's synthesis, placement, floorplan check and early sign-off in
-it. Nothing is pending. What is open, first of all the derivative's dense
+fresh clone, empty home) passed on commit 14f80f7 in 602 s and on
+commit 43009fd in 530 s, with the derivative's synthesis, placement,
+floorplan check and early sign-off in it. Run 28 drew the derivative's DRC
+in eight more seeds. Nothing is pending. What is open, first of all the derivative's dense
 band under the channel RAMs, is listed under known weaknesses below.
 
 Release 1.4 (commit 4b69cdf, run 23) is the 1228.8 MHz grade of release
@@ -110,7 +111,7 @@ level's second.
 | Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | bench | met, all three |
 | Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | bench, coverage, mutants | met, all three |
 | Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | `make equiv-layout` | met, all three |
-| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 77 windows of 384 that the whole runs drew; LVS clean | drc, lvs | met in the windows drawn |
+| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
 | Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | `make handoff-timing` | met, all three |
 
 ### Cost of the 1228.8 MHz grade
@@ -256,10 +257,9 @@ The rectangular derivative:
   repairs hold to 5 ps, and its own route takes 0.9 ps of that back.
 - After recovery the setup margin at SS is +15.2 ps, the recovery's floor,
   against +37.9 ps closed.
-- DRC of the derivative was drawn by its two whole runs only: 77 of the
-  die's 384 windows, with no marker beyond the rules that stock blocks
-  break. No seed was run for it, and the other 307 windows were not
-  checked.
+- DRC of the derivative was drawn by its two whole runs and eight seeds
+  (run 28): 294 of the die's 384 windows, with no marker beyond the rules
+  that stock blocks break. The other 90 windows were not checked.
 - The lanes' broadcast operands cross the 88 um between the two RAM
   groups. At placement their worst path read +23.0 ps against +45.6 ps in
   the L, and after the tree -24.0 ps, which the tree stage's repair closed.

@@ -32,3 +32,12 @@ bench-four-state: $(SIM_DIR)/design.f
 	  echo "bench workload in four states: FAIL, see $(SIM_DIR)/bench-workload.log"; exit 1; \
 	fi; \
 	echo "bench workload in four states: pass"
+
+# Four-state runs of the top-level bench from another file list
+# $(call sim4_bench,FILE_LIST,TOPS,PLUSARGS,LOG) is one shell command that
+# ends with the simulator's status. Each run is held to one simulation and
+# one build thread, and still keeps close to two cores busy, so take make -j2
+# for four cores. Input is closed, because callers read their run lists in a
+# loop on standard input.
+SIM4_BENCH_OPTIONS := $(SIM_OPTIONS) --threads 1 --build-threads 1
+sim4_bench = $(SIM4) sim -f $(1) $(addprefix --top ,$(2)) $(SIM4_BENCH_OPTIONS) $(3) < /dev/null > $(4) 2>&1

@@ -15,14 +15,18 @@ include tools/tools.mk
 -include tests/unit/math/math.mk
 -include tests/unit/lanes/lanes.mk
 -include tests/unit/control/control.mk
+-include tests/unit/wide/wide.mk
 -include checks/checks.mk
 -include flow/views.mk
 -include flow/fast.mk
 -include flow/rect.mk
+-include flow/wide.mk
 -include flow/picture.mk
 -include flow/reports.mk
 -include eco/eco.mk
 -include eco/r13.mk
+-include eco/wide.mk
+-include eco/wide/xread/xread.mk
 -include eco/patch.mk
 -include eco/metal.mk
 -include eco/masks.mk
@@ -36,6 +40,7 @@ help:
 	@echo "make r13       release 1.3: the metal-only ECO on the release 1.2 layout, with its own checks"
 	@echo "make fast      release 1.4: the 1228.8 MHz grade to GDS (fast-recover, signoff-fast, views-fast)"
 	@echo "make rect      release 1.5: the rectangular derivative to GDS (rect-recover, signoff-rect, views-rect)"
+	@echo "make wide      release 1.6: the wide-RAM derivative to GDS (wide-recover, signoff-wide, views-wide)"
 
 clean:
 	rm -rf $(BUILD)/*
@@ -57,30 +62,35 @@ ci-flow: place check-floorplan sdc-grades sdc-grades-test
 	$(MAKE) rect-place
 	$(RECT_MAKE) check-floorplan
 	signoff run $(RECT_CONFIG) --early $(RECT)/flow/3_place.def --out $(CI)/early-rect
+	$(MAKE) wide-check-floorplan
+	signoff run $(WIDE_CONFIG) --early $(WIDE)/flow/3_place.def --out $(CI)/early-wide
 
 # Whole sign-off: every configuration from RTL to GDS, the command's whole
 # runs, the project's own checks and the hand-off views. Every step runs, and
 # the target fails at the end if any of them failed.
 #
-# The three layouts (the L with its recovery and release 1.3's ECO, the
-# 1228.8 MHz grade, the rectangular derivative) are built side by side at
-# their pinned four threads. Then the whole runs go one at a time, with the
+# The four layouts (the L with its recovery and release 1.3's ECO, the
+# 1228.8 MHz grade, the rectangular and the wide-RAM derivatives) are built
+# side by side at their pinned four threads. Then the whole runs go one at a time, with the
 # views after them, while the own checks run beside them. The steps that
 # read both (the DRC cover of release 1.3, the LEF comparisons) come last.
 # Each step's output goes to $(SIGNOFF_LOGS), with one line here.
-SIGNOFF_PREPARE := kit-libs r13-source floorplan
-SIGNOFF_LAYOUTS := signoff-layouts-base signoff-layouts-fast signoff-layouts-rect
+SIGNOFF_PREPARE := kit-libs r13-source wide-source floorplan
+SIGNOFF_LAYOUTS := signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide
 SIGNOFF_RUNS := signoff-closed signoff-recovered signoff-r13 signoff-fast signoff-fast-recovered \
-                signoff-rect signoff-rect-recovered views handoff-timing views-r13 views-fast views-rect
+                signoff-rect signoff-rect-recovered signoff-wide signoff-wide-recovered \
+                views handoff-timing views-r13 views-fast views-rect views-wide
 SIGNOFF_CHECKS := signoff-drc-seeds own-checks own-checks-recovered own-checks-r13 own-checks-fast own-checks-fast-recovered \
-                  own-checks-rect own-checks-rect-recovered sdc-grades sdc-grades-test rect-floorplan-test
+                  own-checks-rect own-checks-rect-recovered own-checks-wide own-checks-wide-recovered \
+                  test-wide-wrappers test-wide-wrappers-swap wide-read-hold-x \
+                  sdc-grades sdc-grades-test rect-floorplan-test
 SIGNOFF_LAST := r13-drc-cover lef-compare-test lef-shapes-test
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 # Whole runs apply the release bars, so nothing may be left open
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-lane-runs signoff-lane-checks
+.PHONY: signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide signoff-lane-runs signoff-lane-checks
 
 # $(call signoff_steps,STEPS): each step in turn, logged, with its time
 define signoff_steps
@@ -118,6 +128,9 @@ signoff-layouts-fast:
 
 signoff-layouts-rect:
 	$(call signoff_steps,rect-layout)
+
+signoff-layouts-wide:
+	$(call signoff_steps,wide-layout)
 
 signoff-lane-runs:
 	$(call signoff_steps,$(SIGNOFF_RUNS))

@@ -48,7 +48,7 @@ $(ECO_RESULTS)/recovered.gds: $(ECO_RESULTS)/recovered.def flow/gds.py
 	@mkdir -p $(ECO_LOGS)
 	$(PYTHON) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) $(addprefix --gds ,$(RECOVER_CELL_GDS)) \
-	  --allow-empty 'fakeram_.*' --out $@ > $(ECO_LOGS)/gds.log 2>&1 \
+	  --allow-empty 'fakeram7?_.*' --out $@ > $(ECO_LOGS)/gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_LOGS)/gds.log
 

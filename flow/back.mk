@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def flow/gds.py
 	@mkdir -p $(FLOW_LOGS)
 	$(PYTHON) flow/gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(BACK_LEFS)) $(addprefix --gds ,$(BACK_GDS)) \
-	  --allow-empty 'fakeram_.*' --out $@ > $(FLOW_LOGS)/6_gds.log 2>&1 \
+	  --allow-empty 'fakeram7?_.*' --out $@ > $(FLOW_LOGS)/6_gds.log 2>&1 \
 	  || { tail -n 20 $(FLOW_LOGS)/6_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(FLOW_LOGS)/6_gds.log
 

@@ -71,35 +71,33 @@ if {[llength $corners] == $corner_count} {
     }
   }
 }
-if {$outline eq "L"} {
-  result outline $shape_ok [format "%.2f x %.2f um, notch %.2f x %.2f um" $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}]]
-} else {
-  # Size by the floorplan's rule
-  # The basis is fixed: 8,654.8 um2 of scan netlist cells from RTL freeze
-  # plus the RAMs, at 53% of the core. The die height is the smallest
-  # multiple of 0.54 um whose core, 1.08 um in from every edge, holds it.
-  # The die area may not exceed the L's, 35,831.8 um2.
-  set ram_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      set ram_area [expr {$ram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-    }
+# Size by the floorplan's rule
+# The basis is the scan netlist's cells at RTL freeze (the outline basis
+# file) plus this design's RAMs, at 53% of the core. The L's bounding box
+# may not exceed 44,789.8 um2 and the rectangle's area the L's, 35,831.8 um2.
+set ram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set ram_area [expr {$ram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set core_needed [expr {(8654.8 + $ram_area) / 0.53}]
-  set steps [expr {int(ceil(sqrt($core_needed / 1.5) / 0.54))}]
-  while {(1.5 * $steps * 0.54 - 2 * 1.08) * ($steps * 0.54 - 2 * 1.08) < $core_needed} {
-    incr steps
-  }
-  set rule_height [expr {$steps * 0.54}]
-  set rule_width [expr {1.5 * $rule_height}]
-  set die_area [expr {$width * $height}]
+}
+set basis_cells [outline_basis_cells]
+lassign [outline_size $outline [expr {$basis_cells + $ram_area}]] rule_width rule_height
+set die_area [expr {$width * $height}]
+set area_limit 44789.8
+if {$outline eq "rect"} {
   set area_limit 35831.8
-  if {$die_area > $area_limit || abs($width - $rule_width) > 0.005 || abs($height - $rule_height) > 0.005} {
-    set shape_ok 0
-  }
-  result outline $shape_ok [format "%.2f x %.2f um rectangle, %.1f of %.1f um2, rule %.2f x %.2f um" \
-    $width $height $die_area $area_limit $rule_width $rule_height]
+}
+if {$die_area > $area_limit + 0.05 || abs($width - $rule_width) > 0.005 || abs($height - $rule_height) > 0.005} {
+  set shape_ok 0
+}
+if {$outline eq "L"} {
+  result outline $shape_ok [format "%.2f x %.2f um, notch %.2f x %.2f um, box %.1f of %.1f um2, rule %.2f x %.2f um from %.1f + %.1f um2" \
+    $width $height [expr {$width - $notch_x}] [expr {$height - $notch_y}] $die_area $area_limit $rule_width $rule_height $basis_cells $ram_area]
+} else {
+  result outline $shape_ok [format "%.2f x %.2f um rectangle, %.1f of %.1f um2, rule %.2f x %.2f um from %.1f + %.1f um2" \
+    $width $height $die_area $area_limit $rule_width $rule_height $basis_cells $ram_area]
 }
 
 # Core area
@@ -144,7 +142,13 @@ result slvt_share [expr {$slvt_share <= 35.0}] [format "%.1f%% of %d cells (RVT 
 # RAM groups and orientation
 # Pairs face a shared channel: the west RAM mirrored, the east one as drawn.
 set groups_ok 1
-foreach {kind count} {re 2 ce 4 rob 2} {
+set group_counts {re 2 ce 4 rob 2}
+set facing {re 0 1 ce 0 1 ce 2 3 rob 0 1}
+if {$ram_set eq "wide"} {
+  set group_counts {re 2 ce 2 rob 1}
+  set facing {re 0 1 ce 0 1}
+}
+foreach {kind count} $group_counts {
   if {[llength [array names rams $kind,*]] != $count} {
     set groups_ok 0
   }
@@ -157,7 +161,7 @@ if {!$groups_ok} {
 
 set facing_ok 1
 set pairs {}
-foreach {kind west east} {re 0 1 ce 0 1 ce 2 3 rob 0 1} {
+foreach {kind west east} $facing {
   set west_inst $rams($kind,$west)
   set east_inst $rams($kind,$east)
   lappend pairs [list $west_inst $east_inst]
@@ -172,6 +176,12 @@ foreach {kind west east} {re 0 1 ce 0 1 ce 2 3 rob 0 1} {
     if {[[$inst getBBox] yMin] % round(0.048 * $dbu) != 0} {
       set facing_ok 0
     }
+  }
+}
+# The wide set's reorder RAM stands alone, as drawn, its pins facing west
+if {$ram_set eq "wide"} {
+  if {[$rams(rob,0) getOrient] ne "R0" || [[$rams(rob,0) getBBox] yMin] % round(0.048 * $dbu) != 0} {
+    set facing_ok 0
   }
 }
 result ram_orientation $facing_ok "west RAM MY, east RAM R0, pins on M4 tracks"
@@ -201,11 +211,17 @@ result ram_placement [expr {[llength $illegal] == 0}] "fixed, inside the core, o
 
 # Floorplan positions
 if {$outline eq "L"} {
-  set ce_ok [expr {[um [[$rams(ce,3) getBBox] xMax]] <= $notch_x - $core_margin - 9.0
+  set ce_last [expr {$ram_set eq "wide" ? 1 : 3}]
+  set ce_ok [expr {[um [[$rams(ce,$ce_last) getBBox] xMax]] <= $notch_x - $core_margin - 9.0
     && [um [[$rams(ce,0) getBBox] yMin]] >= $notch_y - $core_margin - 2.0}]
   result channel_rams $ce_ok "upper leg, ce_ingest strip at the notch edge"
   set rob_ok [expr {[um [[$rams(rob,0) getBBox] xMin]] >= $notch_x && [um [[$rams(rob,0) getBBox] yMax]] <= $notch_y}]
-  result reorder_rams $rob_ok "under the notch"
+  if {$ram_set eq "wide"} {
+    set rob_ok [expr {$rob_ok && [um [$core_box xMax]] - [um [[$rams(rob,0) getBBox] xMax]] < 1.0}]
+    result reorder_rams $rob_ok "under the notch, against the east edge"
+  } else {
+    result reorder_rams $rob_ok "under the notch"
+  }
   set re_ok [expr {[um [[$rams(re,0) getBBox] xMin]] < $core_margin + 1.0 && [um [[$rams(re,0) getBBox] yMax]] < $notch_y + 2.0}]
   result re_rams $re_ok "west edge, lower leg"
 } else {

@@ -23,57 +23,21 @@ proc um {value} {
 }
 
 # Sizing
-# The outline counts the scan netlist, so every flop is taken at the area of
-# its scan twin. It was computed from the netlist at RTL freeze and is fixed
-# here, so that no later netlist moves it. An empty value computes it again.
-set outline_cell_area 8654.8
-set target_utilization 0.53
-set core_margin 1.08
-
-set cell_area 0.0
+# Cells come from the outline basis, the RAMs from this design, so that a
+# design with another RAM set is sized with its own RAMs.
+set cell_area [outline_basis_cells]
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set twin [scan_master_of [$master getName]]
-  if {$twin ne ""} {
-    set twin_master [[ord::get_db] findMaster $twin]
-    set area [expr {[um [$twin_master getWidth]] * [um [$twin_master getHeight]]}]
-  }
-  set cell_area [expr {$cell_area + $area}]
 }
-if {$outline_cell_area ne ""} {
-  set cell_area $outline_cell_area
-}
-puts [format "Outline basis: cells %.1f um2 (scan netlist), RAMs %.1f um2" $cell_area $macro_area]
+puts [format "Outline basis: cells %.1f um2 (scan netlist at RTL freeze), RAMs %.1f um2" $cell_area $macro_area]
 
 # Die and core
-# The L is a 3:2 box without its northeast corner (0.4 of the width by 0.5
-# of the height); the rectangle is the 3:2 box itself. The core is the die
-# less core_margin on every edge, notch edges included. The die height is a
-# multiple of 0.54 um, so that half of it, 0.6 and 0.4 of the width and the
-# margin all land on rows and sites. The smallest such outline whose core
-# holds the basis at the target utilization is taken.
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set grid 0.54
-set box_share [expr {$outline eq "L" ? 1.2 : 1.5}]
-set steps [expr {int(ceil(sqrt($core_needed / $box_share) / $grid))}]
-while 1 {
-  set die_height [expr {$steps * $grid}]
-  set die_width [expr {1.5 * $die_height}]
-  set core_l_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - 0.2 * $die_width * $die_height}]
-  if {$outline eq "rect"} {
-    set core_l_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
-  }
-  if {$core_l_area >= $core_needed} {
-    break
-  }
-  incr steps
-}
+set core_margin 1.08
+lassign [outline_size $outline [expr {$cell_area + $macro_area}]] die_width die_height core_l_area
 # The rectangle has no notch: its corner stands at the die's corner
 set notch_x [expr {$outline eq "L" ? 0.6 * $die_width : $die_width}]
 set notch_y [expr {$outline eq "L" ? 0.5 * $die_height : $die_height}]
@@ -115,7 +79,16 @@ foreach inst [$block getInsts] {
   }
   set rams($kind,$index) $inst
 }
-foreach {kind count} {re 2 ce 4 rob 2} {
+# The wide set has each channel bank in one 256x256 macro and the reorder
+# buffer in one 256x128 macro
+set group_counts {re 2 ce 4 rob 2}
+if {$ram_set eq "wide"} {
+  if {$outline ne "L"} {
+    error "the wide RAM set is planned in the L only"
+  }
+  set group_counts {re 2 ce 2 rob 1}
+}
+foreach {kind count} $group_counts {
   if {[llength [array names rams $kind,*]] != $count} {
     error "expected $count RAMs u_${kind}_ram*, found [llength [array names rams $kind,*]]"
   }
@@ -125,7 +98,6 @@ foreach {kind count} {re 2 ce 4 rob 2} {
 # Every fakeram has its pins on its west edge. Each group stands as pairs
 # facing a shared channel: the west RAM mirrored (pins east), the east one
 # as drawn (pins west). A pair's backs carry no pins.
-set ram_width [um [[$rams(ce,0) getMaster] getWidth]]
 set ce_height [um [[$rams(ce,0) getMaster] getHeight]]
 set re_height [um [[$rams(re,0) getMaster] getHeight]]
 set rob_height [um [[$rams(rob,0) getMaster] getHeight]]
@@ -139,15 +111,26 @@ proc place_ram {inst x y orient} {
 }
 
 # Origins go on the 48 nm grid, so that the M4 pins land on tracks
-proc place_pair {west east x y} {
-  global ram_width channel
+proc place_pair {west east x y {gap ""}} {
+  global channel
+  if {$gap eq ""} {
+    set gap $channel
+  }
+  set ram_width [um [[$west getMaster] getWidth]]
   set x [expr {floor($x / 0.048) * 0.048}]
   set y [expr {floor($y / 0.048) * 0.048}]
   place_ram $west $x $y MY
-  place_ram $east [expr {ceil(($x + $ram_width + $channel) / 0.048) * 0.048}] $y R0
+  place_ram $east [expr {ceil(($x + $ram_width + $gap) / 0.048) * 0.048}] $y R0
 }
 
-set pair_width [expr {2 * $ram_width + $channel + 0.048}]
+proc pair_width {inst {gap ""}} {
+  global channel
+  if {$gap eq ""} {
+    set gap $channel
+  }
+  return [expr {2 * [um [[$inst getMaster] getWidth]] + $gap + 0.048}]
+}
+set pair_width [pair_width $rams(re,0)]
 
 # Channel RAMs: upper leg, against the top edge, ce_ingest strip at the notch
 # In the rectangle they take the northeast corner, against the top edge,
@@ -160,8 +143,16 @@ if {$outline eq "rect"} {
 # The two pairs stand back to back with one halo between them, since the
 # macros' M4 shapes at touching edges break the M4 spacing rule.
 set ce_west_pair [expr {$ce_east_pair - $pair_width - $halo}]
-place_pair $rams(ce,2) $rams(ce,3) $ce_east_pair $ce_top
-place_pair $rams(ce,0) $rams(ce,1) $ce_west_pair $ce_top
+if {$ram_set eq ""} {
+  place_pair $rams(ce,2) $rams(ce,3) $ce_east_pair $ce_top
+  place_pair $rams(ce,0) $rams(ce,1) $ce_west_pair $ce_top
+} else {
+  # The two wide banks face one channel of twice the width, since each
+  # carries twice a 256x128 macro's pins along the same 84 um.
+  set ce_channel 20.0
+  set ce_west_pair [expr {$xn - $strip - [pair_width $rams(ce,0) $ce_channel]}]
+  place_pair $rams(ce,0) $rams(ce,1) $ce_west_pair $ce_top $ce_channel
+}
 
 # RE RAMs: lower leg, in the southwest corner
 # re_* arrives on M6 over the west RAM, so re_ingest sits in the channel and
@@ -176,7 +167,15 @@ if {$y0 + $re_height + $halo > $ce_top && $re_pair + $pair_width + $halo > $ce_w
 # In the rectangle the channel RAMs' channels open south, so the reorder
 # pair stands in the southeast corner, against the bottom and east edges,
 # its channel opening north into the band under the channel RAMs.
-if {$outline eq "L"} {
+if {$ram_set eq "wide"} {
+  # The wide reorder RAM is as tall as the lower leg, so it stands against
+  # the east edge with its pins facing west, towards the IDFT and framer.
+  set rob_width [um [[$rams(rob,0) getMaster] getWidth]]
+  place_ram $rams(rob,0) [expr {floor(($x1 - $rob_width) / 0.048) * 0.048}] [expr {ceil($y0 / 0.048) * 0.048}] R0
+  if {[um [[$rams(rob,0) getBBox] yMax]] > $yn} {
+    error "the reorder RAM reaches into the notch"
+  }
+} elseif {$outline eq "L"} {
   set rob_top [expr {$yn - $rob_height}]
   set rob_pair [expr {($xn + $x1 - $pair_width) / 2.0}]
   place_pair $rams(rob,0) $rams(rob,1) $rob_pair $rob_top
@@ -203,7 +202,12 @@ tapcell -distance 25 \
 # The reserve stops short of the end caps, which a blockage must not cover.
 set tap_width [um [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
 set reserve_edge [expr {$halo + 2 * $tap_width}]
-foreach {west east} [list $rams(ce,0) $rams(ce,1) $rams(ce,2) $rams(ce,3) $rams(re,0) $rams(re,1) $rams(rob,0) $rams(rob,1)] {
+if {$ram_set eq "wide"} {
+  set channel_pairs [list $rams(ce,0) $rams(ce,1) $rams(re,0) $rams(re,1)]
+} else {
+  set channel_pairs [list $rams(ce,0) $rams(ce,1) $rams(ce,2) $rams(ce,3) $rams(re,0) $rams(re,1) $rams(rob,0) $rams(rob,1)]
+}
+foreach {west east} $channel_pairs {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   set region [list \

@@ -14,6 +14,26 @@ PIN_PLACES_DEF ?=
 ECO_SDC_ON_PARASITICS ?=
 # The outline (flow/floorplan.tcl): empty for the L, rect for the derivative
 OUTLINE ?=
+# The RAM set (flow/setup.tcl): empty for the eight RAMs, wide for the five
+# of the wide-RAM derivative. Every stage reads it.
+RAM_SET ?=
+export RAM_SET
+
+# Outline basis
+# The scan netlist's cell area at RTL freeze, from the base's synthesis of
+# the frozen RTL. Every configuration's floorplan and floorplan check read
+# this one file, so a make with another build folder takes it from here.
+OUTLINE_BASIS ?= $(BUILD)/synth/outline_basis.txt
+export OUTLINE_BASIS
+
+$(BUILD)/synth/outline_basis.inputs: FORCE $(SYNTH_NETLIST)
+	$(call content_stamp,$@,flow/outline_basis.tcl $(FLOW_COMMON) $(SYNTH_NETLIST),$(PNR) -version)
+
+$(BUILD)/synth/outline_basis.txt: $(BUILD)/synth/outline_basis.inputs
+	@RESULTS_DIR=$(BUILD)/synth SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_BASIS=$@ \
+	$(PNR) -exit flow/outline_basis.tcl > $(BUILD)/synth/outline_basis.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/synth/outline_basis.log; exit 1; }
+	@cat $@
 
 .PHONY: floorplan place check-floorplan
 
@@ -33,8 +53,8 @@ define flow_stage
 endef
 
 # Stages rerun when the content of their inputs changes, never on dates
-$(FLOW_RESULTS)/1_floorplan.inputs: FORCE $(FLOW_NETLIST) $(PIN_PLACES_DEF)
-	$(call content_stamp,$@,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(PIN_PLACES_DEF),$(PNR) -version; echo $(FLOW_HOME)$(if $(OUTLINE),; echo "outline $(OUTLINE)"))
+$(FLOW_RESULTS)/1_floorplan.inputs: FORCE $(FLOW_NETLIST) $(PIN_PLACES_DEF) $(OUTLINE_BASIS)
+	$(call content_stamp,$@,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_NETLIST) $(PIN_PLACES_DEF) $(OUTLINE_BASIS),$(PNR) -version; echo $(FLOW_HOME)$(if $(OUTLINE),; echo "outline $(OUTLINE)")$(if $(RAM_SET),; echo "RAM set $(RAM_SET)"))
 
 $(FLOW_RESULTS)/1_floorplan.odb: $(FLOW_RESULTS)/1_floorplan.inputs
 	$(call flow_stage,1_floorplan,flow/floorplan.tcl)

@@ -6,7 +6,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach ram {fakeram_256x128 fakeram_256x64} {
+foreach ram {fakeram_256x128 fakeram_256x64 fakeram7_256x256} {
   read_lef $platform/lef/$ram.lef
 }
 read_def $::env(RESULTS_DIR)/6_final.def

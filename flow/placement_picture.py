@@ -9,7 +9,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-RAM_MASTERS = ("fakeram_256x128", "fakeram_256x64")
+RAM_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x256")
 LEFT_OUT_NAMES = ("FILLER_", "TAP_", "PHY_EDGE_")
 LEFT_OUT_MASTERS = ("DECAP", "FILLER", "TAPCELL")
 

@@ -18,7 +18,7 @@ RECT_RECOVERED_CONFIG := signoff/$(TOP)_rect_recovered.toml
 # - a closure ECO that times sign-off's extraction and reads the constraints
 #   after it, as the 1228.8 MHz grade's does (flow/eco.tcl)
 RECT_SETTINGS = BUILD=$(RECT) KIT=$(KIT) \
-  DESIGN_JSON=$(R13_SOURCE)/design.json OUTLINE=rect SPARE_PLAN=flow/spare_plan_rect.txt \
+  DESIGN_JSON=$(R13_SOURCE)/design.json OUTLINE=rect SPARE_PLAN=flow/spare_plan_edge.txt \
   GRADE_ECO_SPEF=$(RECT)/flow/5_fill_openroad.spef ECO_SDC_ON_PARASITICS=1 \
   HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_rect_recovered/report.json
 RECT_MAKE = $(MAKE) --no-print-directory $(RECT_SETTINGS)
@@ -27,7 +27,7 @@ RECT_MAKE = $(MAKE) --no-print-directory $(RECT_SETTINGS)
         signoff-rect signoff-rect-recovered own-checks-rect own-checks-rect-recovered views-rect
 
 # The patched sources come first, from this make
-rect-inputs: r13-source
+rect-inputs: r13-source $(OUTLINE_BASIS)
 
 rect-place: rect-inputs
 	$(RECT_MAKE) place
@@ -56,7 +56,7 @@ RECT_L := $(BUILD)/rect_l
 
 rect-l-place: rect-inputs
 	$(MAKE) --no-print-directory BUILD=$(RECT_L) KIT=$(KIT) DESIGN_JSON=$(R13_SOURCE)/design.json \
-	  SPARE_PLAN=flow/spare_plan_rect.txt place
+	  SPARE_PLAN=flow/spare_plan_edge.txt place
 
 rect-trial: rect-place rect-l-place
 	$(MAKE) --no-print-directory placed-groups PLACED_GROUPS_RECT=$(RECT)/flow/3_place.odb PLACED_GROUPS_L=$(RECT_L)/flow/3_place.odb

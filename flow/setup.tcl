@@ -48,7 +48,17 @@ proc cell_libs {corner} {
   return $libs
 }
 
+# RAM set
+# RAM_SET=wide is the derivative with the channel and reorder buffers in
+# wide macros: two 256x256 and three 256x128 in place of eight.
+set ram_set [expr {[info exists ::env(RAM_SET)] ? $::env(RAM_SET) : ""}]
+if {$ram_set ni {"" wide}} {
+  error "unknown RAM set '$ram_set' (empty or wide)"
+}
 set ram_masters {fakeram_256x128 fakeram_256x64}
+if {$ram_set eq "wide"} {
+  set ram_masters {fakeram_256x128 fakeram7_256x256}
+}
 
 # Copies at TT too, for power and views later in the flow
 foreach corner {SS TT FF} {
@@ -107,6 +117,48 @@ proc scan_master_of {master_name} {
 }
 
 set_dont_use $dont_use_cells
+
+# Outline sizing
+# The basis is the scan netlist's cell area at RTL freeze (OUTLINE_BASIS,
+# written by flow/outline_basis.tcl) plus the RAMs of the design in hand.
+# The L is a 3:2 box without its northeast corner (0.4 of the width by 0.5
+# of the height); the rectangle is the 3:2 box itself. The core is the die
+# less 1.08 um on every edge, notch edges included. The die height is a
+# multiple of 0.54 um, so that half of it, 0.6 and 0.4 of the width and the
+# margin all land on rows and sites. The smallest such outline whose core
+# holds the basis at 53% is taken.
+proc outline_basis_cells {} {
+  if {![info exists ::env(OUTLINE_BASIS)] || ![file readable $::env(OUTLINE_BASIS)]} {
+    error "no outline basis: OUTLINE_BASIS must name the file that flow/outline_basis.tcl writes"
+  }
+  set file [open $::env(OUTLINE_BASIS)]
+  set text [read $file]
+  close $file
+  if {![regexp {^cells_um2 ([0-9.]+)\n$} $text -> cells] || $cells <= 0} {
+    error "cannot read the outline basis in $::env(OUTLINE_BASIS)"
+  }
+  return $cells
+}
+
+proc outline_size {outline basis_area} {
+  set core_needed [expr {$basis_area / 0.53}]
+  set margin 1.08
+  set grid 0.54
+  set box_share [expr {$outline eq "L" ? 1.2 : 1.5}]
+  set steps [expr {int(ceil(sqrt($core_needed / $box_share) / $grid))}]
+  while 1 {
+    set height [expr {$steps * $grid}]
+    set width [expr {1.5 * $height}]
+    set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+    if {$outline eq "L"} {
+      set core_area [expr {$core_area - 0.2 * $width * $height}]
+    }
+    if {$core_area >= $core_needed} {
+      return [list $width $height $core_area]
+    }
+    incr steps
+  }
+}
 
 # Wire estimates
 # The platform's clock value (51 ohm/um) is for thin layers. The tree is

@@ -62,7 +62,7 @@ ci-flow: place check-floorplan sdc-grades sdc-grades-test
 	$(MAKE) rect-place
 	$(RECT_MAKE) check-floorplan
 	signoff run $(RECT_CONFIG) --early $(RECT)/flow/3_place.def --out $(CI)/early-rect
-	$(MAKE) wide-check-floorplan
+	$(MAKE) wide-check-floorplan wide-floorplan-test
 	signoff run $(WIDE_CONFIG) --early $(WIDE)/flow/3_place.def --out $(CI)/early-wide
 
 # Whole sign-off: every configuration from RTL to GDS, the command's whole
@@ -82,7 +82,7 @@ SIGNOFF_RUNS := signoff-closed signoff-recovered signoff-r13 signoff-fast signof
                 views handoff-timing views-r13 views-fast views-rect views-wide
 SIGNOFF_CHECKS := signoff-drc-seeds own-checks own-checks-recovered own-checks-r13 own-checks-fast own-checks-fast-recovered \
                   own-checks-rect own-checks-rect-recovered own-checks-wide own-checks-wide-recovered \
-                  test-wide-wrappers test-wide-wrappers-swap wide-read-hold-x \
+                  test-wide-wrappers test-wide-wrappers-swap wide-read-hold-x wide-floorplan-test \
                   sdc-grades sdc-grades-test rect-floorplan-test
 SIGNOFF_LAST := r13-drc-cover lef-compare-test lef-shapes-test
 SIGNOFF_LOGS := $(BUILD)/signoff_logs

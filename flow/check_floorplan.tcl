@@ -100,6 +100,29 @@ if {$outline eq "L"} {
     $width $height $die_area $area_limit $rule_width $rule_height $basis_cells $ram_area]
 }
 
+# Die of the pin source
+# A configuration that copies its pins from another floorplan by coordinate
+# must have that floorplan's die, to the database unit, or the pins and the
+# SoC's slot no longer match it.
+proc die_area_statement {def_path} {
+  set stream [open $def_path]
+  while {[gets $stream line] >= 0} {
+    if {[string match "DIEAREA *" $line]} {
+      close $stream
+      return $line
+    }
+  }
+  close $stream
+  error "$def_path has no DIEAREA statement"
+}
+if {[info exists ::env(PIN_PLACES_DEF)] && $::env(PIN_PLACES_DEF) ne ""} {
+  set own_die [die_area_statement [file rootname $::env(CHECK_DB)].def]
+  set source_die [die_area_statement $::env(PIN_PLACES_DEF)]
+  result pin_source_die [expr {$own_die eq $source_die}] "[string trimright [string range $own_die 8 end] { ;}] against [file tail $::env(PIN_PLACES_DEF)]"
+} else {
+  puts [format "  note  %-28s %s" pin_source_die "pins placed here, so the die is the outline rule's alone"]
+}
+
 # Core area
 set core_box [$block getCoreArea]
 set core_margin [um [$core_box xMin]]
@@ -161,10 +184,14 @@ if {!$groups_ok} {
 
 set facing_ok 1
 set pairs {}
+set reserved_pairs {}
 foreach {kind west east} $facing {
   set west_inst $rams($kind,$west)
   set east_inst $rams($kind,$east)
   lappend pairs [list $west_inst $east_inst]
+  if {$ram_set ne "wide" || $kind eq "re"} {
+    lappend reserved_pairs [list $west_inst $east_inst]
+  }
   set west_box [$west_inst getBBox]
   set east_box [$east_inst getBBox]
   if {[$west_inst getOrient] ne "MY" || [$east_inst getOrient] ne "R0"
@@ -300,10 +327,11 @@ if {$outline eq "L"} {
 
 # Channel reserves
 # The spare islands in a channel cut its reserve into pieces, so a channel
-# counts when its pieces and islands together span the RAMs' height.
+# counts when its pieces and islands together span the RAMs' height. The
+# wide banks' channel has none.
 set reserves 0
 set pieces 0
-foreach pair $pairs {
+foreach pair $reserved_pairs {
   lassign $pair west east
   set covered 0
   foreach blockage [$block getBlockages] {
@@ -325,7 +353,7 @@ foreach pair $pairs {
     incr reserves
   }
 }
-result channel_reserve [expr {$reserves == [llength $pairs]}] "$reserves of [llength $pairs] channels hold at most 60% of cells ($pieces pieces)"
+result channel_reserve [expr {$reserves == [llength $reserved_pairs]}] "$reserves of [llength $reserved_pairs] channels hold at most 60% of cells ($pieces pieces)"
 
 # Region density
 # Cell area over the row area of each region of the floorplan.
@@ -387,22 +415,17 @@ foreach {name region} $regions {
   result density_$name [expr {$rows_um2 > 0 && $density <= 60.0}] [format "%.1f%% of %.0f um2 of rows" $density $rows_um2]
 }
 
-# Band of the channel mouths
-# The southeast holds a band between the channel RAMs and the reorder RAMs
-# into which three channels open. It is over 60% on the derivative's
-# layout and no floorplan change brought it under without losing timing,
-# so its density is printed as a known exception rather than judged.
-if {$outline eq "rect"} {
-  set band [list [expr {$ce_west - 1.0}] [um [[$rams(rob,1) getBBox] yMax]] $width $ce_bottom]
-  lassign $band left bottom right top
-  set band_rows 0.0
-  set band_used 0.0
+# Row area and cell area inside one box, in um2
+proc box_density {left bottom right top} {
+  global block cells
+  set rows 0.0
+  set used 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
     set overlap_x [expr {min([um [$box xMax]], $right) - max([um [$box xMin]], $left)}]
     set overlap_y [expr {min([um [$box yMax]], $top) - max([um [$box yMin]], $bottom)}]
     if {$overlap_x > 0 && $overlap_y > 0} {
-      set band_rows [expr {$band_rows + $overlap_x * $overlap_y}]
+      set rows [expr {$rows + $overlap_x * $overlap_y}]
     }
   }
   foreach inst $cells {
@@ -410,14 +433,37 @@ if {$outline eq "rect"} {
     set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
     if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
-      set band_used [expr {$band_used + [um [$box dx]] * [um [$box dy]]}]
+      set used [expr {$used + [um [$box dx]] * [um [$box dy]]}]
     }
   }
+  return [list $rows $used]
+}
+
+# Band of the channel mouths
+# The southeast holds a band between the channel RAMs and the reorder RAMs
+# into which three channels open. It is over 60% on the derivative's
+# layout and no floorplan change brought it under without losing timing,
+# so its density is printed as a known exception rather than judged.
+if {$outline eq "rect"} {
+  lassign [box_density [expr {$ce_west - 1.0}] [um [[$rams(rob,1) getBBox] yMax]] $width $ce_bottom] band_rows band_used
   if {$band_rows <= 0} {
     result density_band 0 "the band of the channel mouths has no rows"
   } else {
     puts [format "  note  %-28s %.1f%% of %.0f um2 of rows, over 60%%, a known exception" density_band [expr {100.0 * $band_used / $band_rows}] $band_rows]
   }
+}
+
+# Mouth of the wide channel
+# The wide banks' read words turn south towards the lanes below their
+# channel, so the box from 15 um west to 15 um east of the channel and
+# 17 um deep under it is held to 60% as well.
+if {$ram_set eq "wide"} {
+  set mouth_left [expr {[um [[$rams(ce,0) getBBox] xMax]] - 15.0}]
+  set mouth_right [expr {[um [[$rams(ce,1) getBBox] xMin]] + 15.0}]
+  lassign [box_density $mouth_left [expr {$ce_bottom - 17.0}] $mouth_right $ce_bottom] mouth_rows mouth_used
+  set mouth_density [expr {$mouth_rows > 0 ? 100.0 * $mouth_used / $mouth_rows : 0.0}]
+  result density_channel_mouth [expr {$mouth_rows > 0 && $mouth_density <= 60.0}] \
+    [format "%.1f%% of %.0f um2 of rows" $mouth_density $mouth_rows]
 }
 
 # Pin sides

@@ -202,8 +202,11 @@ tapcell -distance 25 \
 # The reserve stops short of the end caps, which a blockage must not cover.
 set tap_width [um [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
 set reserve_edge [expr {$halo + 2 * $tap_width}]
+# The wide banks' channel has no reserve. With one, the placer left it
+# empty and stacked the 512 read registers and their hold buffers below its
+# mouth, the die's tightest spot (run 29).
 if {$ram_set eq "wide"} {
-  set channel_pairs [list $rams(ce,0) $rams(ce,1) $rams(re,0) $rams(re,1)]
+  set channel_pairs [list $rams(re,0) $rams(re,1)]
 } else {
   set channel_pairs [list $rams(ce,0) $rams(ce,1) $rams(ce,2) $rams(ce,3) $rams(re,0) $rams(re,1) $rams(rob,0) $rams(rob,1)]
 }

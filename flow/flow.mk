@@ -79,9 +79,12 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.inputs
 	$(call flow_stage,3_place,flow/place.tcl)
 
 # Floorplan and scan targets on the placed design
+# The floorplan whose die the check compares, the pin source by default
+CHECK_PIN_SOURCE ?= $(PIN_PLACES_DEF)
+
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	@mkdir -p $(FLOW_LOGS)
-	@RESULTS_DIR=$(FLOW_RESULTS) CHECK_DB=$(FLOW_RESULTS)/3_place.odb OUTLINE=$(OUTLINE) \
+	@RESULTS_DIR=$(FLOW_RESULTS) CHECK_DB=$(FLOW_RESULTS)/3_place.odb OUTLINE=$(OUTLINE) PIN_PLACES_DEF=$(CHECK_PIN_SOURCE) \
 	$(PNR) -exit flow/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E "^  (pass|FAIL|note)|^ +chain|FLOORPLAN CHECK" $(FLOW_LOGS)/check_floorplan.log; \
 	grep -q "FLOORPLAN CHECK PASSED" $(FLOW_LOGS)/check_floorplan.log && test $$status -eq 0

@@ -467,10 +467,21 @@ def main():
         pin_layers[group].insert(db.DPolygon([db.DPoint(x, y) for x, y in corners]))
 
     # Title
-    title_base = die_box.top + um(24)
+    # A long title breaks between words onto further lines, so that it never
+    # runs past the picture's right edge.
     title = f"{design}: placement of {args.layout}, die {die_box.width():.2f} x {die_box.height():.2f} um"
-    canvas.text(ink, title, left + um(8), title_base, TITLE_PX)
-    view_top = title_base + um(TITLE_PX + 14)
+    title_lines = [""]
+    for word in title.split():
+        line = f"{title_lines[-1]} {word}".strip()
+        if title_lines[-1] and canvas.text_width(line, TITLE_PX) > right - left - um(16):
+            title_lines.append(word)
+        else:
+            title_lines[-1] = line
+    title_base = die_box.top + um(24)
+    for line in reversed(title_lines):
+        canvas.text(ink, line, left + um(8), title_base, TITLE_PX)
+        title_base += um(TITLE_PX + 8)
+    view_top = title_base - um(TITLE_PX + 8) + um(TITLE_PX + 14)
 
     # Legend
     row = um(20)

@@ -26,7 +26,7 @@ WIDE_SETTINGS = BUILD=$(WIDE) KIT=$(KIT) \
 WIDE_MAKE = $(MAKE) --no-print-directory $(WIDE_SETTINGS)
 
 .PHONY: wide-inputs wide-place wide wide-recover wide-picture wide-layout \
-        wide-check-floorplan wide-trial signoff-wide signoff-wide-recovered own-checks-wide own-checks-wide-recovered views-wide wide-reports
+        wide-check-floorplan wide-floorplan-test wide-trial signoff-wide signoff-wide-recovered own-checks-wide own-checks-wide-recovered views-wide wide-reports
 
 # The patched sources, the outline basis and the base's floorplan come
 # first, from this make
@@ -55,6 +55,22 @@ wide-layout:
 wide-check-floorplan: wide-place
 	$(WIDE_MAKE) check-floorplan
 
+# The check must fail on a pin source whose die is one placement step
+# narrower, as an outline rule on a smaller basis would give it
+WIDE_CHECKS_TEST := $(BUILD)/wide_checks_test
+
+wide-floorplan-test: wide-place
+	@mkdir -p $(WIDE_CHECKS_TEST)
+	@sed -E '/^DIEAREA/s/ 259200 / 258390 /g' $(FLOW_RESULTS)/1_floorplan.def > $(WIDE_CHECKS_TEST)/narrow_die.def
+	@grep -q '^DIEAREA.* 258390 ' $(WIDE_CHECKS_TEST)/narrow_die.def || { echo "wide-floorplan-test: no die to narrow"; exit 1; }
+	@if $(WIDE_MAKE) check-floorplan CHECK_PIN_SOURCE=$(WIDE_CHECKS_TEST)/narrow_die.def > $(WIDE_CHECKS_TEST)/narrow_die.log 2>&1; then \
+	  echo "wide-floorplan-test: the check passed a pin source with another die"; exit 1; \
+	fi
+	@grep -q '^  FAIL  pin_source_die' $(WIDE_CHECKS_TEST)/narrow_die.log \
+	  || { tail -n 20 $(WIDE_CHECKS_TEST)/narrow_die.log; echo "wide-floorplan-test: the check failed, but not on the die"; exit 1; }
+	@grep -h '^  FAIL' $(WIDE_CHECKS_TEST)/narrow_die.log
+	@echo "wide-floorplan-test: the check fails on a pin source with another die, as it must"
+
 # Placement trial
 # The derivative's placement beside release 1.2's, both timed by unit group
 # at SS on placement estimates and both globally routed for the congestion
@@ -64,9 +80,9 @@ WIDE_TRIAL_LAYOUTS = wide=$(WIDE)/flow/3_place.odb L=$(FLOW_RESULTS)/3_place.odb
 wide-trial: wide-place place
 	$(MAKE) --no-print-directory placed-groups PLACED_GROUPS="$(WIDE_TRIAL_LAYOUTS)" \
 	  MACROS="fakeram_256x64 $(WIDE_MACROS)" PLACED_GROUPS_DIR=$(WIDE)/reports_placed \
-	  PLACED_GROUPS_OUT=runs/r29_wide_placed_groups.txt
+	  PLACED_GROUPS_OUT=runs/r30_wide_placed_groups.txt
 	$(MAKE) --no-print-directory pin-edge-congestion PLACED_GROUPS="$(WIDE_TRIAL_LAYOUTS)" \
-	  PLACED_GROUPS_DIR=$(WIDE)/reports_placed PIN_EDGE_OUT=runs/r29_wide_pin_edges.txt
+	  PLACED_GROUPS_DIR=$(WIDE)/reports_placed PIN_EDGE_OUT=runs/r30_wide_pin_edges.txt
 
 signoff-wide: wide
 	signoff run $(WIDE_CONFIG) $(SIGNOFF_FLAGS)

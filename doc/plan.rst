@@ -1004,3 +1004,271 @@ arithmetic units, as in release 1.3. The L's worst lies inside
 that drives it. No end under +45 ps crosses between a RAM group and the
 lanes in either outline. Routed slack at both corners is recorded with the
 derivative's route and sign-off runs.
+
+Wide-RAM derivative (release 1.6)
+---------------------------------
+
+Release 1.6 is a derivative of release 1.3 for a third SoC, which builds its
+memories around 256-bit macros and counts leakage per instance. In the
+kit's abstract views every RAM leaks 128.9 uW whatever its size, and the
+eight RAMs are nearly all of the block's leakage after recovery (1.053 mW
+at TT for release 1.3, RAMs included). The derivative keeps release 1.3's
+function, cycle for cycle with ``ISSUE_CYCLES`` at 96, and the L's outline
+and pins, so it drops into the same SoC slot. Only the RAM set changes:
+
+=========================  =================  ==============================================
+Instances                  Macro              Replaces
+=========================  =================  ==============================================
+u_re_ram0, u_re_ram1       fakeram_256x128    nothing, the RE buffer's ping-pong banks stay
+u_ce_ram0, u_ce_ram1       fakeram7_256x256   the pairs u_ce_ram0/1 and u_ce_ram2/3, one per bank
+u_rob_ram0                 fakeram_256x128    the pair u_rob_ram0/1
+=========================  =================  ==============================================
+
+Each replaced pair shares its address and enables, so one wide word holds
+both halves (the low half in bits 127:0 or 63:0). The RE buffer's two RAMs
+have enables of their own, and one single-port macro there would need an
+arbiter that changes the stream's handshake, so they stay. The RTL is
+release 1.3's patched copy with the RAM change alone (``eco/wide/``): a
+wrapper for the 256x256 macro, the reorder wrapper at 128 bits and the
+instances at the top. Three fewer macros should save about 0.39 mW of
+leakage. The levels are ``lomnica_pucch_wide`` (closed) and
+``lomnica_pucch_wide_recovered`` (the leakage-recovery ECO on it, frozen as
+for the base), with release 1.3's limits but for the RAM power figures,
+2 mW per 256x128 macro and 4 mW per 256x256 macro.
+
+The derivative is a layout of its own from synthesis up. Its RAM set is a
+setting of synthesis, floorplan and checks (``RAM_SET=wide``), beside the
+grade and the outline, and every stage runs the base's scripts.
+
+Read data between accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wrapper registers its macro's read data beside the macro. The
+project's models hold a macro's output while it is not enabled, as most
+compiled memories do, and the kit's behavioural view drives X in every
+cycle without an access. The design does not depend on the hold. A read at
+edge n puts the word on ``rd_out``, the wrapper takes it at edge n+1, and
+the unit that asked for it takes the wrapper's register at edge n+2
+through a clock gate enabled by the read's tag, so a word is used in
+exactly one cycle and then lives in the unit's own registers. The
+testbench's twelve runs pass bit-exact in four states with models that
+drive X on ``rd_out`` in every cycle without an access, on the derivative
+and on release 1.3's copy, and fail with models that deliver the word one
+cycle late (``make wide-read-hold-x``, ``eco/wide/xread/README.rst``). The
+wrapper's register does sample X between reads, which gate-level
+simulation with the kit's view will show.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline stays the L of release 1.2 (259.20 x 172.80 um with a notch of
+103.68 x 86.40 um), and the outline rule now takes its inputs from the
+design rather than from figures written into the scripts. The cell part of
+the basis is the scan-twin cell area of release 1.2's netlist, from which
+the L was frozen (8,654.8 um2, ``flow/outline_basis.tcl``), and the RAM
+part is the area of the RAMs that the floorplan places. The wide set is
+9,799.4 um2 (two 33.25 x 84 um and three 16.72 x 84 um macros) against
+9,831.4 um2, so the rule still gives 320 steps of 0.54 um and the same die.
+The floorplan check computes the rule from the placed RAMs and fails if the
+die differs from it or breaks the area limit. At placement (run 30) cells,
+taps and RAMs fill 54.3% of the L's 34,903 um2 core, against 54.2% for
+release 1.2.
+
+RAM places and orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+  x (um)   0         44.6    57.9      91.1    111.2     144.4 155.5      259.2
+   y=172.8 +---------------+---------+-------+---------+-----+
+  scan_*  >| lanes,        | CE RAM  | chan- | CE RAM  | ce_ |<- ce_* (M4)
+  ring_*  >| normalizer,   | bank 0  | nel   | bank 1  | in- |    notch
+           | ring          | MY      | 20 um | R0      |gest |  (estimator)
+  core_clk>+---------------+---------+-------+---------+-----+-------------+ y=86.4
+   re_*   >| RE RAM x2 | lanes, LDL^H (elbow), apply, IDFT, framer | ROB |
+           | re_ingest |                                           | R0  |
+    y=0    +-------------------------------------------------------+-----+
+                                          out_* (south)
+
+The RE pair keeps its place in the southwest corner. The two channel banks
+stand against the top edge as one facing pair with a channel of 20.03 um
+between them, and the east bank ends 11.1 um short of the notch edge, which
+leaves the ``ce_ingest`` strip as in the L. The reorder RAM is as tall as
+the lower leg, so it cannot stand under the notch's lower edge as the
+256x64 pair did. It stands in the southeast corner against the east core
+edge, R0, so that its pins face west towards the IDFT and the framer.
+
+=========================  ======================================  ===========  ==================
+RAMs                       Lower left corners (um)                 Orientation  Pins face
+=========================  ======================================  ===========  ==================
+u_re_ram0, u_re_ram1       (1.10, 1.10), (27.84, 1.10)             MY, R0       the RE channel
+u_ce_ram0, u_ce_ram1       (57.89, 87.70), (111.17, 87.70)         MY, R0       the 20 um channel
+u_rob_ram0                 (241.39, 1.10)                          R0           west, open rows
+=========================  ======================================  ===========  ==================
+
+Channel width
+~~~~~~~~~~~~~
+
+A 256x256 macro carries 523 signal pins on M4 along its 84 um edge, twice
+the density of a 256x128 macro (267 pins). Its pins' wires leave the edge on
+M4 and turn onto M3, M5 and M7 in the channel, where the read registers
+and hold buffers also stand, so the channel's routing demand grows with the
+pins that face it. The L's channels are 10 um wide for two 256x128 macros,
+53.4 pins per um of channel, and they route clean at 79.5% to 87.7% in their
+fullest gcell on the global route. The wide pair's channel is sized at the
+same demand per width: 2 x 523 pins over 20 um is 52.3 pins per um.
+
+The L's channels carry a reserve that caps their cells at 60% at placement,
+so that about five hold buffers fit on every RAM input. The first trial
+placement of the derivative (run 29) kept it on the wide channel too, and
+the placer then left the channel almost empty and stacked the 512 read
+registers and their hold buffers under its mouth. That box, 15 um either
+side of the channel and 17 um deep, was 77.8% full, the global route had
+its tightest spot there (106% of what detailed routing can fill) and 38
+congested gcell edges, and the channel-bank reads to the lanes took 150 um
+of wire on a 2.7 um span. The wide channel therefore has no reserve, and
+the floorplan check holds the box under its mouth to 60% instead. The RE
+pair keeps the L's reserve.
+
+The placement trial measures the global route's use of each layer in a
+10 um window outside each RAM's pin edge (``make wide-trial``, run 30, on
+the floorplan without the wide channel's reserve):
+
+=====================  ================  ======  ======  ======  ======  ======  ======  ============
+RAM                    Layout            M2      M3      M4      M5      M6      M7      Worst gcell
+=====================  ================  ======  ======  ======  ======  ======  ======  ============
+u_ce_ram0 (256x256)    wide              59.3%   50.2%   54.8%   49.4%   61.7%   54.1%   88.9%
+u_ce_ram1 (256x256)    wide              60.0%   49.3%   55.2%   46.8%   59.2%   53.4%   83.1%
+u_rob_ram0 (256x128)   wide              60.9%   43.8%   45.8%   40.2%   45.6%   44.2%   80.8%
+u_ce_ram0, u_ce_ram1   release 1.2       41.7%   35.6%   39.7%   40.1%   58.1%   44.5%   79.5%
+u_ce_ram2, u_ce_ram3   release 1.2       42.3%   43.1%   42.8%   44.1%   55.1%   44.0%   87.7%
+=====================  ================  ======  ======  ======  ======  ======  ======  ============
+
+No gcell layer in any window is over capacity. The wide channel now holds
+its read registers, so it uses 10 to 20 points more of each layer than the
+L's channels, but its fullest gcell stays under 90%. Over the whole die the
+global route finds no congested gcell edge (6 for release 1.2), and its
+tightest spot is at the west edge's pins (92%).
+
+Unit regions
+~~~~~~~~~~~~
+
+The regions are the L's, drawn from the RAMs' edges, and the floorplan
+check holds each to at most 60% of its row area, with the box under the
+wide channel's mouth as a sixth. On the trial placement (run 30):
+
+========================  ====================  ==================  ==================
+Region                    Row area (um2)        Wide                Release 1.2
+========================  ====================  ==================  ==================
+RE RAM column             979                   27.8%               28.9%
+Upper leg, lanes          4,779                 32.4%               35.7%
+Channel RAMs and strip    2,246                 32.9%               11.2%
+Lower leg, elbow          9,083                 43.5%               45.7%
+Under the notch           7,142                 37.0%               39.6%
+Under the wide channel    809                   57.3%               --
+========================  ====================  ==================  ==================
+
+Release 1.2's densities are from run 6, whose row areas differ slightly.
+The two wide banks are 1.5 um narrower together than the L's two pairs, so
+the upper leg has a little more row area west of them. The channel region
+now holds the read registers, and the under-the-notch region has the
+reorder RAM at the east end of the lower leg.
+
+The read word's fan-out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first known risk was the read word. Each channel bank now delivers its
+256 bits from one 84 um edge, where the L had two macros side by side, and
+the word reaches every lane. The wrapper's read registers stand in the
+channel beside the pins, and ``u_lanes.ce_word`` takes the bank's word
+through the bank multiplexer. On the trial placement the channel-to-lane
+paths average 10.2 um of wire (41.7 um in release 1.2), and their worst
+keeps +619.9 ps at SS on placement estimates. From ``ce_word`` the word is
+broadcast to the lanes, and the lane-to-lane group keeps +33.1 ps (+43.5 ps
+in release 1.2).
+
+``ce_word`` is clocked behind the lanes' clock gate (``u_lanes``'s
+``ce_word`` gate), while the read registers are not gated, so the capture
+clock arrives later than the launch on a path of one gate, and each bit
+needs some hold delay. The routed layouts count these buffers by class
+(``make hold-report``, see Hold at FF).
+
+Placement trial
+~~~~~~~~~~~~~~~
+
+The plan was judged at placement, at SS with scan flops, clock gates, OCV
+and uncertainty on placement estimates (``make wide-trial``). Run 29 had
+the wide channel's reserve and run 30 has the floorplan as built:
+
+=============================  ==================  ==================  ==================
+Figure                         Wide, run 29        Wide, run 30        Release 1.2
+=============================  ==================  ==================  ==================
+Worst setup slack, SS          -27.5 ps            +13.6 ps            +30.2 ps
+Total negative slack           -38.8 ps            0                   0
+RAM to lane, worst             +443.6 ps           +531.7 ps           +529.6 ps
+Channel to lane, mean wire     44.9 um             10.2 um             41.7 um
+Lane to lane, worst            -3.0 ps             +33.1 ps            +43.5 ps
+Ends under +45 ps              119                 93                  50
+Global-route wirelength        496,404 um          450,297 um          498,049 um
+Congested gcell edges          38                  0                   6
+Box under the wide channel     77.8%               57.3%               --
+=============================  ==================  ==================  ==================
+
+Both placements are within the 5% of the period aimed at. Run 29's worst
+end was ``u_seq.re_behind``, at the end of a carry chain behind the
+buffered ``u_seq.ce_head``, and run 30's worst ends are in ``u_apply``'s
+accumulator and ``u_ldl``'s reciprocal, as in release 1.2. None of the ends
+under +45 ps starts at a RAM.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps the base's settings and the L's targets: a mean core-clock
+latency of about 260 ps at SS and skew under 45 ps. There are five RAM
+clock pins instead of eight. On the placement the channel banks' clock pins
+lie 176.1 and 196.1 um (Manhattan) from core_clk, against 157.9 to 212.5 um
+for the L's four, and the reorder RAM's 243.1 um, against 202.6 and
+212.7 um. The reorder RAM is now the farthest RAM, near the far end of the
+tree, and its read registers are the farthest sinks (317.7 um). Each RAM
+clock pin takes its own buffer from the nearest leaf after the tree, so
+that the RAMs are clocked about at or ahead of the register mean. Release
+1.2's closed layout has them from -24.1 to +5.4 ps of the mean at SS, the
+RE RAMs the latest, and the derivative is held to the same window in
+effect: hold at the RAM inputs must be met at FF, and the tree report gives
+each RAM's offset at both corners.
+
+Hold at FF
+~~~~~~~~~~
+
+The RAMs need 50 ps of hold on their inputs, which the clocking above
+mostly gives. A wide bank's address and enables go to one macro, and its
+write word to 256 data pins on one edge, so any hold buffers on them stand
+in one channel. Hold is repaired to 0 ps at the tree and route stages and
+to 5 ps in the closure ECO, which times sign-off's extraction and reads the
+constraints after it, as releases 1.4 and 1.5 do. The ECO's own route can
+take a fraction of a ps back, as on the other layouts. The hold buffers by
+class and place are recorded with the derivative's closed layout.
+
+Spares, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spares follow release 1.4's method at the base's period: the reach from the
+wire delay at SS at 904.22 ps is the base's 25 um, no island stands within
+3 um of the die's edges, and a gap fill places islands where the grid
+leaves gaps. That is the plan that release 1.5 uses
+(``flow/spare_plan_edge.txt``), which gives 49 islands (1,176 cells) here
+against the L's 52, with every logic cell within 21.8 um of an island on
+the trial placement.
+
+The RAM power at the workload falls from 14.4 mW (six 256x128 at 2 mW, two
+256x64 at 1.2 mW) to 14.0 mW (three at 2 mW, two 256x256 at 4 mW). A wide
+bank draws 4 mW over 2,793 um2, the same density per area as a 256x128
+macro, and the grid is the L's. We expect the drop near release 1.3's 0.92%
+of the supply, within the 3% per rail.
+
+The leakage saving of about 0.39 mW is three macros of the abstract views,
+which give every ``fakeram`` 128.9 uW whatever its size. A compiled
+256x256 memory holds the bit cells of two 256x128 memories, and bit cells
+carry most of a memory's leakage, so with real memories the saving is the
+periphery of three macros and may be much smaller. The SoC's own memory
+views decide it.

@@ -31,6 +31,14 @@ foreach inst [$block getInsts] {
     set ram_east [expr {max($ram_east, [[$inst getBBox] xMax])}]
   }
 }
+# The wide banks' origins sit on the 48 nm track grid, so the east bank
+# ends 18 nm east of the L's east RAM. Its edge is taken down to the 20 nm
+# grid, where the L's lies, so that the pairs and the supply pins keep
+# release 1.2's places.
+if {[info exists ::env(RAM_SET)] && $::env(RAM_SET) eq "wide"} {
+  set edge_grid [expr {round(0.02 * $dbu)}]
+  set ram_east [expr {$ram_east / $edge_grid * $edge_grid}]
+}
 set core_west [[$block getCoreArea] xMin]
 set notch_edge [expr {0.6 * [[$block getDieArea] xMax] - $core_west}]
 # In the rectangle (OUTLINE rect) the strip lies at the east edge of the die

@@ -299,3 +299,68 @@ X6    minor     The block's own share of the 3% drop was not stated           Th
 The review found the pin sides, port budgets, tree latency and skew, RAM
 timing, Vt mix, spare islands, scan chains and outline sound. Its figures
 are those of run 25, and the recovered level's run came after it.
+
+Review of the wide-RAM derivative
+---------------------------------
+
+The derivative's plan (the specification's section on the wide-RAM
+derivative) was reviewed against the requirements, the rest of the
+specification, the integration notes, the derivative's limits,
+configurations, constraints and RTL patch, the floorplan and flow scripts,
+the first placement trial (run 29) and the first closed layout built from
+it. The review looked for faults between the parts: the channel and its
+pins, the read word's path to the lanes, the tree with five RAM clock pins,
+hold at both corners, the Vt mix, the drop and leakage, the read-data hold,
+the outline rule and the spares. Its figures are those of that first
+layout, timed on the flow's extraction. The findings and what was done
+with them:
+
+====  ========  ============================================================  ========================================================  ============================================
+ID    Severity  Failing case                                                  Fix                                                       Covered by
+====  ========  ============================================================  ========================================================  ============================================
+W1    moderate  The wide channel held no logic. Its 60% reserve kept the      The wide channel has no reserve (run 30), and the read    ``make wide-trial`` (runs 29 and 30), the
+                placer out, so the 512 read registers and their hold          registers stand in it. The floorplan check holds the box  floorplan check's ``density_channel_mouth``
+                buffers stood below its mouth. The box 15 um either side of   under the mouth to 60% (57.3% placed). Placed setup went  line, the route stage's overflow, sign-off's
+                the channel and 17 um deep was 77.8% full at placement and    from -27.5 to +13.6 ps and the global route's congested   routing and drc checks on both levels
+                81.4% on the closed layout, the route's tightest spot lay     edges from 38 to 0
+                there, and neither the floorplan check nor the pin-edge
+                windows saw it
+W2    moderate  ``u_lanes.ce_word`` is clocked behind the lanes' clock gate   The tree keeps the base's settings, and the buffers are   ``make hold-report`` on the closed layout
+                and the read registers are not, so each bit of the bank       counted by class on the closed layout and listed as a     (run 31), sign-off's FF hold
+                word needs hold delay on a path of one gate. 308 hold         weakness (see the README). Hold is met at both corners
+                buffers went to ``ce_word`` on the first layout, against 26
+                in release 1.2
+W3    moderate  The release's gain rests on the abstract views, which give    The specification and the integration notes give the      Sign-off's power check on both levels beside
+                every RAM 128.9 uW of leakage whatever its size. A compiled   0.39 mW as a figure of the abstract views and say that    release 1.3's
+                256x256 memory holds the bit cells of two 256x128 memories,   the SoC's own memory views decide the saving
+                so the saving on silicon may be much smaller
+W4    moderate  The outline basis comes from the base's synthesis as it is    The floorplan check compares the die with that of the     ``make wide-floorplan-test``, which fails the
+                built, and the check held the die to the rule and the area    floorplan whose pins it copies, to the database unit      check on a pin source one step narrower; the
+                cap only. A synthesis 0.84% smaller would give the wide set   (``pin_source_die``), so a moved outline fails            clean run's DEF hashes of releases 1.2 to 1.5
+                a die one step narrower, and the pins copied by coordinate
+                would no longer match it
+W5    minor     The RAM clock window of -35 to 0 ps at SS was not met (the    The specification gives release 1.2's measured window     The RAM rows of ``make tree-report`` at SS
+                RE RAMs sat +5.0 and +6.2 ps after the register mean, as in   (-24.1 to +5.4 ps) and makes hold at the RAM inputs at    and FF, sign-off's FF hold
+                release 1.2) and not checked                                  FF the bar
+W6    minor     The plan gave no hold-buffer counts, and placed the buffers   The counts by class and place are recorded for the        ``make hold-report`` (run 31)
+                in the channel where none stood. The first layout had 2,632   closed layout, and the strip's share is listed as a
+                hold buffers against 2,383 in release 1.2, 1,086 of them in   weakness
+                the ``ce_ingest`` strip (521 in release 1.2)
+W7    minor     The integration notes had no section on release 1.6, and the  The integration notes and the run table cover the         ``make wide-read-hold-x``, ``make views-wide``
+                run table no rows for its runs                                derivative                                                and its LEF comparison
+W8    minor     Three statements were wrong: the upper leg has more row area  Corrected in the specification                            The floorplan check's region lines, ``make
+                west of the wide banks, not less; the spare plan is release                                                             spare-report``, the placed-groups report
+                1.5's file, which follows release 1.4's method; and
+                ``u_seq.re_behind`` closed by sizing at the tree stage, not
+                as in the base
+====  ========  ============================================================  ========================================================  ============================================
+
+The review found the outline rule, the RAM places and orientations, the
+clock-pin distances, the pin counts per um of channel, the ``out_*`` pins,
+the Vt mix, the spare islands, the scan chains, the RTL patch and the read
+data hold sound. A further fault came up after it. The M9 supply pins of
+the first wide layouts stood 9 nm east of release 1.2's, because the wide
+banks end 18 nm further east and the M7 and M9 pairs are centred on the
+``ce_ingest`` strip. The LEF comparison of ``make views-wide`` failed on
+``VDD`` and ``VSS``, and the grid now takes the strip's edge down to the
+L's 20 nm grid, after which all 810 pins compare equal.

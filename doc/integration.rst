@@ -427,6 +427,161 @@ for the SoC's grid and bumps, where the L leaves 2.08%. Leakage recovery
 costs the derivative 22.7 ps of setup slack at SS and leaves hold as it
 was.
 
+Wide-RAM derivative
+-------------------
+
+Release 1.6 is release 1.3's function at 1105.92 MHz in the L, with five
+RAM macros in place of eight. It is meant for an SoC whose memories are
+built around 256-bit macros and which counts leakage per instance. The
+derivative was laid out on base layers of its own, from synthesis up, and
+``make views-wide`` writes its views into ``build/wide/views`` from its
+recovered layout (``build/wide/eco/recovered.def``). Ports, pins, clocks,
+port budgets, ring, resets, scan and spare rules are release 1.3's, so the
+rest of these notes holds for it. What changes for the SoC is the RAM set,
+the power and leakage figures and the figures of the timing views.
+
+RAM set
+~~~~~~~
+
+=========================  ===============================  ===============================
+RAMs                       Releases 1.2 to 1.5              Release 1.6
+=========================  ===============================  ===============================
+RE buffer                  ``u_re_ram0``, ``u_re_ram1``,    the same
+                           two ``fakeram_256x128``
+Channel-estimate buffer    ``u_ce_ram0`` to ``u_ce_ram3``,  ``u_ce_ram0``, ``u_ce_ram1``,
+                           four ``fakeram_256x128``         two ``fakeram7_256x256``
+Reorder buffer             ``u_rob_ram0``, ``u_rob_ram1``,  ``u_rob_ram0``, one
+                           two ``fakeram_256x64``           ``fakeram_256x128``
+Macros, area               8, 9,831.4 um2                   5, 9,799.4 um2
+=========================  ===============================  ===============================
+
+Each merged macro takes the two halves of a pair that shared its address
+and enables, the former low macro in the low bits. Every RAM is a
+single-port memory with one read-write port, read data one cycle after the
+access, and a write that returns the old word, as before.
+
+The design needs nothing more of its memories than that read latency. Each
+wrapper registers its macro's read data on the next edge, and the unit that
+asked for the word takes it from there on the edge after, so no word is
+used after the cycle in which it arrives. A memory may drive anything on
+its output while it is not enabled. The testbench passes every run in four
+states with memory models that drive X then, on both RAM sets, and fails
+with models that deliver the word one cycle late (``make
+wide-read-hold-x``). This holds for every configuration of the macro, the
+eight-RAM ones included. Gate-level simulation with the kit's behavioural
+views will show the wrappers' read registers unknown between reads, which
+is expected.
+
+Which macro to take
+~~~~~~~~~~~~~~~~~~~
+
+Both macros have the same outline, pins, constraints and function, so a
+floorplan can take either without change. The eight-RAM macro suits an
+SoC whose memory compiler or library offers 256x128 and 256x64 memories.
+The five-RAM macro suits one that builds around 256-bit memories, and it
+saves three memory instances, with their periphery, leakage and test
+collars, per macro. The abstract views give every RAM the same leakage
+(128.9 uW at TT) and the same clock energy (1.345 pJ per clock edge)
+whatever its size, so the figures below overstate the saving. A compiled
+256x256 memory holds the bit cells of two 256x128 memories, and the SoC's
+own memory views decide the real difference.
+
+Outline, pins and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's LEF has release 1.2's outline and all 810 of its pins,
+the supply pins included, with the same name, layer, shape and place, and
+``make views-wide`` fails if one differs
+(``build/wide/views/lef_compare.txt``). Only the obstructions differ, on
+M1 to M7. The hand-off ``func.sdc`` and ``shift.sdc`` are release 1.3's
+line for line but for the reference pins, ``u_idft.beat_store[1077]`` for
+``core_clk`` (247.9, 187.8 and 154.5 ps at SS, TT and FF) and
+``u_ring.o_data[2]`` for ``ring_clk`` (90.2, 67.5 and 55.0 ps).
+
+Timing views
+~~~~~~~~~~~~
+
+The tables give the same entries as those of the rectangular derivative
+above, from release 1.2's hand-off Liberty (within 0.3 ps of release 1.3's
+on every arc) and the derivative's.
+
+========================  =====  =========  =========  =========  =========
+Input                     Arc    L, SS      Wide, SS   L, FF      Wide, FF
+========================  =====  =========  =========  =========  =========
+``re_tdata[0]``           setup  -98.5      -113.5     -76.8      -79.0
+``re_tdata[0]``           hold   181.9      194.7      126.9      128.6
+``re_tdata``, worst bit   setup  -67.3      -54.5      -64.3      -55.2
+``re_tdata``, worst bit   hold   213.8      208.2      139.1      133.3
+``re_tvalid``             setup  50.3       99.7       6.9        24.3
+``re_tvalid``             hold   192.8      180.7      129.6      122.5
+``ce_tdata[0]``           setup  -97.3      -101.2     -77.2      -78.3
+``ce_tdata[0]``           hold   174.3      185.3      125.8      128.1
+``ce_tdata``, worst bit   setup  -63.5      -67.7      -67.2      -63.5
+``ce_tdata``, worst bit   hold   203.7      206.4      135.7      135.9
+``ce_tvalid``             setup  156.4      164.9      47.6       48.9
+``ce_tvalid``             hold   191.3      171.7      126.6      122.7
+``out_tready``            setup  65.0       68.4       8.8        9.2
+``out_tready``            hold   183.8      176.3      130.4      120.9
+``core_rst_n``            setup  -149.8     -132.6     -105.3     -91.3
+========================  =====  =========  =========  =========  =========
+
+==========================  =====  =========  =========  =========  =========
+Output                      Delay  L, SS      Wide, SS   L, FF      Wide, FF
+==========================  =====  =========  =========  =========  =========
+``out_tdata[0]``            late   361.4      359.4      213.7      210.3
+``out_tdata[0]``            early  339.7      337.9      202.5      199.4
+``out_tdata``, worst bit    late   373.3      373.5      219.7      216.7
+``out_tdata``, worst bit    early  337.4      334.8      200.8      198.2
+``out_tvalid``              late   383.4      381.7      223.2      219.1
+``out_tvalid``              early  357.7      352.5      211.8      206.0
+``re_tready``               late   423.6      391.7      239.7      220.6
+``re_tready``               early  396.9      364.5      228.7      209.9
+``ce_tready``               late   431.5      441.3      246.0      245.2
+``ce_tready``               early  399.0      409.7      234.2      232.5
+==========================  =====  =========  =========  =========  =========
+
+=========================================  =========  =========  =========  =========
+``core_clk``                               L, SS      Wide, SS   L, FF      Wide, FF
+=========================================  =========  =========  =========  =========
+Insertion delay, late                      276.4      264.7      173.4      165.4
+Insertion delay, early                     221.3      215.8      142.8      131.1
+Minimum period                             889.2      889.0      495.9      492.2
+Mean arrival at the registers (hand-off    259.0      247.9      161.8      154.5
+SDC)
+=========================================  =========  =========  =========  =========
+
+The derivative's tree is about 11 ps shorter at SS and 7 ps at FF, so most
+arcs move a little earlier. ``re_tvalid`` needs its data 49 ps earlier at
+SS, and ``ce_tready`` leaves about 10 ps later at SS. Every port meets its
+budget in the derivative's sign-off runs.
+
+Power and sign-off figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is that of the workload at TT, and the drop is the static drop of
+the worse rail.
+
+==============================  ====================  ====================  ====================
+Figure                          L, release 1.3        Wide, closed          Wide, recovered
+                                (run 20)              (run 31)              (run 31)
+==============================  ====================  ====================  ====================
+RAM macros                      8                     5                     5
+Power                           54.33 mW              44.34 mW              44.20 mW
+Clock power                     3.03 mW               2.72 mW               2.72 mW
+Leakage, RAMs included          1.053 mW              0.694 mW                 0.666 mW
+Static drop                     0.92% (6.5 mV)        0.62% (4.35 mV)       0.62% (4.35 mV)
+Routed wire                     406,728 um            356,165 um            356,165 um
+Worst setup slack, SS           +15.1 ps              +26.9 ps              +15.4 ps
+Worst hold slack, FF            +2.9 ps               +0.9 ps               +0.9 ps
+==============================  ====================  ====================  ====================
+
+The recovered derivative is the one handed off. Of the 10 mW less power,
+about 8.9 mW is the clock energy that the abstract views charge three more
+RAMs in the L, and the rest is shorter wire. The leakage falls by
+0.387 mW, three RAMs of the abstract views, while the cells' own leakage at
+SS is release 1.3's (0.217 against 0.216 mW). Both falls are figures of
+the abstract views and must be taken again with the SoC's memory views.
+
 Metal-only changes
 ------------------
 
@@ -496,7 +651,9 @@ views-fast`` the same views of the 1228.8 MHz grade into
 ``build/fast/views`` from its recovered layout, and ``make views-rect``
 those of the rectangular derivative into ``build/rect/views``, together
 with the comparison of its LEF with release 1.2's
-(``build/rect/views/lef_compare.txt``). Each view is rewritten
+(``build/rect/views/lef_compare.txt``), and ``make views-wide`` those of
+the wide-RAM derivative into ``build/wide/views``, with the full comparison
+of its LEF's outline and pins with release 1.2's. Each view is rewritten
 when the layout's content changes, and ``make signoff`` rebuilds the layout
 and the views from the committed files.
 

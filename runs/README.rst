@@ -44,6 +44,9 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 26     07ae177    band trials, placed     -95.5      --          --           --        --     --        `r26_band_trials <r26_band_trials.rst>`_ (flow)
 27     14f80f7    release 1.5, clean      +37.9      0           +4.1         19        0      9,293     `r27_release_1_5 <r27_release_1_5.rst>`_
 28     43009fd    derivative DRC draws    --         --          --           --        0      --        ``r28_drc_windows.txt``
+29     1e1361e    wide RAMs, placed       -27.5      -38.8       --           --        --     --        `r29_wide_placement <r29_wide_placement.rst>`_ (flow)
+30     425e5b9    wide RAMs, placed       +13.6      0           --           --        --     --        `r30_wide_placement <r30_wide_placement.rst>`_ (flow)
+31     9030c52    wide RAMs, record       +26.9      0           +0.9         0         0      9,274     `r31_release_1_6 <r31_release_1_6.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``

@@ -50,8 +50,13 @@ to 47% of M2 to M4 against 36 to 43% at the L's channel RAMs, and their
 fullest gcell is at 93.2% against 87.7%. No gcell layer in any window is
 over capacity. The tightest spot of the die, at 106% of what detailed
 routing can fill, lies at the mouth of the wide channel, below
-``u_ce_ram0`` (x 85.5 to 87.8 um, y 80.9 to 83.2 um). The route stage of
-the full layout (run 30) was the test of that spot.
+``u_ce_ram0`` (x 85.5 to 87.8 um, y 80.9 to 83.2 um). A review of the
+placement found the cause. The channel reserve, which caps the channel's
+cells at 60%, had kept the placer out of the wide channel almost entirely,
+so its 512 read registers and their hold buffers stood below its mouth,
+where the box from 15 um west to 15 um east of the channel and 17 um deep
+was 77.8% full. That led to run 30, without the reserve on the wide
+channel.
 
 The floorplan check passed every item on the placement, with the five RAMs
 in their groups, orientation and places, 54.4% of the core filled and

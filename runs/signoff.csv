@@ -104,3 +104,33 @@ lomnica_pucch_rect_recovered,setup_slack_ns,0.015176
 lomnica_pucch_rect_recovered,synth_cells,49691
 lomnica_pucch_rect_recovered,timed_endpoints,55194
 lomnica_pucch_rect_recovered,wire_length_um,398809
+lomnica_pucch_wide,bench_prb_cycles,11520
+lomnica_pucch_wide,bench_stall_cycles,28800
+lomnica_pucch_wide,cell_area_um2,9273.58
+lomnica_pucch_wide,core_area_um2,40820.5
+lomnica_pucch_wide,die_area_um2,44789.8
+lomnica_pucch_wide,excepted_endpoints,314
+lomnica_pucch_wide,exceptions,19
+lomnica_pucch_wide,hold_slack_ns,0.000882
+lomnica_pucch_wide,max_delays_ns,0.9
+lomnica_pucch_wide,period_ns,0.90422
+lomnica_pucch_wide,power_mw,44.3423
+lomnica_pucch_wide,setup_slack_ns,0.026863
+lomnica_pucch_wide,synth_cells,49397
+lomnica_pucch_wide,timed_endpoints,55134
+lomnica_pucch_wide,wire_length_um,356165
+lomnica_pucch_wide_recovered,bench_prb_cycles,11520
+lomnica_pucch_wide_recovered,bench_stall_cycles,28800
+lomnica_pucch_wide_recovered,cell_area_um2,9273.58
+lomnica_pucch_wide_recovered,core_area_um2,40820.5
+lomnica_pucch_wide_recovered,die_area_um2,44789.8
+lomnica_pucch_wide_recovered,excepted_endpoints,314
+lomnica_pucch_wide_recovered,exceptions,19
+lomnica_pucch_wide_recovered,hold_slack_ns,0.000882
+lomnica_pucch_wide_recovered,max_delays_ns,0.9
+lomnica_pucch_wide_recovered,period_ns,0.90422
+lomnica_pucch_wide_recovered,power_mw,44.2031
+lomnica_pucch_wide_recovered,setup_slack_ns,0.015411
+lomnica_pucch_wide_recovered,synth_cells,49397
+lomnica_pucch_wide_recovered,timed_endpoints,55134
+lomnica_pucch_wide_recovered,wire_length_um,356165

@@ -90,29 +90,30 @@ build), which run 27 (commit 14f80f7, clean, `--release`) repeated on
 byte-identical layouts, the closed level's figure first and the recovered
 level's second.
 
-| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Source | State |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +36.9 / +15.1 ps | 813.80 ps: setup +30.0 / +15.1 ps | 904.22 ps: setup +37.9 / +15.2 ps | slack, func SS | met, all three |
-| Setup at FF | +255.0 / +238.7 ps | +171.2 / +171.7 ps | +250.3 / +235.5 ps | slack, func FF | met, all three |
-| Hold at SS and FF | +18.1 and +2.9 ps; release 1.3 +17.8 and +2.9 ps | +15.6 and +3.4 ps, both levels | +13.7 and +4.1 ps, both levels | slack, func | met, all three |
-| Scan shift and ring at 100 MHz | shift setup +330.3 ps (release 1.3), hold as func | shift setup +461.1 ps, hold as func | shift setup +586.2 ps, hold as func | slack, shift | met, all three |
-| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns, worst `ring_node_id` +461.1 ps at SS | 0.9 ns | sdc, constrained | met, all three |
-| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | as constrained, port skew 17.8 ps | as constrained, port skew 12.9 ps | sdc, clocks | met, all three |
-| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | as constrained | sdc, corners | met, all three |
-| Full scan, clock gating | 8 chains, 500 bits through each; chain 7 of 263 flops in release 1.3 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, all three |
-| SLVT at most 35% of cells | 4.8% / 0.5% | 7.2% / 1.7% | 5.1% / 0.8% | `make vt-mix` | met, all three |
-| RVT at least 30% after recovery | 82.3% | 76.8% | 83.9% | `make vt-mix` | met, all three |
-| Recovery with no new violations, closed database frozen | SIGNOFF PASS (run 17) | SIGNOFF PASS, 7,447 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,327 cells resized, nothing added, moved or rerouted | frozen, goals | met, all three |
-| Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | 0.80% (5.6 mV) at 54.1 mW | ir | met, all three (estimate, abstract RAMs) |
-| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | the same | routing | met, all three |
-| Outline: the L at most 44,789.8 um2 (its box), the rectangle at most 35,831.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | 3:2 rectangle at most 35,831.8 um2 (locked): 231.66 x 154.44 um, 35,777.6 um2 | goals | met, all three |
-| Same pins in every configuration | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`runs/r23_views_fast.txt`) | all 810 pins of release 1.2 with the same name, layer and shape; `ce_*` east in its upper half, `out_*` south, the rest west in the L's order (`runs/r25_views_rect.txt`) | `make views-fast`, `make views-rect` | met, both |
-| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | 1,200 in 50 islands, reach 25 um (24.0 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
-| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | bench | met, all three |
-| Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | bench, coverage, mutants | met, all three |
-| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | `make equiv-layout` | met, all three |
-| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
-| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | `make handoff-timing` | met, all three |
+| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Wide-RAM derivative | Source | State |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +36.9 / +15.1 ps | 813.80 ps: setup +30.0 / +15.1 ps | 904.22 ps: setup +37.9 / +15.2 ps | 904.22 ps: setup +26.9 / +15.4 ps | slack, func SS | met, all four |
+| Setup at FF | +255.0 / +238.7 ps | +171.2 / +171.7 ps | +250.3 / +235.5 ps | +262.9 / +234.2 ps | slack, func FF | met, all four |
+| Hold at SS and FF | +18.1 and +2.9 ps; release 1.3 +17.8 and +2.9 ps | +15.6 and +3.4 ps, both levels | +13.7 and +4.1 ps, both levels | +19.7 and +0.9 ps, both levels | slack, func | met, all four |
+| Scan shift and ring at 100 MHz | shift setup +330.3 ps (release 1.3), hold as func | shift setup +461.1 ps, hold as func | shift setup +586.2 ps, hold as func | shift setup +561.7 ps, hold as func | slack, shift | met, all four |
+| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns, worst `ring_node_id` +461.1 ps at SS | 0.9 ns | 0.9 ns | sdc, constrained | met, all four |
+| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | as constrained, port skew 17.8 ps | as constrained, port skew 12.9 ps | as constrained, port skew 12.3 ps | sdc, clocks | met, all four |
+| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | as constrained | as constrained | sdc, corners | met, all four |
+| Full scan, clock gating | 8 chains, 500 bits through each; chain 7 of 263 flops in release 1.3 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, all four |
+| SLVT at most 35% of cells | 4.8% / 0.5% | 7.2% / 1.7% | 5.1% / 0.8% | 6.2% / 0.9% | `make vt-mix` | met, all four |
+| RVT at least 30% after recovery | 82.3% | 76.8% | 83.9% | 82.5% | `make vt-mix` | met, all four |
+| Recovery with no new violations, closed database frozen | SIGNOFF PASS (run 17) | SIGNOFF PASS, 7,447 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,327 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,916 cells resized, nothing added, moved or rerouted | frozen, goals | met, all four |
+| Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | 0.80% (5.6 mV) at 54.1 mW | 0.62% (4.35 mV) at 44.3 mW, RAMs at 2 and 4 mW | ir | met, all four (estimate, abstract RAMs) |
+| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | the same | the same | routing | met, all four |
+| Outline: the L at most 44,789.8 um2 (its box), the rectangle at most 35,831.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | 3:2 rectangle at most 35,831.8 um2 (locked): 231.66 x 154.44 um, 35,777.6 um2 | the L: 259.20 x 172.80 um, 44,789.76 um2 | goals | met, all four |
+| Same pins in every configuration | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`runs/r23_views_fast.txt`) | all 810 pins of release 1.2 with the same name, layer and shape; `ce_*` east in its upper half, `out_*` south, the rest west in the L's order (`runs/r25_views_rect.txt`) | LEF outline and all 810 pins equal to release 1.2's, supply pins included; obstructions differ on M1 to M7 (`runs/r31_views_wide.txt`) | `make views-fast`, `make views-rect` | met, both |
+| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | 1,200 in 50 islands, reach 25 um (24.0 um); none in the band | 1,176 in 49 islands, reach 25 um (21.5 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
+| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | 11,520 | bench | met, all four |
+| Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | release 1.3's bench on the derivative's RTL, the same results; wrappers against the pairs they replace in unit benches | bench, coverage, mutants | met, all four |
+| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | proved against the derivative's RTL, closed and recovered | `make equiv-layout` | met, all four |
+| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the windows that the two whole runs drew (176 of 468, `runs/r31_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
+| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | see `runs/r31_views_wide.txt` | `make handoff-timing` | met, all four |
+| RAM macros (release 1.6: the channel-estimate banks and the reorder buffer in wide macros) | eight (six 256x128, two 256x64) | eight | eight | five (three 256x128, two 256x256), 9,799.4 um2 against 9,831.4 um2 | placement | met |
 
 ### Cost of the 1228.8 MHz grade
 

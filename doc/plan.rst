@@ -1190,8 +1190,8 @@ in release 1.2).
 ``ce_word`` is clocked behind the lanes' clock gate (``u_lanes``'s
 ``ce_word`` gate), while the read registers are not gated, so the capture
 clock arrives later than the launch on a path of one gate, and each bit
-needs some hold delay. The routed layouts count these buffers by class
-(``make hold-report``, see Hold at FF).
+needs some hold delay. On the closed layout no hold buffer ends at
+``ce_word`` (``make hold-report``, see Hold at FF).
 
 Placement trial
 ~~~~~~~~~~~~~~~
@@ -1235,7 +1235,10 @@ that the RAMs are clocked about at or ahead of the register mean. Release
 1.2's closed layout has them from -24.1 to +5.4 ps of the mean at SS, the
 RE RAMs the latest, and the derivative is held to the same window in
 effect: hold at the RAM inputs must be met at FF, and the tree report gives
-each RAM's offset at both corners.
+each RAM's offset at both corners. On the closed layout of run 31 the mean
+latency is 247.9 ps at SS (skew 34.1 ps) and 154.6 ps at FF (skew
+24.6 ps), and the five RAM clock pins sit 9.9 to 16.1 ps ahead of the
+register mean at SS.
 
 Hold at FF
 ~~~~~~~~~~
@@ -1246,8 +1249,17 @@ write word to 256 data pins on one edge, so any hold buffers on them stand
 in one channel. Hold is repaired to 0 ps at the tree and route stages and
 to 5 ps in the closure ECO, which times sign-off's extraction and reads the
 constraints after it, as releases 1.4 and 1.5 do. The ECO's own route can
-take a fraction of a ps back, as on the other layouts. The hold buffers by
-class and place are recorded with the derivative's closed layout.
+take some of that margin back. On the closed layout of run 31 it took 4 ps
+at ``ce_tdata[174]``, which keeps +0.9 ps at FF.
+
+The closed layout has 1,586 hold buffers against release 1.2's 2,383: 689
+on input ports (515 of them on ``ce_*``, in the ``ce_ingest`` strip), 416
+for margin alone, 246 on RAM inputs and 235 on scan shift paths. Of the
+RAM inputs, 216 are on the reorder RAM's write word, because the skew into
+that RAM at the far east end is +4.8 ps on average at FF even with its
+clock pin 11.2 ps ahead of the register mean at SS. The wide banks' inputs
+took 30, and no hold buffer ends at ``ce_word``, since its read registers
+stand beside it in the channel.
 
 Spares, power and drop
 ~~~~~~~~~~~~~~~~~~~~~~

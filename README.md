@@ -14,6 +14,11 @@ Release 1.5 adds a rectangular derivative (`lomnica_pucch_rect`): release
 1.3's function at 1105.92 MHz with the same pins in a 3:2 rectangle no
 larger than the L, for an SoC that places the channel estimator beside
 the block's east edge.
+Release 1.6 adds a wide-RAM derivative (`lomnica_pucch_wide`): release
+1.3's function at 1105.92 MHz in the same L with the same pins, with five
+RAM macros in place of eight (the channel-estimate banks in two 256x256
+macros and the reorder buffer in one 256x128), for an SoC whose memories
+are built around 256-bit macros.
 
 ![Placement of the recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout.png)
 
@@ -21,13 +26,17 @@ the block's east edge.
 
 ![Placement of the rectangular derivative's recovered layout](runs/layout_rect.png)
 
+![Placement of the wide-RAM derivative's recovered layout](runs/layout_wide.png)
+
 The first picture shows the placement of release 1.2, which release 1.3 keeps
-cell for cell, the second that of the 1228.8 MHz grade (run 22) and the
-third that of the rectangular derivative (run 25), all drawn by
+cell for cell, the second that of the 1228.8 MHz grade (run 22), the
+third that of the rectangular derivative (run 25) and the fourth that of
+the wide-RAM derivative (run 31), all drawn by
 `flow/placement_picture.py` (`make placement-picture`, `make
-fast-picture`, `make rect-picture`). The picture's title is cut at its right
-edge on the grade's and the derivative's. The routed layout of release 1.2 is in
-[runs/layout_routed.png](runs/layout_routed.png).
+fast-picture`, `make rect-picture`, `make wide-picture`). A long title now
+wraps onto a second line. The grade's and the rectangle's pictures were
+drawn before that, and their titles are cut at the right edge. The routed
+layout of release 1.2 is in [runs/layout_routed.png](runs/layout_routed.png).
 
 **Status: release 1.5, commit 14f80f7, run 27.** Release 1.5 adds the
 rectangular derivative of release 1.3: the same RTL, testbench and pins,
@@ -74,7 +83,7 @@ is `runs/r15_metal_eco_trial.rst`.
 
 ## Targets and results
 
-### The L's grades and the rectangular derivative
+### The L's grades and the derivatives
 
 The 1105.92 MHz column gives release 1.3 (run 20, commit c26ba2b, repeated
 by the clean runs 21 and 23) where the figure changed with it, and release
@@ -88,7 +97,10 @@ recovered level's. The derivative's column gives run 25 (commit 07ae177's
 flow, both levels' whole sign-off runs with `--record` in the working
 build), which run 27 (commit 14f80f7, clean, `--release`) repeated on
 byte-identical layouts, the closed level's figure first and the recovered
-level's second.
+level's second. The wide-RAM derivative's column gives run 31 (commit
+9030c52's flow, both levels' whole sign-off runs with `--record` in the
+working build), the closed level's figure first and the recovered level's
+second.
 
 | Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Wide-RAM derivative | Source | State |
 |---|---|---|---|---|---|---|
@@ -112,7 +124,7 @@ level's second.
 | Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | release 1.3's bench on the derivative's RTL, the same results; wrappers against the pairs they replace in unit benches | bench, coverage, mutants | met, all four |
 | Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | proved against the derivative's RTL, closed and recovered | `make equiv-layout` | met, all four |
 | DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the windows that the two whole runs drew (176 of 468, `runs/r31_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
-| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | see `runs/r31_views_wide.txt` | `make handoff-timing` | met, all four |
+| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | functional timing within 0.9 ps (hold at FF reads 0.8 ps tighter); shift hold reads kinder, as for the base (`runs/r31_views_wide.txt`) | `make handoff-timing` | met, all four |
 | RAM macros (release 1.6: the channel-estimate banks and the reorder buffer in wide macros) | eight (six 256x128, two 256x64) | eight | eight | five (three 256x128, two 256x256), 9,799.4 um2 against 9,831.4 um2 | placement | met |
 
 ### Cost of the 1228.8 MHz grade
@@ -175,6 +187,49 @@ buffers, most of them on scan shift paths. The cost is in the middle of
 the die: the lanes' broadcast operands cross the 88 um between the RE RAMs
 and the channel RAMs (run 24), and the band where three RAM channels open
 is over the plan's 60% density (run 26).
+
+### Cost and gain of the wide-RAM derivative
+
+Against release 1.3, whose function it has. Slack by path group is from
+`make group-slack` on the hand-off views of both recovered layouts
+(`runs/r25_group_slack.txt` for release 1.3, `runs/r31_group_slack.txt`
+for the derivative), tree and hold figures from `make tree-report` and
+`make hold-report` (run 16 for release 1.2's base layers, run 31 for the
+derivative), power and drop from sign-off at the workload (TT), leakage
+from `make power-report`, and the congestion from `make
+pin-edge-congestion` on the layouts after the tree (`runs/r31_pin_edges.txt`).
+Power and leakage of the RAMs are those of the kit's abstract views, which
+give every RAM the same leakage and clock energy whatever its size, so the
+gains in those rows are estimates that the SoC's memory views must confirm.
+
+| Figure | Release 1.3 | Wide-RAM derivative |
+|---|---|---|
+| RAM macros, area | 8, 9,831.4 um2 | 5, 9,799.4 um2 |
+| Utilization of the L core at placement (cells, taps, RAMs) | 54.6% | 54.3% |
+| Leakage after recovery, TT (RAMs included) | 1.053 mW | 0.667 mW (-0.386 mW) |
+| Cells' own leakage after recovery, SS | 0.216 mW | 0.217 mW |
+| Power at the workload (TT), recovered | 54.33 mW | 44.20 mW (-18.6%), of which about 8.9 mW is the clock energy of three fewer abstract RAMs |
+| Clock power (TT) | 3.03 mW | 2.72 mW |
+| Static IR drop | 0.92% (6.5 mV) | 0.62% (4.35 mV) |
+| Routed wire length | 406,728 um | 356,165 um (-12.4%) |
+| Fullest gcell beside a RAM's pin edge after the tree; congested gcell edges | 89.0% (`u_ce_ram2`, `u_ce_ram3`); 14 | 87.5% (`u_ce_ram1`); 0 |
+| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.7, +16.2, +15.4, +46.8, +18.2 ps |
+| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +42.8, +117.6, +592.8, +383.7 ps |
+| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps (lanes) | +0.1, +4.6, +5.0 ps (lanes) |
+| Standard-cell area | 9,408.6 um2 | 9,273.6 um2 (-1.4%) |
+| Placed cells, of them spares | 57,193, 1,248 | 55,875, 1,176 |
+| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 73.6%, 20.3%, 6.2% |
+| Vt mix recovered | 82.3%, 17.2%, 0.5% | 82.5%, 16.6%, 0.9% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,586 (416, 689, 246, 235, 0) |
+| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 232.7 / 247.9 / 266.8 ps, 34.1 ps |
+| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 154.6 ps, 24.6 ps |
+
+The derivative gains more than the RAMs' leakage. With the read registers
+beside the wide banks' pins (run 30) the channel word reaches the lanes
+over a few micrometres, the wire is 12% shorter and the global route has
+no congested edge. It pays in hold: the reorder RAM stands at the far east
+end of the lower leg, and its write word took 216 hold buffers, where
+release 1.3's RAM inputs took 23. Hold at FF is +0.9 ps at sign-off.
 
 ### The 1105.92 MHz grade in detail
 
@@ -243,6 +298,30 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 ## Known weaknesses
 
+The wide-RAM derivative:
+
+- Hold at FF is +0.9 ps on both levels, at the input `ce_tdata[174]`. The
+  closure ECO repairs hold to 5 ps, and its own route took 4 ps of that
+  back there.
+- The reorder RAM's write word took 216 hold buffers (1,586 in all), since
+  the RAM stands at the far east end and the skew into it is +4.8 ps on
+  average at FF. The tree's placement of RAM clock buffers was not changed
+  for the derivative.
+- `u_lanes.ce_word` is clocked behind the lanes' clock gate and the read
+  registers are not, so the bank word can need hold delay on a one-gate
+  path. The first layout of run 31 put 308 hold buffers on it. On the final
+  layout no hold buffer ends at `ce_word`, but the margin depends on where
+  the tree places that gate's leaves.
+- The power and leakage gains rest on the kit's abstract RAM views, which
+  charge every RAM 128.9 uW of leakage and 1.345 pJ per clock edge whatever
+  its size. A compiled 256x256 memory holds the bit cells of two 256x128
+  memories, so the gains on silicon may be much smaller.
+- DRC of the derivative was drawn by its two whole runs: 176 of the die's
+  468 windows, with no marker beyond the rules that stock blocks break. The
+  other 292 windows were not checked.
+- After recovery the setup margin at SS is +15.4 ps, the recovery's floor,
+  against +26.9 ps closed.
+
 The rectangular derivative:
 
 - The band between the channel RAMs and the reorder RAMs, where three RAM
@@ -267,8 +346,11 @@ The rectangular derivative:
 - The pin placer keeps the L's order of the pin groups on the west edge,
   but within a group the bits lie in an order of their own, so the SoC must
   take the derivative's pin places from its own LEF.
-- The outline basis (8,654.8 um2 of cells) is written in both the floorplan
-  script and the floorplan check.
+- The outline basis is now taken from release 1.2's synthesized netlist
+  and the placed RAMs by both the floorplan and its check. It still rests
+  on that synthesis as it is rebuilt, so a new synthesis version could
+  move the outline of every configuration. The configurations that copy
+  the L's pins fail their floorplan check if their die differs from it.
 
 The 1228.8 MHz grade:
 
@@ -362,8 +444,8 @@ The 1105.92 MHz grade and earlier releases:
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, the floorplan and scan check, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL; the SDC comparison of the grades; and the synthesis, placement, floorplan check and early sign-off of the 1228.8 MHz grade and of the rectangular derivative |
-| `make signoff` | Every stage from RTL to GDS, the closure and recovery ECOs, the whole sign-off of both, the project's own checks and the hand-off views, for releases 1.2 to 1.5 (seven configurations); the three layouts are built side by side, and the own checks run beside the whole runs, which go one at a time |
+| `make test` | The CI checks: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, the floorplan and scan check, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL; the SDC comparison of the grades; and the synthesis, placement, floorplan check and early sign-off of the 1228.8 MHz grade and of both derivatives |
+| `make signoff` | Every stage from RTL to GDS, the closure and recovery ECOs, the whole sign-off of both, the project's own checks and the hand-off views, for releases 1.2 to 1.6 (nine configurations); the four layouts are built side by side, and the own checks run beside the whole runs, which go one at a time |
 | `make bench` | The twelve testbench runs at `ISSUE_CYCLES` 96 (`make bench-issue` at 48 and 64) |
 | `make model-check model-loss cases` | The reference model's self-test, its loss table and the bench vectors |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/views` (listed in `doc/integration.rst`) |
@@ -379,6 +461,11 @@ The 1105.92 MHz grade and earlier releases:
 | `make signoff-rect signoff-rect-recovered own-checks-rect own-checks-rect-recovered views-rect` | The derivative's whole sign-off runs, its own checks on both levels, and its views with the pin comparison against release 1.2's LEF by name, layer and shape |
 | `make rect-trial` | The placement trial: the derivative's netlist placed in the rectangle and in the L, and both timed by unit group (`make placed-groups`) |
 | `make rect-floorplan-test lef-shapes-test` | The rectangle's floorplan check fed a `ce_*` pin on the west edge and reorder RAMs out of their corner, and the pin comparison fed moved, widened and re-layered pins |
+| `make wide wide-recover` | Release 1.6: the wide-RAM derivative from synthesis to GDS in `build/wide`, and its recovery ECO (`flow/wide.mk`, its RTL patch in `eco/wide/`) |
+| `make signoff-wide signoff-wide-recovered own-checks-wide own-checks-wide-recovered views-wide` | The derivative's whole sign-off runs, its own checks on both levels, and its views with the full comparison of its LEF's outline and pins against release 1.2's |
+| `make wide-trial` | The placement trial: the derivative's placement beside release 1.2's, timed by unit group and globally routed for the congestion beside each RAM's pin edge (`make pin-edge-congestion`) |
+| `make wide-bench test-wide-wrappers test-wide-wrappers-swap wide-read-hold-x` | The locked bench on the derivative's copy; each merged wrapper against the pair it replaces (and failing on swapped halves); the bench in four states with RAMs that drive X when idle, on both RAM sets |
+| `make wide-check-floorplan wide-floorplan-test` | The derivative's floorplan check, and the check fed a pin source whose die is one step narrower |
 | `make group-slack` | Worst slack by path group on the hand-off views, setup at SS and hold at FF |
 
 CI runs `.ci/run`, which calls `make test`. `build/` may be a link to a

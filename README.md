@@ -38,29 +38,28 @@ wraps onto a second line. The grade's and the rectangle's pictures were
 drawn before that, and their titles are cut at the right edge. The routed
 layout of release 1.2 is in [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.5, commit 14f80f7, run 27.** Release 1.5 adds the
-rectangular derivative of release 1.3: the same RTL, testbench and pins,
-closed at 904.22 ps in a 3:2 rectangle of 231.66 x 154.44 um (35,777.6 um2,
-no larger than the L) on base layers of its own, in two levels, the closed
-design (`lomnica_pucch_rect`) and its leakage-recovery ECO
-(`lomnica_pucch_rect_recovered`). `make signoff` from a clean checkout of
-commit 14f80f7 (run 27, empty build and HOME, 154 minutes, the three
-layouts built side by side) rebuilt and signed off all seven
-configurations with the release bars: the 1105.92 MHz closed and recovered
-designs of release 1.2, the metal-only ECO of release 1.3, both levels of
-the 1228.8 MHz grade of release 1.4 and both levels of the derivative, with
-every own check of each. Every run ended in SIGNOFF PASS (29, 30, 30, 29,
-30, 29 and 30 passed), each with its record within bounds, the L's layouts
-came out byte for byte as released, and the last line was `make signoff:
-every step passed` (`runs/r27_release_1_5.rst`). The derivative's figures
-were first made and recorded in the working build (run 25,
-`runs/r25_release_1_5.rst`), and run 27 reproduced its layouts byte for
-byte. Later commits change records and documents only. CI (`.ci/run`,
-fresh clone, empty home) passed on commit 14f80f7 in 602 s and on
-commit 43009fd in 530 s, with the derivative's synthesis, placement,
-floorplan check and early sign-off in it. Run 28 drew the derivative's DRC
-in eight more seeds. Nothing is pending. What is open, first of all the derivative's dense
-band under the channel RAMs, is listed under known weaknesses below.
+**Status: release 1.6 signed off in the working build (run 31); its clean
+rebuild (run 32, commit 11c55ae) is running.** Release 1.6 adds the wide-RAM
+derivative of release 1.3: the same RTL but for the RAM change, the same
+testbench, outline and pins, with five RAM macros in place of eight,
+closed at 904.22 ps on base layers of its own, in two levels, the closed
+design (`lomnica_pucch_wide`) and its leakage-recovery ECO
+(`lomnica_pucch_wide_recovered`). Both ended in SIGNOFF PASS with
+`--record` in run 31 (`runs/r31_release_1_6.rst`): setup +26.9 and
++15.4 ps at SS, hold +0.9 ps at FF, 44.2 mW at the workload and
+0.667 mW of leakage at TT after recovery, against release 1.3's 54.3 and
+1.053 mW, figures that rest on the kit's abstract RAM views. Its LEF has
+release 1.2's outline and all 810 pins. `make signoff` of all nine
+configurations from a clean checkout is run 32, whose outcome this
+paragraph will give. Nothing is pending.
+
+Release 1.5 (commit 14f80f7, run 27) is the rectangular derivative of
+release 1.3, closed at 904.22 ps in a 3:2 rectangle of 231.66 x 154.44 um
+(35,777.6 um2) on base layers of its own. `make signoff` from a clean
+checkout of that commit rebuilt and signed off all seven configurations of
+releases 1.2 to 1.5 in 154 minutes (`runs/r27_release_1_5.rst`), and CI
+passed on it in 602 s. Run 28 drew the derivative's DRC in eight more
+seeds.
 
 Release 1.4 (commit 4b69cdf, run 23) is the 1228.8 MHz grade of release
 1.3, closed at 813.80 ps in the L on base layers of its own

@@ -1275,8 +1275,11 @@ the trial placement.
 The RAM power at the workload falls from 14.4 mW (six 256x128 at 2 mW, two
 256x64 at 1.2 mW) to 14.0 mW (three at 2 mW, two 256x256 at 4 mW). A wide
 bank draws 4 mW over 2,793 um2, the same density per area as a 256x128
-macro, and the grid is the L's. We expect the drop near release 1.3's 0.92%
-of the supply, within the 3% per rail.
+macro, and the grid is the L's. We expected the drop near release 1.3's 0.92%
+of the supply, within the 3% per rail. The closed layout drops 0.62%
+(4.35 mV) at 44.3 mW (run 31), less than expected, because the abstract
+views charge every RAM the same clock energy whatever its size, so three
+fewer RAMs draw about 8.9 mW less, and the wire is 12% shorter.
 
 The leakage saving of about 0.39 mW is three macros of the abstract views,
 which give every ``fakeram`` 128.9 uW whatever its size. A compiled

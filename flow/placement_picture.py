@@ -467,16 +467,23 @@ def main():
         pin_layers[group].insert(db.DPolygon([db.DPoint(x, y) for x, y in corners]))
 
     # Title
-    # A long title breaks between words onto further lines, so that it never
-    # runs past the picture's right edge.
+    # A long title goes onto further lines, so that it never runs past the
+    # picture's right edge. Lines break after a comma where they can.
     title = f"{design}: placement of {args.layout}, die {die_box.width():.2f} x {die_box.height():.2f} um"
-    title_lines = [""]
-    for word in title.split():
-        line = f"{title_lines[-1]} {word}".strip()
-        if title_lines[-1] and canvas.text_width(line, TITLE_PX) > right - left - um(16):
-            title_lines.append(word)
-        else:
-            title_lines[-1] = line
+    width_um = right - left - um(16)
+    title_lines = []
+    for part in re.split(r"(?<=,) ", title):
+        joined = f"{title_lines[-1]} {part}" if title_lines else part
+        if title_lines and canvas.text_width(joined, TITLE_PX) <= width_um:
+            title_lines[-1] = joined
+            continue
+        title_lines.append("")
+        for word in part.split():
+            line = f"{title_lines[-1]} {word}".strip()
+            if title_lines[-1] and canvas.text_width(line, TITLE_PX) > width_um:
+                title_lines.append(word)
+            else:
+                title_lines[-1] = line
     title_base = die_box.top + um(24)
     for line in reversed(title_lines):
         canvas.text(ink, line, left + um(8), title_base, TITLE_PX)

@@ -67,7 +67,10 @@ change out of the abstract's edge band.
 ``layout.png`` is the placement of the release 1.2 layout, drawn by
 ``flow/placement_picture.py`` (``make placement-picture``), and
 ``layout_routed.png`` the routed layout, drawn by ``flow/picture.tcl``
-(``make picture``), both from run 17. ``signoff_closed.txt``,
+(``make picture``), both from run 17. ``layout.png``, ``layout_fast.png``,
+``layout_rect.png`` and ``layout_wide.png`` were redrawn from run 32's
+layouts, byte for byte those of runs 17, 22, 25 and 31, with titles that
+fit their width. ``signoff_closed.txt``,
 ``signoff_recovered.txt``, ``signoff_eco_trial.txt`` and
 ``signoff_r13.txt`` are excerpts of runs 17, 15 and 20, and
 ``signoff.csv`` holds the figures of runs 16 and 20, written by the sign-off

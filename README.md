@@ -33,10 +33,11 @@ cell for cell, the second that of the 1228.8 MHz grade (run 22), the
 third that of the rectangular derivative (run 25) and the fourth that of
 the wide-RAM derivative (run 31), all drawn by
 `flow/placement_picture.py` (`make placement-picture`, `make
-fast-picture`, `make rect-picture`, `make wide-picture`). A long title now
-wraps onto a second line. The grade's and the rectangle's pictures were
-drawn before that, and their titles are cut at the right edge. The routed
-layout of release 1.2 is in [runs/layout_routed.png](runs/layout_routed.png).
+fast-picture`, `make rect-picture`, `make wide-picture`). The four were
+redrawn from the layouts of the clean run 32, which are those of the runs
+named byte for byte, with each title broken to fit the picture's width.
+The routed layout of release 1.2 is in
+[runs/layout_routed.png](runs/layout_routed.png).
 
 **Status: release 1.6 signed off in the working build (run 31); its clean
 rebuild (run 32, commit 11c55ae) is running.** Release 1.6 adds the wide-RAM

@@ -39,20 +39,34 @@ named byte for byte, with each title broken to fit the picture's width.
 The routed layout of release 1.2 is in
 [runs/layout_routed.png](runs/layout_routed.png).
 
-**Status: release 1.6 signed off in the working build (run 31); its clean
-rebuild (run 32, commit 11c55ae) is running.** Release 1.6 adds the wide-RAM
-derivative of release 1.3: the same RTL but for the RAM change, the same
-testbench, outline and pins, with five RAM macros in place of eight,
-closed at 904.22 ps on base layers of its own, in two levels, the closed
-design (`lomnica_pucch_wide`) and its leakage-recovery ECO
-(`lomnica_pucch_wide_recovered`). Both ended in SIGNOFF PASS with
-`--record` in run 31 (`runs/r31_release_1_6.rst`): setup +26.9 and
-+15.4 ps at SS, hold +0.9 ps at FF, 44.2 mW at the workload and
-0.667 mW of leakage at TT after recovery, against release 1.3's 54.3 and
-1.053 mW, figures that rest on the kit's abstract RAM views. Its LEF has
-release 1.2's outline and all 810 pins. `make signoff` of all nine
-configurations from a clean checkout is run 32, whose outcome this
-paragraph will give. Nothing is pending.
+**Status: release 1.6, commit 11c55ae, run 32.** Release 1.6 adds the
+wide-RAM derivative of release 1.3: the same RTL but for the RAM change,
+the same testbench, outline and pins, with five RAM macros in place of
+eight, closed at 904.22 ps on base layers of its own, in two levels, the
+closed design (`lomnica_pucch_wide`) and its leakage-recovery ECO
+(`lomnica_pucch_wide_recovered`). `make signoff` from a clean checkout of
+commit 11c55ae (run 32, empty build and HOME, 238 minutes, four layouts)
+rebuilt and signed off all nine configurations with the release bars: the
+1105.92 MHz closed and recovered designs of release 1.2, the metal-only ECO
+of release 1.3, both levels of the 1228.8 MHz grade of release 1.4, both
+levels of the rectangular derivative of release 1.5 and both levels of the
+wide-RAM derivative, with every own check of each. Every run ended in
+SIGNOFF PASS (29, 30, 30, 29, 30, 29, 30, 29 and 30 passed), each with its
+record within bounds, the layouts of releases 1.2 to 1.5 came out byte for
+byte as released and the derivative's as in run 31, and the last line was
+`make signoff: every step passed` (`runs/r32_release_1_6.rst`). The run
+took 28 minutes more than the three and a half hours aimed at. The
+derivative's figures were first made and recorded in the working build
+(run 31, `runs/r31_release_1_6.rst`): setup +26.9 and +15.4 ps at SS, hold
++0.9 ps at FF, 44.2 mW at the workload and 0.667 mW of leakage at TT after
+recovery, against release 1.3's 54.3 and 1.053 mW, gains that rest on the
+kit's abstract RAM views. Its LEF has release 1.2's outline and all 810
+pins. Later commits change records, documents and the pictures' titles
+only. CI (`.ci/run`, fresh clone, empty home) passed on commit 11c55ae in
+935 s, with the derivative's synthesis, placement, floorplan check and
+test and early sign-off in it. Nothing is pending. What is open, first of
+all the derivative's hold margin of +0.9 ps at FF, is listed under known
+weaknesses below.
 
 Release 1.5 (commit 14f80f7, run 27) is the rectangular derivative of
 release 1.3, closed at 904.22 ps in a 3:2 rectangle of 231.66 x 154.44 um

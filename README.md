@@ -113,8 +113,9 @@ build), which run 27 (commit 14f80f7, clean, `--release`) repeated on
 byte-identical layouts, the closed level's figure first and the recovered
 level's second. The wide-RAM derivative's column gives run 31 (commit
 9030c52's flow, both levels' whole sign-off runs with `--record` in the
-working build), the closed level's figure first and the recovered level's
-second.
+working build), which run 32 (commit 11c55ae, clean, `--release`)
+repeated on byte-identical layouts, the closed level's figure first and
+the recovered level's second.
 
 | Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Wide-RAM derivative | Source | State |
 |---|---|---|---|---|---|---|

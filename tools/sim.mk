@@ -41,3 +41,18 @@ bench-four-state: $(SIM_DIR)/design.f
 # loop on standard input.
 SIM4_BENCH_OPTIONS := $(SIM_OPTIONS) --threads 1 --build-threads 1
 sim4_bench = $(SIM4) sim -f $(1) $(addprefix --top ,$(2)) $(SIM4_BENCH_OPTIONS) $(3) < /dev/null > $(4) 2>&1
+
+# Activity at the workload of a netlist, for the power breakdown
+# (flow/power.mk): the top-level bench's workload run on the netlist with
+# the kit's cell models, in four states and without cell delays, writing
+# the simulator's SAIF of the design instance's nets.
+# $(call power_activity_run,FILE_LIST,SAIF,LOG,THREADS) is one shell command
+# that ends with the simulator's status.
+power_activity_run = $(SIM4) sim -f $(1) --top lomnica_pucch_tb $(SIM_OPTIONS) --threads $(4) --build-threads $(4) \
+  -nospecify --activity $(2) --activity-scope lomnica_pucch_tb.dut +test=workload $(BENCH_PERIOD) < /dev/null > $(3) 2>&1
+
+# The issue profile: the workload run on the RTL with flow/issue_profile.py's
+# monitor as a second top.
+# $(call issue_profile_run,FILE_LIST,MONITOR,LOG,THREADS)
+issue_profile_run = $(SIM4) sim -f $(1) $(2) --top lomnica_pucch_tb --top issue_profile $(SIM_OPTIONS) --threads $(4) \
+  --build-threads $(4) +test=workload $(BENCH_PERIOD) < /dev/null > $(3) 2>&1

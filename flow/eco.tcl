@@ -38,6 +38,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # is repaired to 5 ps. With 8 ps the repair added three times the buffers
 # and left one port end unrepaired.
 set hold_margin 5
+# A derivative may ask for more (ECO_HOLD_MARGIN): the closure ECO's own
+# route took 4 ps of the 5 ps at FF on release 1.6's derivative.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
 
 # Edits only where something misses
 with_output_to_variable setup_text {report_worst_slack -max -digits 3}

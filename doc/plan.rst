@@ -1287,3 +1287,146 @@ which give every ``fakeram`` 128.9 uW whatever its size. A compiled
 carry most of a memory's leakage, so with real memories the saving is the
 periphery of three macros and may be much smaller. The SoC's own memory
 views decide it.
+
+Low-power derivative (release 1.7)
+----------------------------------
+
+Release 1.7 is a derivative of release 1.3 for the next revision of the
+first SoC, which carries four instances in the radio unit's thermal budget
+and wants the same slot to draw less. It keeps release 1.3's function,
+cycle for cycle at the ports with ``ISSUE_CYCLES`` at 96, the L's outline,
+all 810 pins and the eight RAMs, and every limit of the L. Its levels are
+``lomnica_pucch_lp`` (closed) and ``lomnica_pucch_lp_recovered`` (the
+leakage-recovery ECO on it, frozen as for the base). The RTL is release
+1.3's patched copy with the power changes alone (``eco/lp/``), and the
+changes are a setting of synthesis and the flow (``flow/lp.mk``) beside
+the grade, the outline and the RAM set. The target is the standard cells'
+power at the workload, clock tree and gates included and the RAMs left out,
+at least 15% below release 1.3's on the recovered layout.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+We measure power with ``flow/power.mk``. The testbench's workload run on a
+layout's netlist (73,595 cycles, the run that sign-off's power check
+simulates) gives each net's toggle count and time high, as the simulator's
+activity file, without cell delays, so glitches are left out. The timer
+then takes each cell's power at TT on the layout's extraction (or on
+placement estimates for a placed design), and a second pass with every
+register pin but the clock held still gives the clock pins' share. Each
+register, gate and RAM belongs to the unit its name starts with, a
+combinational cell to the unit of the nearest register it feeds, and the
+tree's cells to the gate above them, or to the clock root. The script fails
+on a missing activity file and on more than 0.1% of driven nets without
+activity.
+
+Release 1.3's recovered layout draws 40.06 mW at the workload, of which
+15.22 mW are standard cells and 24.83 mW the RAMs' abstract views (1.345 pJ
+on each clock edge whatever the enable). Sign-off's power check reads 54.33
+mW on the same layout because it adds its 14.4 mW estimate of the RAMs'
+own array power; its cells' share (clock, registers and logic) is 15.07 mW.
+
+===============  ========  =========  =======  ======
+Class            Internal  Switching  Leakage  Total
+===============  ========  =========  =======  ======
+Clock tree       0.927     2.093      0.003    3.022
+Clock gates      0.052     0.017      0.000    0.070
+Register clock   4.287     0.000      0.000    4.287
+Register data    2.023     0.609      0.005    2.637
+Combinational    1.982     3.212      0.013    5.207
+Standard cells                                 15.223
+RAM macros       23.802    0.000      1.031    24.833
+===============  ========  =========  =======  ======
+
+All figures are mW. The kit's registers draw 1.09 uW each at the clock pin
+when clocked on every cycle (about 1 fJ a cycle), so the 2,546 registers
+with no clock gate draw 2.53 mW there, and the tree that feeds them and the
+gates draws another 2.10 mW at the root, nearly all of it switching. The
+clock gates already in the design are open for 1% of cycles in most of the
+datapath (the result and capture registers), for 22% to 65% in the lanes,
+multipliers and normalizer ring, which work in those cycles.
+
+=============  ===========  ==========  ==========================================
+Unit           Ungated      Clock pins  What they are
+=============  ===========  ==========  ==========================================
+RAM read       896 of 896   0.974 mW    the wrappers' read registers
+u_ce_ingest    406 of 406   0.442 mW    beat registers (data, address, bank), the
+                                        sop fields and the banks' fields
+u_re_ingest    311 of 311   0.338 mW    the same, with the high half
+u_seq          236 of 298   0.257 mW    pairing pipeline and counters
+u_ring         183 of 183   0.018 mW    ring stop, on the 100 MHz ring clock
+u_cfg_sync     159 of 159   0.097 mW    settings and status copies
+Others         355          0.40 mW     control registers in eleven units,
+                                        and the 52 spare registers
+=============  ===========  ==========  ==========================================
+
+The full breakdown by unit, the gates' open share and the enables in each
+cycle of an issue are in the run record of the trial.
+
+Changes
+~~~~~~~
+
+========================  =====================================  ==========  =====================================
+Cause                     Change                                 Expected    Cost
+========================  =====================================  ==========  =====================================
+Read registers loaded in  a gate in each RAM wrapper, opened     0.8 mW      8 gates, 8 registers (``ce_q``), a
+every cycle, used after   in the cycle after the macro was                   later clock at the read registers,
+a read only               enabled (``ce_q``)                                 hold from the macros' outputs
+Ingest beat registers     a gate opened by the handshake         0.7 mW      4 gates, enable paths from the
+loaded in every cycle     (``accept``), and one for the banks'               stream inputs (``re_tvalid``,
+                          fields (reset, or after a start)                   ``ce_tvalid``) at SS
+The tree feeding 1,600    follows from the two above             0.8-1.2 mW  none
+of those registers
+========================  =====================================  ==========  =====================================
+
+Together 2.3 to 2.7 mW, 15% to 18% of the cells' power. The tree's share
+is estimated from its switched capacitance (2.09 mW over about 3.9 pF for
+about 2,650 always-clocked pins, so about 1.4 fF a pin) and is the least
+certain part, since the tree builder decides how many buffers the gated
+branches keep.
+
+Each change is equal at the ports on every cycle. A macro's output changes
+only at an edge where it was enabled, so a read register loaded only in the
+cycle after that edge holds what it would have loaded anyway (with the
+project's models, which hold ``rd_out`` between accesses, the register's
+value is the same on every cycle; the kit's view drives X between accesses,
+and the design never uses the register then). An ingest writes its beat
+registers to the RAM only in the cycle after an accepted beat, and the RE
+ingest's high-half cycle cannot coincide with an accept, since ready falls
+after every written beat. The banks' fields change only in reset and in the
+cycle after a start. A lockstep testbench runs both RTLs under the
+testbench's traffic, stalls and resets and compares every output on every
+cycle (``tests/unit/lp/``).
+
+Timing. The wrappers' enables come from a register, so they are short. The
+ingests' enables come from the stream valid inputs through one gate: the RE
+input budget leaves 904.22 - 450 - 27 = 427 ps at SS to the gate's enable
+less the gate's setup and the gate's earlier clock, and the CE budget 517
+ps. The placement trial judges both. Hold: a gated read register is clocked
+through the gate, later than before, so its hold from the macro's output
+grows, and at FF the tree must keep the gated branch within the skew that
+the RAMs' pins already leave. Test: every new gate takes ``test_mode`` as
+its test enable, so scan shift passes through it, and the eight ``ce_q``
+registers join the chains. Reset: ``ce_q`` has no reset, since the macro's
+enable is low from the first edge of reset on, so the gates are closed
+before the first access.
+
+Judged and not taken:
+
+- The lanes' gates are open for 58% to 65% of cycles, which is their work.
+  Splitting each lane's gate by pipeline stage would save only the three
+  flush cycles after each run of products, under 0.1 mW.
+- The pairing pipeline of the sequencer (104 registers compared in every
+  cycle) and the settings copies (68 registers): about 0.15 mW between
+  them, but their enables depend on the pairing decision and on the
+  crossing's qualifier, which sign-off's crossing check reads from the
+  registers' enables. Left as they are.
+- The lanes' operand buses and the data paths idle between uses hold their
+  values already, because their registers are gated, so their logic
+  switches only with work.
+- A gate on each RAM's clock, opened by its enable: the abstract views
+  would then charge the macros less (up to 21 mW), but a compiled memory
+  gates its own array and periphery clock with its chip enable, so the
+  gain is the views' and not the SoC's. It would also put the gates' delay
+  into the RAMs' clock pins, whose hold is the tightest of the design.
+- Multi-bit registers: the kit has none with a layout.

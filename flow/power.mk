@@ -25,6 +25,10 @@ POWER_LIBS_TT = $(call kit_libs,TT,RVT LVT SLVT) $(MACRO_LIBS)
 POWER_LEFS = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+# A placed design has no tree, so its clocks are ideal with the mean slew at
+# the registers' clock pins of release 1.3's layout at TT (29.0 ps over 13,308
+# pins)
+POWER_CLOCK_SLEW := 29
 POWER_CELL_MODELS = $(SCAN_MODELS)/cells.v $(SCAN_MODELS)/clock_gates.v $(SCAN_MODELS)/physical.v
 
 POWER_LAYOUTS := r13 base-place lp-place lp lp-rec
@@ -57,10 +61,14 @@ define power_rules
 POWER_$(1)_NETLIST ?= $$(POWER_$(1)_STEM).v
 
 # Activity: the bench's workload run on the netlist
-$$(POWER_DIR)/$(1)/files.f: $$(POWER_$(1)_NETLIST) $$(POWER_$(1)_TB) $$(POWER_CELL_MODELS) flow/power.mk
+# The file list is rewritten only when its content changes
+$$(POWER_DIR)/$(1)/files.f: FORCE $$(POWER_$(1)_NETLIST) $$(POWER_$(1)_TB) $$(POWER_CELL_MODELS)
 	@mkdir -p $$(@D)
 	@printf '%s\n' $$(abspath $$(POWER_$(1)_NETLIST) $$(POWER_CELL_MODELS) \
-	  $$(foreach macro,$$(MACROS),tb/models/$$(macro).v) rtl/pucch_pkg.sv $$(POWER_$(1)_TB)) > $$@
+	  $$(foreach macro,$$(MACROS),tb/models/$$(macro).v) rtl/pucch_pkg.sv $$(POWER_$(1)_TB)) > $$@.new
+	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
+
+$$(POWER_DIR)/$(1)/activity.saif: $$(POWER_$(1)_NETLIST) $$(POWER_$(1)_TB) $$(POWER_CELL_MODELS)
 
 $$(POWER_DIR)/$(1)/activity.saif: $$(POWER_DIR)/$(1)/files.f
 	@echo "power $(1): workload run on $$(POWER_$(1)_NETLIST)"
@@ -89,9 +97,9 @@ $$(POWER_DIR)/$(1)/tables/instances.tsv: $$(POWER_DIR)/$(1)/activity.tsv $$(if $
     $$(POWER_$(1)_STEM).def flow/power_breakdown.tcl constraints/func.sdc | kit-libs
 	@rm -rf $$(@D)
 	@echo "power $(1): power of each cell"
-	@POWER_LIBS="$$(POWER_LIBS_TT)" POWER_NETLIST=$$(POWER_$(1)_NETLIST) POWER_TOP=$$(TOP) POWER_SDC=constraints/func.sdc \
+	@POWER_LIBS="$$(POWER_LIBS_TT)" POWER_SDC=constraints/func.sdc \
 	  POWER_SPEF=$$(if $$(POWER_$(1)_ROUTED),$$(POWER_DIR)/$(1)/layout.spef) POWER_DEF=$$(POWER_$(1)_STEM).def \
-	  POWER_LEFS="$$(POWER_LEFS)" POWER_RC=$$(PLATFORM_DIR)/setRC.tcl \
+	  POWER_LEFS="$$(POWER_LEFS)" POWER_RC=$$(PLATFORM_DIR)/setRC.tcl POWER_CLOCK_SLEW=$$(POWER_CLOCK_SLEW) \
 	  POWER_ACTIVITY=$$< POWER_MAX_UNANNOTATED=$$(POWER_MAX_UNANNOTATED) POWER_OUT=$$(@D) \
 	  $$(OPENROAD) -exit flow/power_breakdown.tcl > $$(POWER_DIR)/$(1)/tables.log 2>&1 \
 	  || { grep -v '^\[WARNING STA-1212\]' $$(POWER_DIR)/$(1)/tables.log | tail -n 10; rm -f $$@; exit 1; }
@@ -166,8 +174,8 @@ power-tests: $(POWER_DIR)/base-place/activity.tsv | kit-libs
 	  || { tail -n 5 $(POWER_TEST_DIR)/missing_table.log; echo "power-tests: the power script failed, but not on the file"; exit 1; }
 	@echo "power-tests: the power script fails on a missing activity file"
 	@awk 'NR % 100 != 50' $(POWER_DIR)/base-place/activity.tsv > $(POWER_TEST_DIR)/sparse.tsv
-	@if POWER_LIBS="$(POWER_LIBS_TT)" POWER_NETLIST=$(POWER_base-place_NETLIST) POWER_TOP=$(TOP) POWER_SDC=constraints/func.sdc \
-	    POWER_SPEF= POWER_DEF=$(POWER_base-place_STEM).def POWER_LEFS="$(POWER_LEFS)" POWER_RC=$(PLATFORM_DIR)/setRC.tcl \
+	@if POWER_LIBS="$(POWER_LIBS_TT)" POWER_SDC=constraints/func.sdc \
+	    POWER_SPEF= POWER_DEF=$(POWER_base-place_STEM).def POWER_LEFS="$(POWER_LEFS)" POWER_RC=$(PLATFORM_DIR)/setRC.tcl POWER_CLOCK_SLEW=$(POWER_CLOCK_SLEW) \
 	    POWER_ACTIVITY=$(POWER_TEST_DIR)/sparse.tsv POWER_MAX_UNANNOTATED=$(POWER_MAX_UNANNOTATED) POWER_OUT=$(POWER_TEST_DIR)/sparse \
 	    $(OPENROAD) -exit flow/power_breakdown.tcl > $(POWER_TEST_DIR)/sparse.log 2>&1; then \
 	  echo "power-tests: the power script passed an activity table without 1% of the nets"; exit 1; fi

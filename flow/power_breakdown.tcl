@@ -10,10 +10,11 @@
 #                  from the activity file (propagated, a clock, or none)
 #   connections.tsv each pin of each cell with its direction and net
 #   nets.txt       driven nets without activity, against the bound
-# Environment: POWER_LIBS, POWER_NETLIST, POWER_TOP, POWER_SDC, and either
-# POWER_SPEF (a routed layout) or POWER_DEF with POWER_LEFS and POWER_RC
-# (a placed one, on placement estimates); POWER_ACTIVITY (the table of
-# flow/power_activity.py); POWER_MAX_UNANNOTATED (a share of the driven nets);
+# Environment: POWER_LIBS, POWER_LEFS, POWER_DEF, POWER_SDC, and either
+# POWER_SPEF (a routed layout) or POWER_RC and POWER_CLOCK_SLEW (a placed
+# one, on placement estimates with ideal clocks of that slew in ps);
+# POWER_ACTIVITY (the table of flow/power_activity.py);
+# POWER_MAX_UNANNOTATED (a share of the driven nets);
 # POWER_OUT, a folder.
 
 set out $::env(POWER_OUT)
@@ -26,22 +27,24 @@ foreach lib $::env(POWER_LIBS) {
   read_liberty $lib
 }
 
+foreach lef $::env(POWER_LEFS) {
+  read_lef $lef
+}
+read_def $::env(POWER_DEF)
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
-  read_verilog $::env(POWER_NETLIST)
-  link_design $::env(POWER_TOP)
   read_spef $::env(POWER_SPEF)
   set parasitics "extracted: $::env(POWER_SPEF)"
+  set ::clock_tree_built 1
+  read_sdc $::env(POWER_SDC)
 } else {
-  foreach lef $::env(POWER_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(POWER_DEF)
   source $::env(POWER_RC)
   estimate_parasitics -placement
-  set parasitics "placement estimates: $::env(POWER_DEF)"
+  set parasitics "placement estimates: $::env(POWER_DEF), ideal clocks at $::env(POWER_CLOCK_SLEW) ps"
+  read_sdc $::env(POWER_SDC)
+  # No tree yet, so the clock pins see an ideal clock with a routed tree's
+  # slew rather than one port driving every register.
+  set_clock_transition $::env(POWER_CLOCK_SLEW) [all_clocks]
 }
-set ::clock_tree_built 1
-read_sdc $::env(POWER_SDC)
 
 # Activity: each net's transitions per core clock period and its share of
 # time high, from flow/power_activity.py, set on the net's driver (a cell's

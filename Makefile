@@ -68,6 +68,8 @@ ci-flow: place check-floorplan sdc-grades sdc-grades-test
 	signoff run $(RECT_CONFIG) --early $(RECT)/flow/3_place.def --out $(CI)/early-rect
 	$(MAKE) wide-check-floorplan wide-floorplan-test
 	signoff run $(WIDE_CONFIG) --early $(WIDE)/flow/3_place.def --out $(CI)/early-wide
+	$(MAKE) lp-check-floorplan test-lp-lockstep test-lp-lockstep-mutant
+	signoff run $(LP_CONFIG) --early $(LP)/flow/3_place.def --out $(CI)/early-lp
 
 # Whole sign-off: every configuration from RTL to GDS, the command's whole
 # runs, the project's own checks and the hand-off views. Every step runs, and
@@ -78,15 +80,20 @@ ci-flow: place check-floorplan sdc-grades sdc-grades-test
 # side by side at their pinned four threads. Then the whole runs go one at a time, with the
 # views after them, while the own checks run beside them. The steps that
 # read both (the DRC cover of release 1.3, the LEF comparisons) come last.
-# Each step's output goes to $(SIGNOFF_LOGS), with one line here.
-SIGNOFF_PREPARE := kit-libs r13-source wide-source floorplan
-SIGNOFF_LAYOUTS := signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide
+# Each step's output goes to $(SIGNOFF_LOGS), with one line here that gives
+# its time, its mean cores (processor time over elapsed time) and the peak
+# memory of its largest process.
+SIGNOFF_PREPARE := kit-libs r13-source wide-source lp-source floorplan
+SIGNOFF_LAYOUTS := signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide signoff-layouts-lp
 SIGNOFF_RUNS := signoff-closed signoff-recovered signoff-r13 signoff-fast signoff-fast-recovered \
                 signoff-rect signoff-rect-recovered signoff-wide signoff-wide-recovered \
-                views handoff-timing views-r13 views-fast views-rect views-wide
+                signoff-lp signoff-lp-recovered \
+                views handoff-timing views-r13 views-fast views-rect views-wide views-lp
 SIGNOFF_CHECKS := signoff-drc-seeds own-checks own-checks-recovered own-checks-r13 own-checks-fast own-checks-fast-recovered \
                   own-checks-rect own-checks-rect-recovered own-checks-wide own-checks-wide-recovered \
+                  own-checks-lp own-checks-lp-recovered \
                   test-wide-wrappers test-wide-wrappers-swap wide-read-hold-x wide-floorplan-test \
+                  test-lp-lockstep test-lp-lockstep-mutant power-tests lp-issue-profiles \
                   sdc-grades sdc-grades-test rect-floorplan-test
 SIGNOFF_LAST := r13-drc-cover lef-compare-test lef-shapes-test
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
@@ -94,16 +101,18 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 # Whole runs apply the release bars, so nothing may be left open
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide signoff-lane-runs signoff-lane-checks
+.PHONY: signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide signoff-layouts-lp signoff-lane-runs signoff-lane-checks
 
 # $(call signoff_steps,STEPS): each step in turn, logged, with its time
 define signoff_steps
 	@mkdir -p $(SIGNOFF_LOGS); \
 	for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
+	  if /usr/bin/time -o $(SIGNOFF_LOGS)/$$step.time -f '%e %U %S %M' \
+	      $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
 	  else result=FAILED; echo $$step >> $(SIGNOFF_LOGS)/failed.txt; fi; \
-	  echo "$$(date +%H:%M) $$step: $$result in $$(( $$(date +%s) - start )) s$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -n 1 | sed 's/^/, /')"; \
+	  usage=$$(tail -n 1 $(SIGNOFF_LOGS)/$$step.time | awk '$$1 > 0 {printf ", %.1f cores, peak %.1f GB", ($$2 + $$3) / $$1, $$4 / 1048576}'); \
+	  echo "$$(date +%H:%M) $$step: $$result in $$(( $$(date +%s) - start )) s$$usage$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -n 1 | sed 's/^/, /')"; \
 	done
 endef
 
@@ -135,6 +144,9 @@ signoff-layouts-rect:
 
 signoff-layouts-wide:
 	$(call signoff_steps,wide-layout)
+
+signoff-layouts-lp:
+	$(call signoff_steps,lp-layout)
 
 signoff-lane-runs:
 	$(call signoff_steps,$(SIGNOFF_RUNS))

@@ -364,3 +364,63 @@ banks end 18 nm further east and the M7 and M9 pairs are centred on the
 ``ce_ingest`` strip. The LEF comparison of ``make views-wide`` failed on
 ``VDD`` and ``VSS``, and the grid now takes the strip's edge down to the
 L's 20 nm grid, after which all 810 pins compare equal.
+
+Review of the low-power derivative
+----------------------------------
+
+The derivative's plan (the specification's section on the low-power
+derivative) was reviewed against the requirements, the rest of the
+specification, the RTL patch and the constraints, with the trial layout
+built from it timed on the router's extraction. The review looked for
+faults between the parts: the new enables at 904.22 ps, the gated read
+registers against the RAMs' clock pins and hold at FF, scan shift through
+every new gate, enables and read data after each reset and while the RAMs
+are idle, the four-state reset, equality at the ports cycle by cycle, and
+the power estimate. The findings and what was done with them:
+
+====  ========  ========================================================  ========================================================  ====================================
+ID    Severity  Failing case                                              Fix                                                       Covered by
+====  ========  ========================================================  ========================================================  ====================================
+L1    moderate  The tree's saving was sized at 1.4 fF for each register   The plan quotes the tree's saving from the trial's        make power-compare (release 1.3
+                taken off the always-clocked tree, which divides the      capacitance and says that the target rests on the routed  against the recovered layout, in
+                gated branches' switching too. On the trial the always-   comparison alone. The recovered layout draws 12.469 mW    own-checks-lp-recovered)
+                clocked core_clk network fell from 2,407.5 to 1,408.5     against 15.050, 17.1% below, with the clock root down
+                fF, 0.64 fF for each of 1,570 registers, and the trunks   0.84 mW (run 33)
+                to the new gates stay, so the tree saves about 0.77 mW
+                and the plan's 2.3 to 2.7 mW became about 2.37 mW
+                (15.8%) against 2.26 mW needed
+L2    minor     The plan let the placement trial judge the ingests'       The enables are judged after the tree on sign-off's       Sign-off's gating setup at SS on
+                enables, but placement times ideal clocks, so the gates'  extraction. On the trial layout at SS: re_tvalid to       both levels
+                earlier clock (125 ps before the reference register at    u_re_ingest.u_beat_gate +176.4 ps, to u_write_gate
+                SS) is missing there                                      +142.5 ps, ce_tvalid to u_ce_ingest.u_beat_gate +200.5
+                                                                          ps
+L3    minor     The plan counted four ingest gates and one gate on each   Corrected: five ingest gates (13 new gates in all), and   The trial netlist (97 gates against
+                enable path. The patch adds five, and u_write_gate's      the RE write gate's enable of two gates is named          84)
+                enable (accept or high_pending) passes two gates
+L4    minor     The specification keeps the first register of each input  The specification states the exception and why it holds:  Sign-off's port skew items, make
+                stream on an ungated clock so that no beat is lost while  the beat registers' gate opens on the accepted beat's     test-lp-lockstep
+                a gate opens. The patch gates the ingests' beat           own edge, and on the trial they sit -8.7 to +14.2 ps
+                registers                                                 from the register mean at SS and -5.0 to +7.3 ps at FF
+L5    minor     The plan quoted the lanes' gates open for 58% to 65% of   The placed breakdown's gate shares are wrong: with ideal  The routed breakdowns, make lp-
+                cycles, while the placed breakdowns gave 20% to 23%       clocks the timer does not carry the gate's activity to    issue-profiles
+                                                                          its output, so only routed figures are quoted. The
+                                                                          routed breakdown (65.5% of all cycles) and the RTL's
+                                                                          enable (69.8% of issue cycles) agree, so the judgement
+                                                                          on the lanes stands
+L6    minor     The plan cited a trial record that did not exist, and     The trial's record is runs/r33_lp_trial.rst, and the      make lp-trial
+                quoted release 1.3's prototype figures (15.223 mW) where  plan quotes the flow's figures
+                the flow's breakdown reads 15.050 mW
+L7    minor     The paired RAMs (u_ce_ram0 and 1, 2 and 3, the reorder    Kept: the wrappers stay alike and each RAM keeps its own  The lockstep and scan shift runs
+                pair) share their chip enable, yet each wrapper has its   gate beside it, for three flops, three gates and their
+                own ce_q and gate, three of each more than needed         clock pins (about 0.01 mW)
+====  ========  ========================================================  ========================================================  ====================================
+
+The review found sound: the field gates' enables (+341.7 and +461.9 ps at
+SS), hold at the gates' enables at FF (+87 to +129 ps), hold from the RAMs
+into the gated read registers at FF (+153 to +169 ps), the RAM clock pins
+against the register mean, hold after the closure ECO (+2.6 ps at FF on
+the trial), scan through every new gate with ``test_mode`` and the eight
+``ce_q`` flops in the chains, the resets, the read register's value after
+a write, equality at the ports cycle by cycle, the four-state behaviour of
+``ce_q``, ``wr_bank`` and ``wr_addr`` before the first beat, and the read
+and ingest terms of the power estimate.

@@ -1320,28 +1320,29 @@ tree's cells to the gate above them, or to the clock root. The script fails
 on a missing activity file and on more than 0.1% of driven nets without
 activity.
 
-Release 1.3's recovered layout draws 40.06 mW at the workload, of which
-15.22 mW are standard cells and 24.83 mW the RAMs' abstract views (1.345 pJ
-on each clock edge whatever the enable). Sign-off's power check reads 54.33
-mW on the same layout because it adds its 14.4 mW estimate of the RAMs'
-own array power; its cells' share (clock, registers and logic) is 15.07 mW.
+Release 1.3's layout draws 39.88 mW at the workload, of which 15.05 mW
+are standard cells and 24.83 mW the RAMs' abstract views (1.345 pJ on each
+clock edge whatever the enable). Sign-off's power check reads 54.33 mW on
+the same layout because it adds its 14.4 mW estimate of the RAMs' own array
+power. Its cells' share (clock, registers and logic) is 15.07 mW, within
+0.2% of ours.
 
 ===============  ========  =========  =======  ======
 Class            Internal  Switching  Leakage  Total
 ===============  ========  =========  =======  ======
-Clock tree       0.927     2.093      0.003    3.022
-Clock gates      0.052     0.017      0.000    0.070
-Register clock   4.287     0.000      0.000    4.287
-Register data    2.023     0.609      0.005    2.637
-Combinational    1.982     3.212      0.013    5.207
-Standard cells                                 15.223
+Clock tree       0.927     2.032      0.003    2.962
+Clock gates      0.052     0.017      0.000    0.069
+Register clock   4.288     0.000      0.000    4.288
+Register data    2.023     0.584      0.005    2.612
+Combinational    1.980     3.125      0.013    5.119
+Standard cells                                 15.050
 RAM macros       23.802    0.000      1.031    24.833
 ===============  ========  =========  =======  ======
 
 All figures are mW. The kit's registers draw 1.09 uW each at the clock pin
 when clocked on every cycle (about 1 fJ a cycle), so the 2,546 registers
 with no clock gate draw 2.53 mW there, and the tree that feeds them and the
-gates draws another 2.10 mW at the root, nearly all of it switching. The
+gates draws another 2.06 mW at the root, nearly all of it switching. The
 clock gates already in the design are open for 1% of cycles in most of the
 datapath (the result and capture registers), for 22% to 65% in the lanes,
 multipliers and normalizer ring, which work in those cycles.
@@ -1361,7 +1362,7 @@ Others         355          0.40 mW     control registers in eleven units,
 =============  ===========  ==========  ==========================================
 
 The full breakdown by unit, the gates' open share and the enables in each
-cycle of an issue are in the run record of the trial.
+cycle of an issue are in the trial's record (``runs/r33_lp_trial.rst``).
 
 Changes
 ~~~~~~~
@@ -1372,18 +1373,23 @@ Cause                     Change                                 Expected    Cos
 Read registers loaded in  a gate in each RAM wrapper, opened     0.8 mW      8 gates, 8 registers (``ce_q``), a
 every cycle, used after   in the cycle after the macro was                   later clock at the read registers,
 a read only               enabled (``ce_q``)                                 hold from the macros' outputs
-Ingest beat registers     a gate opened by the handshake         0.7 mW      4 gates, enable paths from the
+Ingest beat registers     a gate opened by the handshake         0.7 mW      5 gates, enable paths from the
 loaded in every cycle     (``accept``), and one for the banks'               stream inputs (``re_tvalid``,
                           fields (reset, or after a start)                   ``ce_tvalid``) at SS
-The tree feeding 1,600    follows from the two above             0.8-1.2 mW  none
-of those registers
+The tree feeding 1,570    follows from the two above             0.77 mW     trunks to 13 more gates, 36
+of those registers                                                                   more tree buffers
 ========================  =====================================  ==========  =====================================
 
-Together 2.3 to 2.7 mW, 15% to 18% of the cells' power. The tree's share
-is estimated from its switched capacitance (2.09 mW over about 3.9 pF for
-about 2,650 always-clocked pins, so about 1.4 fF a pin) and is the least
-certain part, since the tree builder decides how many buffers the gated
-branches keep.
+Together about 2.37 mW, 15.8% of the cells' power, against the 2.26 mW
+that the target needs, so the margin is thin and the target is judged on
+the routed layouts alone. The tree's share comes from the trial layout:
+the always-clocked ``core_clk`` network falls from 2,407.5 fF to 1,408.5
+fF (0.64 fF for each register taken off it, since the trunks to the new
+gates stay), which scales the clock root's 2.06 mW down by about 0.86 mW,
+less 0.08 mW for the gated branches' 36 more buffers. Should the routed
+figure fall short, the next candidates are the 267 ungated control
+registers of ``u_lanes``, ``u_rob``, ``u_ldl`` and ``u_idft`` (0.29 mW at
+their clock pins).
 
 Each change is equal at the ports on every cycle. A macro's output changes
 only at an edge where it was enabled, so a read register loaded only in the
@@ -1399,10 +1405,19 @@ testbench's traffic, stalls and resets and compares every output on every
 cycle (``tests/unit/lp/``).
 
 Timing. The wrappers' enables come from a register, so they are short. The
-ingests' enables come from the stream valid inputs through one gate: the RE
-input budget leaves 904.22 - 450 - 27 = 427 ps at SS to the gate's enable
-less the gate's setup and the gate's earlier clock, and the CE budget 517
-ps. The placement trial judges both. Hold: a gated read register is clocked
+ingests' enables come from the stream valid inputs through one gate, or
+two for the RE write gate (``accept || high_pending``): the RE input budget
+leaves 904.22 - 450 - 27 = 427 ps at SS to the gate's enable less the
+gate's setup and the gate's earlier clock (about 125 ps before the
+registers' mean), and the CE budget 517 ps. Placement times ideal clocks,
+so these enables are judged after the tree, on sign-off's extraction.
+
+The specification keeps the first register of each input stream on an
+ungated clock so that no beat is lost while a gate opens. The ingests'
+beat registers are the exception: their gate's enable is the handshake of
+the same cycle, so the gate passes exactly the edge that accepts the beat,
+and nothing has to open ahead of it. Their clock must still sit near the
+registers' mean, since the port budgets count from it. Hold: a gated read register is clocked
 through the gate, later than before, so its hold from the macro's output
 grows, and at FF the tree must keep the gated branch within the skew that
 the RAMs' pins already leave. Test: every new gate takes ``test_mode`` as
@@ -1413,7 +1428,8 @@ before the first access.
 
 Judged and not taken:
 
-- The lanes' gates are open for 58% to 65% of cycles, which is their work.
+- The lanes' gates are open for 65.5%, 65.5% and 57.7% of cycles (69.8%
+  and 61.5% of the cycles of an issue in the RTL), which is their work.
   Splitting each lane's gate by pipeline stage would save only the three
   flush cycles after each run of products, under 0.1 mW.
 - The pairing pipeline of the sequencer (104 registers compared in every

@@ -26,7 +26,7 @@ LP_SETTINGS = BUILD=$(LP) KIT=$(KIT) \
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)
 
 .PHONY: lp-inputs lp-place lp lp-recover lp-picture lp-layout lp-check-floorplan lp-trial \
-        signoff-lp signoff-lp-recovered own-checks-lp own-checks-lp-recovered views-lp lp-reports
+        signoff-lp signoff-lp-recovered own-checks-lp own-checks-lp-recovered views-lp lp-reports lp-issue-profiles
 
 # The patched sources, the outline basis and the base's floorplan come
 # first, from this make
@@ -100,3 +100,10 @@ views-lp: lp-recover
 # Cause reports for the cost and gain against release 1.3
 lp-reports: views-lp
 	$(LP_MAKE) hold-report tree-report power-report group-slack
+
+# The enables in each cycle of an issue, on release 1.3's RTL and on the
+# derivative's, with the gates of each one's recovered layout
+lp-issue-profiles: power-r13 power-lp-rec
+	$(MAKE) --no-print-directory issue-profile
+	$(MAKE) --no-print-directory issue-profile ISSUE_PROFILE_NAME=lp ISSUE_PROFILE_SOURCE=$(LP_SOURCE) \
+	  ISSUE_PROFILE_GATES=$(POWER_DIR)/lp-rec/tables/gates.tsv

@@ -49,7 +49,7 @@ $(FLOW_RESULTS)/5_fill_openroad.spef: $(FLOW_RESULTS)/5_fill.odb flow/views.tcl
 	  || { tail -n 20 $(FLOW_LOGS)/5_fill_openroad.log; rm -f $@; exit 1; }
 
 $(FLOW_RESULTS)/6_final.inputs: FORCE $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF)
-	$(call content_stamp,$@,flow/eco.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version$(if $(ECO_SDC_ON_PARASITICS),; echo "constraints after the extraction")$(if $(ECO_HOLD_MARGIN),; echo "hold margin $(ECO_HOLD_MARGIN) ps"))
+	$(call content_stamp,$@,flow/eco.tcl flow/eco_round.tcl flow/clock_report.tcl tools/hooks/back_eco.tcl $(BACK_COMMON) $(FLOW_RESULTS)/5_fill.odb $(ECO_SPEF),$(PNR) -version$(if $(ECO_SDC_ON_PARASITICS),; echo "constraints after the extraction")$(if $(ECO_HOLD_MARGIN),; echo "hold margin $(ECO_HOLD_MARGIN) ps")$(if $(ECO_HOLD_ROUNDS),; echo "hold rounds $(ECO_HOLD_ROUNDS)"))
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/final.v &: $(FLOW_RESULTS)/6_final.inputs
 	$(call flow_stage,6_final,flow/eco.tcl)

@@ -138,6 +138,18 @@ if {$misses} {
   check_placement
 }
 
+# Further rounds
+# A round's route can take back part of the hold margin that its repair
+# reached (4 ps of 5 at FF on release 1.6's derivative), so a derivative may
+# ask for more rounds (ECO_HOLD_ROUNDS), each timed on the routed wires.
+set hold_rounds [expr {[info exists ::env(ECO_HOLD_ROUNDS)] ? $::env(ECO_HOLD_ROUNDS) : 1}]
+for {set round 2} {$round <= $hold_rounds} {incr round} {
+  source $flow_dir/eco_round.tcl
+  if {!$eco_repaired} {
+    break
+  }
+}
+
 # Final database, DEF and netlist
 # Written ahead of extraction, which drops the router's patches. The netlist
 # leaves out the cells that carry no signal.

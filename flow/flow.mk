@@ -13,8 +13,9 @@ SPARE_PLAN ?= flow/spare_plan.txt
 PIN_PLACES_DEF ?=
 ECO_SDC_ON_PARASITICS ?=
 # The hold margin that the closure ECO repairs to, where it is not its own
-# 5 ps (flow/eco.tcl)
+# 5 ps, and its rounds of hold repair on the routed wires (flow/eco.tcl)
 ECO_HOLD_MARGIN ?=
+ECO_HOLD_ROUNDS ?=
 # The outline (flow/floorplan.tcl): empty for the L, rect for the derivative
 OUTLINE ?=
 # The RAM set (flow/setup.tcl): empty for the eight RAMs, wide for the five
@@ -50,7 +51,7 @@ define flow_stage
 	@start=$$(date +%s); \
 	RESULTS_DIR=$(FLOW_RESULTS) SYNTH_NETLIST=$(FLOW_NETLIST) FUNC_SDC=$(FLOW_SDC) \
 	SPARE_PLAN=$(SPARE_PLAN) PIN_PLACES_DEF=$(PIN_PLACES_DEF) ECO_SDC_ON_PARASITICS=$(ECO_SDC_ON_PARASITICS) OUTLINE=$(OUTLINE) \
-	$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) \
+	$(if $(ECO_HOLD_MARGIN),ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_HOLD_ROUNDS),ECO_HOLD_ROUNDS=$(ECO_HOLD_ROUNDS)) \
 	$(PNR) -exit $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; rm -f $(FLOW_RESULTS)/$(1).odb; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log

@@ -15,13 +15,14 @@ LP_RECOVERED_CONFIG := signoff/$(TOP)_lp_recovered.toml
 # - the pins of the base's floorplan, to the database unit
 # - the spare plan with the base's reach and the edge keep and gap fill
 # - a closure ECO that times sign-off's extraction and reads the constraints
-#   after it, as releases 1.4 to 1.6 do, and that repairs hold to 9 ps,
-#   since release 1.6's ECO route took 4 ps of the 5 ps that it repaired to
-#   at FF (flow/eco.tcl)
+#   after it, as releases 1.4 to 1.6 do, and that repairs hold to 9 ps in
+#   up to three rounds, each timed on the routed wires, since release 1.6's
+#   ECO route took 4 ps of the 5 ps that it repaired to at FF, and this
+#   derivative's first round's route 7 of 9 (flow/eco.tcl)
 LP_SETTINGS = BUILD=$(LP) KIT=$(KIT) \
   DESIGN_JSON=$(LP_SOURCE)/design.json \
   PIN_PLACES_DEF=$(FLOW_RESULTS)/1_floorplan.def SPARE_PLAN=flow/spare_plan_edge.txt \
-  GRADE_ECO_SPEF=$(LP)/flow/5_fill_openroad.spef ECO_SDC_ON_PARASITICS=1 ECO_HOLD_MARGIN=9 \
+  GRADE_ECO_SPEF=$(LP)/flow/5_fill_openroad.spef ECO_SDC_ON_PARASITICS=1 ECO_HOLD_MARGIN=9 ECO_HOLD_ROUNDS=3 \
   HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_lp_recovered/report.json
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)
 

@@ -124,21 +124,22 @@ wide-reports: views-wide
 # own seed, and the windows that all runs reached (as run 28 did for the
 # rectangle). Two draws at a time on WIDE_SEED_CORES cores each.
 WIDE_DRC_SEEDS := 101 202 303 404 505 606 707 808
-WIDE_DRC_RUNS = $(addprefix $(WIDE)/drc_seeds/,$(WIDE_DRC_SEEDS))
+WIDE_DRC_DIR := $(BUILD)/wide/drc_seeds
+WIDE_DRC_RUNS = $(addprefix $(WIDE_DRC_DIR)/,$(WIDE_DRC_SEEDS))
 WIDE_SEED_CORES ?= 4
 
 .PHONY: wide-drc-seeds wide-drc-windows
 
 wide-drc-seeds: $(addsuffix /drc.done,$(WIDE_DRC_RUNS))
 
-$(WIDE)/drc_seeds/%/drc.done: $(WIDE)/eco/recovered.gds
-	@mkdir -p $(WIDE)/drc_seeds
+$(WIDE_DRC_DIR)/%/drc.done: $(BUILD)/wide/eco/recovered.gds
+	@mkdir -p $(WIDE_DRC_DIR)
 	signoff run $(WIDE_RECOVERED_CONFIG) --only drc --seed $* -j $(WIDE_SEED_CORES) \
-	  --out $(WIDE)/drc_seeds/$* > $(WIDE)/drc_seeds/$*.log 2>&1 \
-	  || { tail -n 5 $(WIDE)/drc_seeds/$*.log; exit 1; }
+	  --out $(WIDE_DRC_DIR)/$* > $(WIDE_DRC_DIR)/$*.log 2>&1 \
+	  || { tail -n 5 $(WIDE_DRC_DIR)/$*.log; exit 1; }
 	@touch $@
 
 wide-drc-windows: wide-drc-seeds
 	$(PYTHON_EXE) flow/drc_windows.py $(BUILD)/signoff/$(TOP)_wide $(BUILD)/signoff/$(TOP)_wide_recovered \
-	  $(WIDE_DRC_RUNS) > $(WIDE)/drc_windows.txt
-	@cat $(WIDE)/drc_windows.txt
+	  $(WIDE_DRC_RUNS) > $(WIDE_DRC_DIR)/windows.txt
+	@cat $(WIDE_DRC_DIR)/windows.txt

@@ -44,6 +44,21 @@ lomnica_pucch_fast_recovered,setup_slack_ns,0.015079
 lomnica_pucch_fast_recovered,synth_cells,50841
 lomnica_pucch_fast_recovered,timed_endpoints,55194
 lomnica_pucch_fast_recovered,wire_length_um,410568
+lomnica_pucch_lp_recovered,bench_prb_cycles,11520
+lomnica_pucch_lp_recovered,bench_stall_cycles,28800
+lomnica_pucch_lp_recovered,cell_area_um2,9395.86
+lomnica_pucch_lp_recovered,core_area_um2,43861.3
+lomnica_pucch_lp_recovered,die_area_um2,44789.8
+lomnica_pucch_lp_recovered,excepted_endpoints,314
+lomnica_pucch_lp_recovered,exceptions,19
+lomnica_pucch_lp_recovered,hold_slack_ns,0.008106
+lomnica_pucch_lp_recovered,max_delays_ns,0.9
+lomnica_pucch_lp_recovered,period_ns,0.90422
+lomnica_pucch_lp_recovered,power_mw,51.7514
+lomnica_pucch_lp_recovered,setup_slack_ns,0.015378
+lomnica_pucch_lp_recovered,synth_cells,49522
+lomnica_pucch_lp_recovered,timed_endpoints,55252
+lomnica_pucch_lp_recovered,wire_length_um,412290
 lomnica_pucch_r13,bench_prb_cycles,11520
 lomnica_pucch_r13,bench_stall_cycles,28800
 lomnica_pucch_r13,cell_area_um2,9408.65

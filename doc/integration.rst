@@ -682,3 +682,56 @@ and fast corners alike. Sign-off extracts the layout the same way.
 OpenSTA with only the kit's Liberty, one mode and corner a session, and sets
 the worst setup and hold slack beside the recovered layout's sign-off
 figures (``build/views/timing/comparison.txt``).
+
+Low-power derivative
+--------------------
+
+Release 1.7 is release 1.3's function at 1105.92 MHz in the L with the
+eight RAMs, built to draw less at the workload. It was laid out on base
+layers of its own, from synthesis up, and ``make views-lp`` writes its
+views into ``build/lp/views`` from its recovered layout
+(``build/lp/eco/recovered.def``). Ports, pins, clocks, port budgets, ring,
+resets, scan, spare rules and the RAM set are release 1.3's, so the rest of
+these notes holds for it. What changes for the SoC is the power at the
+workload and the figures of the timing views.
+
+Power
+~~~~~
+
+Thirteen more clock gates stop 1,570 registers that release 1.3 clocks on
+every cycle: each RAM wrapper's read register now loads only in the cycle
+after its macro was enabled, and each ingest's beat registers only on an
+accepted beat. At the workload, with the same activity source and scripts
+for both (``make power-compare``), the standard cells draw 17.1% less:
+
+================  ============  ============  =======
+Class (mW, TT)    Release 1.3   Release 1.7   Change
+================  ============  ============  =======
+Clock tree        2.962         2.209         -0.753
+Clock gates       0.069         0.078         +0.008
+Register clock    4.288         2.677         -1.610
+Register data     2.612         2.344         -0.268
+Combinational     5.119         5.161         +0.042
+Standard cells    15.050        12.469        -2.581
+RAM macros        24.833        24.833        0
+================  ============  ============  =======
+
+The RAM row is the kit's abstract views, which charge 1.345 pJ on every
+clock edge whatever the enable, and sign-off adds its own estimate of 2 mW
+for each 256x128 macro and 1.2 mW for each 256x64 one. Neither changes
+with the derivative, since the RAMs' clock pins are clocked on every cycle
+as before. A compiled memory gates its own clock with its chip enable, so
+with the SoC's memory views the RAMs' share falls in both releases alike,
+by the share of cycles without an access (the channel RAMs are enabled in
+13% of issue cycles, the RE and reorder RAMs in 2%).
+
+Memories
+~~~~~~~~
+
+The memories see no change. Their clock pins are on the register tree as
+before and no gate stands in front of them, so nothing more is asked of
+them than release 1.3 asks: read data one cycle after the access, and
+anything on the output while the memory is not enabled. The wrappers' read
+registers now sample the output only in the cycle after an access, so
+gate-level simulation with the kit's behavioural views no longer shows them
+unknown between reads.

@@ -1446,3 +1446,24 @@ Judged and not taken:
   gain is the views' and not the SoC's. It would also put the gates' delay
   into the RAMs' clock pins, whose hold is the tightest of the design.
 - Multi-bit registers: the kit has none with a layout.
+
+Measured
+~~~~~~~~
+
+The recovered layout draws 12.469 mW of standard-cell power at the
+workload against release 1.3's 15.050 mW, 17.1% below (run 34). The read
+registers saved 0.942 mW, the ingests 0.832 mW and the clock root 0.839
+mW, against the 0.88, 0.72 and 0.77 mW expected, and the other units drew
+0.05 mW more. Registers clocked on every cycle fell from 2,546 to 986.
+Sign-off's own power check reads 51.75 mW against 54.33 mW, with the RAMs'
+estimate unchanged.
+
+The closure ECO's first round reached +9.0 ps of hold at FF on its
+estimates, and its route left +2.6 ps on the routed wires, so the ECO
+repairs hold in up to three rounds, each timed on the routed wires. A
+second round of 14 buffers brought the flow's figure to +9.09 ps, and
+sign-off reads +8.1 ps at FF on the recovered level. The ingests' gated
+beat registers need hold delay on their port paths, and with the 9 ps
+margin the layout has 2,848 hold buffers against release 1.3's 2,383. The
+inputs' setup at SS falls from +51.0 to +24.6 ps, still within the port
+budgets.

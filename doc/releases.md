@@ -33,6 +33,21 @@ The routed layout of release 1.2 is in
 
 ## Release history
 
+### Release 1.7 (working build, run 34)
+
+Release 1.7 adds the low-power derivative of release 1.3: the same function
+cycle for cycle at the ports, the same testbench, outline, pins and eight
+RAMs, with thirteen more clock gates that stop 1,570 registers that
+release 1.3 clocks on every cycle (the RAM wrappers' read registers and
+the ingests' beat registers), closed at 904.22 ps on base layers of its
+own in two levels, `lomnica_pucch_lp` and `lomnica_pucch_lp_recovered`.
+The plan came from a breakdown of release 1.3's power at the workload
+(run 33, `runs/r33_lp_trial.rst`), and both levels were signed off and
+recorded in the working build (run 34, `runs/r34_release_1_7.rst`). The
+standard cells draw 12.469 mW at the workload on the recovered layout
+against release 1.3's 15.050 mW, 17.1% below. The clean rebuild of all
+eleven configurations from one commit has not been run yet.
+
 ### Release 1.6 (commit 11c55ae, run 32)
 
 Release 1.6 adds the
@@ -242,6 +257,43 @@ no congested edge. It pays in hold: the reorder RAM stands at the far east
 end of the lower leg, and its write word took 216 hold buffers, where
 release 1.3's RAM inputs took 23. Hold at FF is +0.9 ps at sign-off.
 
+### Cost and gain of the low-power derivative
+
+Against release 1.3, whose function it has, from run 34
+(`runs/r34_release_1_7.rst`). Power at the workload by class and unit is
+from `make power-compare` on both recovered layouts by the same scripts
+(`runs/r34_lp_power.txt`), slack by path group from `make group-slack` on
+the hand-off views (`runs/r25_group_slack.txt` for release 1.3,
+`runs/r34_group_slack.txt`), tree and hold figures from `make tree-report`
+and `make hold-report` on the closed layouts, leakage from `make
+power-report`.
+
+| Figure | Release 1.3 | Low-power derivative |
+|---|---|---|
+| Standard cells at the workload (TT), recovered | 15.050 mW | 12.469 mW (-17.1%) |
+| Clock tree, gates, register clock, register data, combinational | 2.962, 0.069, 4.288, 2.612, 5.119 mW | 2.209, 0.078, 2.677, 2.344, 5.161 mW |
+| RAM read registers, ingests, clock root | 1.207, 0.935, 2.062 mW | 0.265, 0.103, 1.222 mW |
+| Lanes, apply, LDL^H, normalizer, IDFT | 5.761, 1.691, 1.264, 0.958, 0.467 mW | 5.779, 1.716, 1.272, 0.953, 0.468 mW |
+| Power at the workload, sign-off, recovered | 54.33 mW | 51.75 mW (RAM estimates unchanged) |
+| Leakage after recovery, TT (RAMs included); cells' own at SS | 1.053 mW; 0.216 mW | 1.053 mW; 0.223 mW |
+| Registers, clock gates, registers clocked on every cycle | 13,173, 84, 2,546 | 13,181, 97, 986 |
+| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +24.6, +46.7, +566.9, +317.3 ps |
+| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.9, +18.1, +19.1, +21.0, +15.4 ps |
+| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps | +7.5, +8.1, +8.9 ps |
+| Standard-cell area | 9,408.6 um2 | 9,395.9 um2 |
+| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 75.7%, 19.2%, 5.2% |
+| Vt mix recovered | 82.3%, 17.2%, 0.5% | 83.2%, 15.8%, 1.0% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 2,848 (1,238, 995, 19, 595, 1) |
+| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 241.6 / 254.8 / 274.0 ps, 32.5 ps |
+| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 158.8 ps, 25.0 ps |
+| Routed wire length | 406,728 um | 412,290 um (+1.4%) |
+| Static IR drop | 0.92% (6.5 mV) | 0.87% (6.07 mV) |
+
+The derivative pays in hold buffers: the ingests' beat registers are behind
+a gate now, so their port paths need hold delay from 0 ps, and the closure
+ECO's margin of 9 ps, kept over its route by a second round, adds margin
+buffers. Those buffers take the inputs' setup at SS to +24.6 ps.
+
 ### The 1105.92 MHz grade in detail
 
 Figures of the base are from the sign-off command's whole run of the closed
@@ -308,6 +360,28 @@ to 259.0 ps and the skew fell from 54.3 to 37.5 ps. The before-and-after
 figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 ## Known weaknesses
+
+The low-power derivative:
+
+- Its clean rebuild with the other ten configurations from one commit has
+  not been run, so its figures stand in the working build (run 34).
+- The power target rests on the project's own breakdown. Its activity is
+  the simulator's four-state run without cell delays, so glitches are left
+  out, and 404 nets that stay X for the whole run (registers never loaded)
+  are counted as still. Sign-off's own check on the same layouts agrees on
+  the cells within 0.2% for release 1.3.
+- The breakdown of a placed design times ideal clocks, and there the timer
+  does not carry a gate's activity to its output, so placed gate shares
+  (and the placed comparison) judge direction only.
+- The gated port registers and the ECO's 9 ps margin cost 465 more hold
+  buffers than release 1.3 has (2,848 against 2,383), 716 more in the
+  margin and port classes, and the inputs' setup at SS is +24.6 ps.
+- The paired RAMs keep a read gate and a `ce_q` register each, three of
+  each more than the shared enables need.
+- The lockstep testbench does not exercise `test_mode` or `scan_en`, and
+  runs from X only, not from a random start state.
+- Sign-off's DRC drew 94 of 468 windows in each of the two runs, with no
+  further seeds for the derivative.
 
 The wide-RAM derivative:
 

@@ -48,6 +48,8 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 30     425e5b9    wide RAMs, placed       +13.6      0           --           --        --     --        `r30_wide_placement <r30_wide_placement.rst>`_ (flow)
 31     9030c52    wide RAMs, record       +26.9      0           +0.9         0         0      9,274     `r31_release_1_6 <r31_release_1_6.rst>`_
 32     11c55ae    release 1.6, clean      +26.9      0           +0.9         0         0      9,274     `r32_release_1_6 <r32_release_1_6.rst>`_
+33     c913e79    low power, placed       +12.5      0           --           --        --     --        `r33_lp_trial <r33_lp_trial.rst>`_ (flow)
+34     c304099    low power, record       +30.4      0           +8.1         15        0      9,396     `r34_release_1_7 <r34_release_1_7.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``

@@ -44,6 +44,21 @@ lomnica_pucch_fast_recovered,setup_slack_ns,0.015079
 lomnica_pucch_fast_recovered,synth_cells,50841
 lomnica_pucch_fast_recovered,timed_endpoints,55194
 lomnica_pucch_fast_recovered,wire_length_um,410568
+lomnica_pucch_lp,bench_prb_cycles,11520
+lomnica_pucch_lp,bench_stall_cycles,28800
+lomnica_pucch_lp,cell_area_um2,9395.86
+lomnica_pucch_lp,core_area_um2,43861.3
+lomnica_pucch_lp,die_area_um2,44789.8
+lomnica_pucch_lp,excepted_endpoints,314
+lomnica_pucch_lp,exceptions,19
+lomnica_pucch_lp,hold_slack_ns,0.008106
+lomnica_pucch_lp,max_delays_ns,0.9
+lomnica_pucch_lp,period_ns,0.90422
+lomnica_pucch_lp,power_mw,51.8618
+lomnica_pucch_lp,setup_slack_ns,0.0304
+lomnica_pucch_lp,synth_cells,49522
+lomnica_pucch_lp,timed_endpoints,55252
+lomnica_pucch_lp,wire_length_um,412290
 lomnica_pucch_lp_recovered,bench_prb_cycles,11520
 lomnica_pucch_lp_recovered,bench_stall_cycles,28800
 lomnica_pucch_lp_recovered,cell_area_um2,9395.86

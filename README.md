@@ -7,504 +7,94 @@ for every data RE, applies it, and removes each user's transform precoding
 with a 12-point IDFT. It is one flat ASAP7 hard macro, `lomnica_pucch`, with
 an L-shaped outline, eight SRAM macros and a 1105.92 MHz core clock. The SoC
 carries four instances, one per 100 MHz carrier, chained on a register ring.
-The macro comes in two speed grades with the same pins and outline: the
-1105.92 MHz grade of releases 1.0 to 1.3 and, from release 1.4, a
-1228.8 MHz grade (`lomnica_pucch_fast`) with base layers of its own.
-Release 1.5 adds a rectangular derivative (`lomnica_pucch_rect`): release
-1.3's function at 1105.92 MHz with the same pins in a 3:2 rectangle no
-larger than the L, for an SoC that places the channel estimator beside
-the block's east edge.
-Release 1.6 adds a wide-RAM derivative (`lomnica_pucch_wide`): release
-1.3's function at 1105.92 MHz in the same L with the same pins, with five
-RAM macros in place of eight (the channel-estimate banks in two 256x256
-macros and the reorder buffer in one 256x128), for an SoC whose memories
-are built around 256-bit macros.
 
-![Placement of the recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout.png)
+| Release | Level | What it is |
+|---|---|---|
+| 1.2 | `lomnica_pucch`, `lomnica_pucch_recovered` | the L at 1105.92 MHz, closed, and its leakage-recovery ECO |
+| 1.3 | `lomnica_pucch_r13` | release 1.2's base layers with new metal: OFDM symbol in `out_tuser`, broadcast ring writes |
+| 1.4 | `lomnica_pucch_fast`, `_fast_recovered` | the L at 1228.8 MHz on base layers of its own |
+| 1.5 | `lomnica_pucch_rect`, `_rect_recovered` | release 1.3's function in a 3:2 rectangle |
+| 1.6 | `lomnica_pucch_wide`, `_wide_recovered` | release 1.3's function in the L with five wider RAMs |
+| 1.7 | `lomnica_pucch_lp`, `_lp_recovered` | release 1.3's function in the L at lower power: fewer registers clocked on every cycle |
 
-![Placement of the 1228.8 MHz grade's recovered layout](runs/layout_fast.png)
+Every configuration has release 1.2's pins (all 810) and the same SDC.
 
-![Placement of the rectangular derivative's recovered layout](runs/layout_rect.png)
+![Placement of the low-power derivative's recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout_lp.png)
 
-![Placement of the wide-RAM derivative's recovered layout](runs/layout_wide.png)
-
-The first picture shows the placement of release 1.2, which release 1.3 keeps
-cell for cell, the second that of the 1228.8 MHz grade (run 22), the
-third that of the rectangular derivative (run 25) and the fourth that of
-the wide-RAM derivative (run 31), all drawn by
-`flow/placement_picture.py` (`make placement-picture`, `make
-fast-picture`, `make rect-picture`, `make wide-picture`). The four were
-redrawn from the layouts of the clean run 32, which are those of the runs
-named byte for byte, with each title broken to fit the picture's width.
-The routed layout of release 1.2 is in
-[runs/layout_routed.png](runs/layout_routed.png).
-
-**Status: release 1.6, commit 11c55ae, run 32.** Release 1.6 adds the
-wide-RAM derivative of release 1.3: the same RTL but for the RAM change,
-the same testbench, outline and pins, with five RAM macros in place of
-eight, closed at 904.22 ps on base layers of its own, in two levels, the
-closed design (`lomnica_pucch_wide`) and its leakage-recovery ECO
-(`lomnica_pucch_wide_recovered`). `make signoff` from a clean checkout of
-commit 11c55ae (run 32, empty build and HOME, 238 minutes, four layouts)
-rebuilt and signed off all nine configurations with the release bars: the
-1105.92 MHz closed and recovered designs of release 1.2, the metal-only ECO
-of release 1.3, both levels of the 1228.8 MHz grade of release 1.4, both
-levels of the rectangular derivative of release 1.5 and both levels of the
-wide-RAM derivative, with every own check of each. Every run ended in
-SIGNOFF PASS (29, 30, 30, 29, 30, 29, 30, 29 and 30 passed), each with its
-record within bounds, the layouts of releases 1.2 to 1.5 came out byte for
-byte as released and the derivative's as in run 31, and the last line was
-`make signoff: every step passed` (`runs/r32_release_1_6.rst`). The run
-took 28 minutes more than the three and a half hours aimed at. The
-derivative's figures were first made and recorded in the working build
-(run 31, `runs/r31_release_1_6.rst`): setup +26.9 and +15.4 ps at SS, hold
-+0.9 ps at FF, 44.2 mW at the workload and 0.667 mW of leakage at TT after
-recovery, against release 1.3's 54.3 and 1.053 mW, gains that rest on the
-kit's abstract RAM views. Its LEF has release 1.2's outline and all 810
-pins. Later commits change records, documents and the pictures' titles
-only. CI (`.ci/run`, fresh clone, empty home) passed on commit 11c55ae in
-935 s, with the derivative's synthesis, placement, floorplan check and
-test and early sign-off in it. Nothing is pending. What is open, first of
-all the derivative's hold margin of +0.9 ps at FF, is listed under known
-weaknesses below.
-
-Release 1.5 (commit 14f80f7, run 27) is the rectangular derivative of
-release 1.3, closed at 904.22 ps in a 3:2 rectangle of 231.66 x 154.44 um
-(35,777.6 um2) on base layers of its own. `make signoff` from a clean
-checkout of that commit rebuilt and signed off all seven configurations of
-releases 1.2 to 1.5 in 154 minutes (`runs/r27_release_1_5.rst`), and CI
-passed on it in 602 s. Run 28 drew the derivative's DRC in eight more
-seeds.
-
-Release 1.4 (commit 4b69cdf, run 23) is the 1228.8 MHz grade of release
-1.3, closed at 813.80 ps in the L on base layers of its own
-(`runs/r23_release_1_4.rst`).
-
-Release 1.3 (commit 60ac44b, run 21) is the base layers of release 1.2 with
-new metal and vias. It carries the OFDM symbol number in the symbol field
-of `out_tuser` and takes broadcast writes on the register ring
-(`doc/interface.rst`). Both changes were made as a metal-only ECO on the
-release 1.2 recovered layout: 37 gates and one flop on 38 spare cells, 11
-pins of old cells rewired, no cell added, removed or moved, new routes on
-M2 to M5 only, none in the 2 um edge band that the abstract keeps, and the
-masks from V5 to M9 as released. The patches to RTL and testbench are in
-`eco/r13/`, so the frozen RTL (commit 341391d), the locked testbench and the
-release 1.2 layouts still build (`runs/r21_release_1_3.rst`). Release 1.2
-(commit 06c5672, run 17) added the spare cells; its figures stand in
-`runs/r17_release_1_2.rst`. The trial change of release 1.2 is retired: its
-files were removed after commit 2fc067e, where it still runs, and its record
-is `runs/r15_metal_eco_trial.rst`.
+**Status: release 1.7 is closed in the working build and awaits its clean
+rebuild (flow of commit c304099, run 34).** Both levels of the low-power
+derivative end in SIGNOFF PASS with their figures recorded, and every own
+check passes. The standard cells draw 12.469 mW at the workload against
+release 1.3's 15.050 mW, 17.1% below, against the target of at least 15%
+(`runs/r34_lp_power.txt`). Releases 1.2 to 1.6 stand as rebuilt and signed
+off with the release bars from a clean checkout of commit 11c55ae (run 32,
+238 minutes). The results, the pictures of every layout, the cost and gain
+of each grade and derivative and the weaknesses of each release are in
+[doc/releases.md](doc/releases.md).
 
 ## Targets and results
 
-### The L's grades and the derivatives
+Each column is one configuration, and its figures come from the run and
+commit in its first row: sign-off's figures from its whole run with
+`--record` (`runs/signoff.csv`), the rest from the records named in
+`runs/README.rst`. Releases 1.2 to 1.6 were repeated byte for byte by the
+clean run 32 (commit 11c55ae) with `--release`. Times are ps, at SS for
+setup and at the worse of SS and FF for hold.
 
-The 1105.92 MHz column gives release 1.3 (run 20, commit c26ba2b, repeated
-by the clean runs 21 and 23) where the figure changed with it, and release
-1.2 (run 17, commit 06c5672) otherwise. The 1228.8 MHz column gives run 22
-(commit c8d8fa9, the grade's whole sign-off runs with `--record` in the
-working build), which run 23 (commit 4b69cdf, clean, `--release`)
-repeated on byte-identical layouts. Where a cell holds two figures, they
-are the closed design's and, for the 1105.92 MHz grade, release 1.3's (the
-metal-only ECO on the recovered layout) or, for the 1228.8 MHz grade, the
-recovered level's. The derivative's column gives run 25 (commit 07ae177's
-flow, both levels' whole sign-off runs with `--record` in the working
-build), which run 27 (commit 14f80f7, clean, `--release`) repeated on
-byte-identical layouts, the closed level's figure first and the recovered
-level's second. The wide-RAM derivative's column gives run 31 (commit
-9030c52's flow, both levels' whole sign-off runs with `--record` in the
-working build), which run 32 (commit 11c55ae, clean, `--release`)
-repeated on byte-identical layouts, the closed level's figure first and
-the recovered level's second.
+| Target (specification) | 1.2 closed | 1.2 recovered | 1.3 | 1.4 closed | 1.4 recovered | 1.5 closed | 1.5 recovered | 1.6 closed | 1.6 recovered | 1.7 closed | 1.7 recovered |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| Run, commit | 17, 06c5672 | 17, 06c5672 | 20, c26ba2b | 22, c8d8fa9 | 22, c8d8fa9 | 25, 07ae177 | 25, 07ae177 | 31, 9030c52 | 31, 9030c52 | 34, c304099 | 34, c304099 |
+| Sign-off | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS (record) | PASS (record) |
+| Core clock at SS | 904.22 | 904.22 | 904.22 | 813.80 | 813.80 | 904.22 | 904.22 | 904.22 | 904.22 | 904.22 | 904.22 |
+| Setup at SS, func | +36.9 | +15.3 | +15.1 | +30.0 | +15.1 | +37.9 | +15.2 | +26.9 | +15.4 | +30.4 | +15.4 |
+| Hold, func and shift | +2.9 | +2.9 | +2.9 | +3.4 | +3.4 | +4.1 | +4.1 | +0.9 | +0.9 | +8.1 | +8.1 |
+| Scan shift and ring at 100 MHz, shift setup | met | met | +330.3 | +461.1 | +461.1 | +586.2 | +586.2 | +561.7 | +561.7 | +582.1 | +582.1 |
+| SLVT at most 35% of cells, RVT at least 30% after recovery | 4.8% | 0.5%, RVT 82.3% | 0.5%, RVT 82.3% | 7.2% | 1.7%, RVT 76.8% | 5.1% | 0.8%, RVT 83.9% | 6.2% | 0.9%, RVT 82.5% | 5.2% | 1.0%, RVT 83.2% |
+| Static IR drop within 3% per rail | 0.92% | 0.92% | 0.92% | 1.00% | 1.00% | 0.80% | 0.80% | 0.62% | 0.62% | 0.87% | 0.87% |
+| Power at the workload, sign-off (mW, RAMs estimated) | 54.45 | 54.33 | 54.33 | 60.51 | 60.36 | 54.23 | 54.12 | 44.34 | 44.20 | 51.86 | 51.75 |
+| Standard cells at the workload, 15% below release 1.3 (mW) | -- | -- | 15.050 (run 33) | -- | -- | -- | -- | -- | -- | not taken | 12.469, 17.1% below |
+| Standard-cell area (um2) | 9,408.6 | 9,408.6 | 9,408.6 | 9,450.3 | 9,450.3 | 9,293.2 | 9,293.2 | 9,273.6 | 9,273.6 | 9,395.9 | 9,395.9 |
+| Outline (um2), the L at most 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 35,777.6 (rectangle, locked limit 35,831.8) | 35,777.6 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 |
+| Release 1.2's 810 pins | -- | -- | same LEF | equal | equal | equal by name, layer and shape | equal | equal | equal | the recovered level's views | equal |
+| A PRB in at most 11,520 cycles | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 |
+| Routed netlist equal to the RTL | proved | proved | proved | proved | proved | proved | proved | proved | proved | proved | proved |
 
-| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Wide-RAM derivative | Source | State |
-|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +36.9 / +15.1 ps | 813.80 ps: setup +30.0 / +15.1 ps | 904.22 ps: setup +37.9 / +15.2 ps | 904.22 ps: setup +26.9 / +15.4 ps | slack, func SS | met, all four |
-| Setup at FF | +255.0 / +238.7 ps | +171.2 / +171.7 ps | +250.3 / +235.5 ps | +262.9 / +234.2 ps | slack, func FF | met, all four |
-| Hold at SS and FF | +18.1 and +2.9 ps; release 1.3 +17.8 and +2.9 ps | +15.6 and +3.4 ps, both levels | +13.7 and +4.1 ps, both levels | +19.7 and +0.9 ps, both levels | slack, func | met, all four |
-| Scan shift and ring at 100 MHz | shift setup +330.3 ps (release 1.3), hold as func | shift setup +461.1 ps, hold as func | shift setup +586.2 ps, hold as func | shift setup +561.7 ps, hold as func | slack, shift | met, all four |
-| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns, worst `ring_node_id` +461.1 ps at SS | 0.9 ns | 0.9 ns | sdc, constrained | met, all four |
-| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | as constrained, port skew 17.8 ps | as constrained, port skew 12.9 ps | as constrained, port skew 12.3 ps | sdc, clocks | met, all four |
-| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | as constrained | as constrained | sdc, corners | met, all four |
-| Full scan, clock gating | 8 chains, 500 bits through each; chain 7 of 263 flops in release 1.3 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, all four |
-| SLVT at most 35% of cells | 4.8% / 0.5% | 7.2% / 1.7% | 5.1% / 0.8% | 6.2% / 0.9% | `make vt-mix` | met, all four |
-| RVT at least 30% after recovery | 82.3% | 76.8% | 83.9% | 82.5% | `make vt-mix` | met, all four |
-| Recovery with no new violations, closed database frozen | SIGNOFF PASS (run 17) | SIGNOFF PASS, 7,447 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,327 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,916 cells resized, nothing added, moved or rerouted | frozen, goals | met, all four |
-| Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | 0.80% (5.6 mV) at 54.1 mW | 0.62% (4.35 mV) at 44.3 mW, RAMs at 2 and 4 mW | ir | met, all four (estimate, abstract RAMs) |
-| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | the same | the same | routing | met, all four |
-| Outline: the L at most 44,789.8 um2 (its box), the rectangle at most 35,831.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | 3:2 rectangle at most 35,831.8 um2 (locked): 231.66 x 154.44 um, 35,777.6 um2 | the L: 259.20 x 172.80 um, 44,789.76 um2 | goals | met, all four |
-| Same pins in every configuration | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`runs/r23_views_fast.txt`) | all 810 pins of release 1.2 with the same name, layer and shape; `ce_*` east in its upper half, `out_*` south, the rest west in the L's order (`runs/r25_views_rect.txt`) | LEF outline and all 810 pins equal to release 1.2's, supply pins included; obstructions differ on M1 to M7 (`runs/r31_views_wide.txt`) | `make views-fast`, `make views-rect` | met, both |
-| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | 1,200 in 50 islands, reach 25 um (24.0 um); none in the band | 1,176 in 49 islands, reach 25 um (21.5 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
-| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | 11,520 | bench | met, all four |
-| Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | release 1.3's bench on the derivative's RTL, the same results; wrappers against the pairs they replace in unit benches | bench, coverage, mutants | met, all four |
-| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | proved against the derivative's RTL, closed and recovered | `make equiv-layout` | met, all four |
-| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the windows that the two whole runs drew (176 of 468, `runs/r31_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
-| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | functional timing within 0.9 ps (hold at FF reads 0.8 ps tighter); shift hold reads kinder, as for the base (`runs/r31_views_wide.txt`) | `make handoff-timing` | met, all four |
-| RAM macros (release 1.6: the channel-estimate banks and the reorder buffer in wide macros) | eight (six 256x128, two 256x64) | eight | eight | five (three 256x128, two 256x256), 9,799.4 um2 against 9,831.4 um2 | placement | met |
+Every configuration also meets the port budgets, the uncertainty and OCV
+of the specification, full scan with clock gating, signals on M1 to M7 and
+the spare rules, each signed off in the runs named. The 1.7 levels'
+figures are from the working build and have not yet been repeated by a
+clean rebuild.
 
-### Cost of the 1228.8 MHz grade
+## Open
 
-Against release 1.3, whose base layers are release 1.2's. Tree and hold
-figures are from `make tree-report` and `make hold-report` (run 16 for
-release 1.2, run 22 for the grade), power and drop from sign-off at the
-workload (TT), and the cells' own leakage at SS from `make power-report`.
-
-| Figure | Release 1.3 | 1228.8 MHz grade |
-|---|---|---|
-| Standard-cell area | 9,408.6 um2 | 9,450.3 um2 (+0.4%) |
-| Placed cells, of them spares | 57,193, 1,248 | 58,283, 1,608 |
-| Cells at synthesis | 49,691 | 50,841 |
-| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 68.0%, 24.8%, 7.2% |
-| Vt mix recovered | 82.3%, 17.2%, 0.5% | 76.8%, 21.5%, 1.7% |
-| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,605 (410, 702, 7, 461, 25) |
-| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 237.4 / 259.6 / 279.2 ps, 41.8 ps |
-| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 161.9 ps, 34.8 ps |
-| Power at the workload (TT), recovered | 54.33 mW | 60.36 mW (+11.1%) |
-| Clock power (TT) | 3.03 mW | 3.19 mW |
-| Static IR drop | 0.92% (6.5 mV) | 1.00% (7.0 mV) |
-| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.061 mW |
-| Cells' own leakage after recovery, SS | 0.216 mW | 0.268 mW (+24%) |
-
-### Cost and gain of the rectangular derivative
-
-Against release 1.3, whose function it has. Slack by path group is from
-`make group-slack` on the hand-off views of both recovered layouts
-(`runs/r25_group_slack.txt`), tree and hold figures from `make tree-report`
-and `make hold-report` (run 16 for release 1.2's base layers, run 25 for the
-derivative), power and drop from sign-off at the workload (TT), and the
-cells' own leakage at SS from `make power-report`.
-
-| Figure | Release 1.3 (L) | Rectangular derivative |
-|---|---|---|
-| Die area | 35,831.8 um2 (the L; its box 44,789.8 um2) | 35,777.6 um2 (-0.2%) |
-| Routed wire length | 406,728 um | 398,809 um (-1.9%) |
-| Placed wire (HPWL), the same netlist in both outlines (run 24) | 352,090 um | 342,350 um (-2.8%) |
-| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.2, +15.3, +17.0, +24.6, +17.3 ps |
-| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +60.7, +48.1, +590.5, +277.7 ps |
-| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps (lanes) | +3.4, +10.0, +4.8 ps (lanes) |
-| Standard-cell area | 9,408.6 um2 | 9,293.2 um2 (-1.2%) |
-| Placed cells, of them spares | 57,193, 1,248 | 56,256, 1,200 |
-| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 75.3%, 19.6%, 5.1% |
-| Vt mix recovered | 82.3%, 17.2%, 0.5% | 83.9%, 15.3%, 0.8% |
-| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,489 (406, 851, 0, 232, 0) |
-| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 220.4 / 233.4 / 247.1 ps, 26.7 ps |
-| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 145.1 ps, 23.7 ps |
-| Power at the workload (TT), recovered | 54.33 mW | 54.12 mW (-0.4%) |
-| Clock power (TT) | 3.03 mW | 2.91 mW |
-| Static IR drop | 0.92% (6.5 mV) | 0.80% (5.6 mV) |
-| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.053 mW |
-| Cells' own leakage after recovery, SS | 0.216 mW | 0.212 mW |
-
-The rectangle pays nothing for its shape. The clock enters just above the
-RE RAMs and reaches every register within 294 um, so the tree is 26 ps
-shallower and 11 ps tighter, and the smaller skew needs 894 fewer hold
-buffers, most of them on scan shift paths. The cost is in the middle of
-the die: the lanes' broadcast operands cross the 88 um between the RE RAMs
-and the channel RAMs (run 24), and the band where three RAM channels open
-is over the plan's 60% density (run 26).
-
-### Cost and gain of the wide-RAM derivative
-
-Against release 1.3, whose function it has. Slack by path group is from
-`make group-slack` on the hand-off views of both recovered layouts
-(`runs/r25_group_slack.txt` for release 1.3, `runs/r31_group_slack.txt`
-for the derivative), tree and hold figures from `make tree-report` and
-`make hold-report` (run 16 for release 1.2's base layers, run 31 for the
-derivative), power and drop from sign-off at the workload (TT), leakage
-from `make power-report`, and the congestion from `make
-pin-edge-congestion` on the layouts after the tree (`runs/r31_pin_edges.txt`).
-Power and leakage of the RAMs are those of the kit's abstract views, which
-give every RAM the same leakage and clock energy whatever its size, so the
-gains in those rows are estimates that the SoC's memory views must confirm.
-
-| Figure | Release 1.3 | Wide-RAM derivative |
-|---|---|---|
-| RAM macros, area | 8, 9,831.4 um2 | 5, 9,799.4 um2 |
-| Utilization of the L core at placement (cells, taps, RAMs) | 54.6% | 54.3% |
-| Leakage after recovery, TT (RAMs included) | 1.053 mW | 0.667 mW (-0.386 mW) |
-| Cells' own leakage after recovery, SS | 0.216 mW | 0.217 mW |
-| Power at the workload (TT), recovered | 54.33 mW | 44.20 mW (-18.6%), of which about 8.9 mW is the clock energy of three fewer abstract RAMs |
-| Clock power (TT) | 3.03 mW | 2.72 mW |
-| Static IR drop | 0.92% (6.5 mV) | 0.62% (4.35 mV) |
-| Routed wire length | 406,728 um | 356,165 um (-12.4%) |
-| Fullest gcell beside a RAM's pin edge after the tree; congested gcell edges | 89.0% (`u_ce_ram2`, `u_ce_ram3`); 14 | 87.5% (`u_ce_ram1`); 0 |
-| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.7, +16.2, +15.4, +46.8, +18.2 ps |
-| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +42.8, +117.6, +592.8, +383.7 ps |
-| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps (lanes) | +0.1, +4.6, +5.0 ps (lanes) |
-| Standard-cell area | 9,408.6 um2 | 9,273.6 um2 (-1.4%) |
-| Placed cells, of them spares | 57,193, 1,248 | 55,875, 1,176 |
-| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 73.6%, 20.3%, 6.2% |
-| Vt mix recovered | 82.3%, 17.2%, 0.5% | 82.5%, 16.6%, 0.9% |
-| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,586 (416, 689, 246, 235, 0) |
-| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 232.7 / 247.9 / 266.8 ps, 34.1 ps |
-| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 154.6 ps, 24.6 ps |
-
-The derivative gains more than the RAMs' leakage. With the read registers
-beside the wide banks' pins (run 30) the channel word reaches the lanes
-over a few micrometres, the wire is 12% shorter and the global route has
-no congested edge. It pays in hold: the reorder RAM stands at the far east
-end of the lower leg, and its write word took 216 hold buffers, where
-release 1.3's RAM inputs took 23. Hold at FF is +0.9 ps at sign-off.
-
-### The 1105.92 MHz grade in detail
-
-Figures of the base are from the sign-off command's whole run of the closed
-design in run 17 (release 1.2, commit 06c5672, `runs/signoff_closed.txt`)
-unless another run or check is named. Run 16 built the same layout in the
-working checkout and recorded the same figures. The rows marked release 1.3
-are from run 20 (commit c26ba2b), the whole sign-off runs of the
-metal-only ECO with `--record` and with `--release` (`runs/signoff_r13.txt`),
-which the clean rebuild of run 21 repeated on the same layout. Run records are in [runs/](runs/README.rst).
-Paths through the RAMs rest on their abstract, typical-only views and are
-estimates.
-
-| Target (specification) | Measured | Source | State |
-|---|---|---|---|
-| Core clock 1105.92 MHz (904.22 ps) at SS, 0.63 V, 100 C | setup +36.9 ps at SS, +255.0 ps at FF | run 17, slack | met |
-| Hold at SS and FF | +18.1 ps at SS, +2.9 ps at FF | run 17, slack | met |
-| Ring clock 100 MHz, scan shift 100 MHz | shift setup +601.8 ps, hold +2.9 ps | run 17, slack (mode shift) | met |
-| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | as constrained | run 17, sdc | met |
-| Port budgets: RE 450 ps, channel 360 ps, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | run 17, sdc and clocks | met |
-| Modes func and shift, full scan, clock gating | 8 chains, 13,172 of 13,172 flops, 500 bits through each; the 52 spare flops stay off the chains until a fix takes one | run 17, `make scan-shift` | met |
-| Utilization 53% at RTL freeze | 53.0% of the L core from the scan netlist; 54.6% after placement, spares included | `make check-floorplan` | met |
-| L outline, 3:2 box, notch 40% x 50% | die 259.20 x 172.80 um, notch 103.68 x 86.40 um | floorplan log | met |
-| Die area: the outline's bounding box at most 44,789.8 um2 (locked goal) | 44,789.76 um2 (259.20 x 172.80 um) | run 17, goals (`die_area_um2`) | met |
-| Pins: channel on the notch edge, RE and ring west, output south | as placed | `make check-floorplan` | met |
-| Signals on M1 to M7, M8 and M9 for power | signals M2 to M7, supply pins on M9 | run 17, routing | met |
-| Static IR drop within 3% per rail (2 mW and 1.2 mW per RAM) | 0.92% (6.5 mV) at 54.4 mW | run 17, ir | met (estimate, abstract RAMs) |
-| SLVT at most 35% of cells | 4.8% closed, 0.5% recovered | run 17, `make vt-mix` | met |
-| RVT at least 30% after recovery | 82.3% (75.5% before) | run 17, `make recover` | met |
-| Setup and hold met after recovery at both corners, no new violations | setup +15.3 ps at SS, hold +17.8 ps at SS and +2.9 ps at FF; SIGNOFF PASS with the closed database frozen | run 17 (`runs/signoff_recovered.txt`) | met |
-| Spare cells (release 1.2): about 2% of the placed cells, in islands on a regular grid over both legs, every logic cell within about 25 um of a complete island | 1,248 cells (2.2% of 57,193), 52 islands of 24 on a staggered 30.24 x 25.92 um grid, none in a RAM halo or the notch; largest distance 23.7 um | `make spare-report`, run 17 | met |
-| Release 1.3: symbol number on the output, broadcast ring writes, in metal and vias on the release 1.2 base | SIGNOFF PASS of `signoff/lomnica_pucch_r13.toml` with 29 checks (bench and gatesim with the patched testbench, coverage 99.9% lines and 99.7% branches, mutants 96.7% and 95%, equiv and rtl against the changed netlist and RTL, frozen, timing in both modes, DRC, LVS, IR, goals, record), and with 30 under the release bars | run 20, `runs/r20_release_1_3.rst` | met |
-| Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (75 nets rerouted); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | run 20, frozen; `make mask-compare` | met |
-| Release 1.3: setup and hold at SS and FF in both modes | func setup +15.1 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +330.3 ps SS (+601.8 ps in release 1.2); worst path through a new net +142.3 ps at SS | run 20, slack; `runs/r20_release_1_3.rst` | met |
-| Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops, odd); 500 bits through each chain | run 20, `make scan-shift` on the patched netlist | met |
-| Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF equals release 1.2's, its header comment aside: no spare is taken from an island within 3 um of the die's edges, and the touched nets are routed with the 2 um edge band blocked | run 20, `make views-r13` | met |
-| Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | run 20, `make eco-metal` | met |
-| Release 1.3: DRC on every window that the change's wires touch | all 36 windows that the change touches are drawn by the whole run and nine seeds (`eco/r13/drc_seeds.txt`), chosen from 479 seed draws that were read; none has a marker beyond the rules that stock blocks break; `make r13-drc-cover` passes | run 21, `runs/r21_drc_windows.txt` | met |
-| Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
-| Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
-| Power at the workload (TT) and clock share | 54.45 mW closed, 54.33 mW recovered; clock 3.03 mW (54.13, 54.03 and 2.85 mW in release 1.1) | run 17, power | reported |
-| About 50,000 placed cells | 57,193 placed (1,248 spares, 2,383 hold buffers), 49,529 logic cells at synthesis | run 17, placement and size | above the estimate, see below |
-| Throughput, PRB within 120 x `ISSUE_CYCLES` (at most 11,520) | 11,520 cycles at `ISSUE_CYCLES` 96 | run 17, bench | met |
-| Bit-exact against the model | every output beat of 12 runs | run 17, bench and gatesim | met |
-| Coverage 90% lines and branches | 99.9% lines, 99.7% branches | run 17, coverage | met |
-| Mutants 85% of 30, 70% of 20 in control | 96.7%, 95% | run 17, mutants | met |
-| DRC and LVS | No marker beyond the rules that stock blocks break, in the windows drawn: 235 of the die's 468 on the layout of release 1.2 (run 17 and six more draws); the other windows were not checked. LVS clean (metal and vias traced to the cells' pins, no devices) | run 17, drc and lvs; draws in `runs/r17_release_1_2.rst` | met in the windows drawn |
-| Equivalence of the routed netlist with the RTL | Proved against the RTL by the equivalence checker with scan held off, for the closed and the recovered netlists (`make equiv-layout`). Sign-off's `equiv` proves the final netlist equal to the synthesized one; its `rtl` proves all but 917 of 40,683 compare points against the RTL and leaves those (the apply accumulators) to 20,000 random cycles | run 17, own checks; run 17, equiv and rtl | met |
-
-The design is larger than the plan's estimate of 50,000 cells. `ISSUE_CYCLES`
-is at 96, the end of its range that comes nearest (49,657 cells at
-synthesis against 53,118 at 64), and the rest of the design is built once
-at every interval. Registers are a quarter of the cells, and the kit's flops
-have only an inverted output, so most registers also carry an inverter.
-
-Sign-off's own `utilisation_pct` (44.3%) divides by the core's bounding box,
-not by the L, so the 53% target is measured by the floorplan check.
-
-The tree's latency misses the aim of about 200 ps. The clock enters at the
-middle of the west edge, and the registers sit 5 to 7 LVT buffer levels
-down, at about 40 ps a level at SS. An SLVT tree reached 219 ps in a trial
-but added 0.17 mW of leakage at SS, so the tree stays LVT
-(`runs/r11_tree_hold.rst`). With the spare islands the mean rose from 248.1
-to 259.0 ps and the skew fell from 54.3 to 37.5 ps. The before-and-after
-figures of release 1.2 are in `runs/r16_release_1_2.rst`.
-
-## Known weaknesses
-
-The wide-RAM derivative:
-
-- Hold at FF is +0.9 ps on both levels, at the input `ce_tdata[174]`. The
-  closure ECO repairs hold to 5 ps, and its own route took 4 ps of that
-  back there.
-- The reorder RAM's write word took 216 hold buffers (1,586 in all), since
-  the RAM stands at the far east end and the skew into it is +4.8 ps on
-  average at FF. The tree's placement of RAM clock buffers was not changed
-  for the derivative.
-- `u_lanes.ce_word` is clocked behind the lanes' clock gate and the read
-  registers are not, so the bank word can need hold delay on a one-gate
-  path. The first layout of run 31 put 308 hold buffers on it. On the final
-  layout no hold buffer ends at `ce_word`, but the margin depends on where
-  the tree places that gate's leaves.
-- The power and leakage gains rest on the kit's abstract RAM views, which
-  charge every RAM 128.9 uW of leakage and 1.345 pJ per clock edge whatever
-  its size. A compiled 256x256 memory holds the bit cells of two 256x128
-  memories, so the gains on silicon may be much smaller.
-- DRC of the derivative was drawn by its two whole runs: 176 of the die's
-  468 windows, with no marker beyond the rules that stock blocks break. The
-  other 292 windows were not checked.
-- After recovery the setup margin at SS is +15.4 ps, the recovery's floor,
-  against +26.9 ps closed.
-
-The rectangular derivative:
-
-- The band between the channel RAMs and the reorder RAMs, where three RAM
-  channels open, holds 64.1% of its rows at placement and 65.0% on the
-  final layout, over the plan's 60% per region. Three floorplans were tried
-  and each lost the placement (`runs/r26_band_trials.rst`), so the band is
-  printed by the floorplan check as a known exception and not judged. Its
-  detailed route is clean.
-- The global route's tightest spot lies in the `ce_ingest` strip at the
-  east edge (104% of its tracks, 19 gcell edges over after the last pass,
-  none short of tracks). The detailed route has no violation.
-- Hold at FF is +4.1 ps on both levels, at `re_tdata[6]`. The closure ECO
-  repairs hold to 5 ps, and its own route takes 0.9 ps of that back.
-- After recovery the setup margin at SS is +15.2 ps, the recovery's floor,
-  against +37.9 ps closed.
-- DRC of the derivative was drawn by its two whole runs and eight seeds
-  (run 28): 294 of the die's 384 windows, with no marker beyond the rules
-  that stock blocks break. The other 90 windows were not checked.
-- The lanes' broadcast operands cross the 88 um between the two RAM
-  groups. At placement their worst path read +23.0 ps against +45.6 ps in
-  the L, and after the tree -24.0 ps, which the tree stage's repair closed.
-- The pin placer keeps the L's order of the pin groups on the west edge,
-  but within a group the bits lie in an order of their own, so the SoC must
-  take the derivative's pin places from its own LEF.
-- The outline basis is now taken from release 1.2's synthesized netlist
-  and the placed RAMs by both the floorplan and its check. It still rests
-  on that synthesis as it is rebuilt, so a new synthesis version could
-  move the outline of every configuration. The configurations that copy
-  the L's pins fail their floorplan check if their die differs from it.
-
-The 1228.8 MHz grade:
-
-- Hold at FF is +3.4 ps on both levels, at the channel-estimate input
-  `ce_tdata[38]`. The grade's closure ECO repairs hold to 5 ps on sign-off's
-  extraction with the constraints read after it. With both corners loaded it
-  counts the port budgets from one register for both corners, where
-  sign-off picks one at each; on the grade's layout the two lie within
-  0.1 ps of each corner's mean (`runs/r22_release_1_4.rst`).
-- The base's closure ECO still reads the constraints before the extraction,
-  so that releases 1.2 and 1.3 rebuild as released. On a new base layout
-  its port budgets can count from a register several ps off sign-off's,
-  which the grade's first layout showed (15 input ends short by up to
-  2.5 ps).
-- After recovery the grade's setup margin at SS is +15.1 ps, the
-  recovery's floor, against +30.0 ps closed.
-- The grade carries 1,608 spare cells (2.8% of its cells) against the
-  base's 1,248 (2.2%), since its reach is 22.5 um and no island may lie in
-  the edge band; 14 of its 67 islands fill gaps off the grid.
-- DRC of the grade was drawn by its two whole runs and four seeds: 303 of
-  the die's 468 windows, with no marker beyond the rules that stock blocks
-  break. The other 165 windows were not checked.
-- `u_re_ram0`'s clock pin lands 2.9 ps before the register mean at SS and
-  its inputs took 7 hold buffers, while `u_re_ram1` is clocked 34.8 ps early,
-  which costs setup into it.
-- The SDC sets no slew limit on clock paths, so no own check of clock slew
-  runs. Sign-off's clocks check judges the tree's slew (36.7 ps).
-- The grade's sign-off reads release 1.3's patched design description,
-  whose flow entry names the base's constraints; sign-off notes this, and
-  times the grade's own SDC, which its modes name.
-
-The 1105.92 MHz grade and earlier releases:
-
-- Sign-off's `rtl` check is not a full proof: 917 of 40,683 compare points
-  (the apply accumulators) rest on 20,000 random cycles. The full proof of
-  the routed and recovered netlists against the RTL is the equivalence
-  checker's (`make equiv-layout`, run 17), with scan held off.
-- DRC was run on part of the die's 468 windows only (see the table). The
-  other windows were not checked.
-- Hold slack at FF is 2.9 ps, at the channel-estimate input ports. The
-  closure ECO repairs hold to 5 ps on the router's extraction, with the
-  constraints read before it, which reads hold a few ps kinder than
-  sign-off (the cause is in the grade's first item above).
-- The spare islands raised the hold buffers from 1,477 to 2,383 (input
-  ports 946, scan shift 842, margin 571). The islands change the placement
-  and the tree; the classes are in `runs/r16_release_1_2.rst`, and the
-  cause was not traced further.
-- The patch search of the metal-only flow finds changed registers and
-  reuses old nets by simulation on biased random patterns. At 4,096
-  patterns it missed 19 of the 32 noise-floor registers of release 1.3,
-  which sign-off's `equiv` and the equivalence checker found; it now draws
-  65,536. The proofs, not the search, decide the change.
-- Release 1.3's farthest patch gate sits 41.4 um from the centre of its
-  pins (reach 25 um), after OAI21 ran short near the ring stop. Eight of
-  the 52 islands are now incomplete, and the largest distance from a logic
-  cell to a complete island grew from 23.7 to 62.4 um near them (`make
-  spare-report`). Shift-mode setup on `ring_node_id` to `u_ring.o_data[31]`
-  fell from +601.8 to +330.3 ps, since the patched cone's gates stand far
-  from it.
-- Ten islands (16, 30 to 34, 39, 45, 46 and 51) have a cell within 3 um of
-  the die's edges, and the metal-only flow takes none of their 240 spares,
-  because the abstract keeps every drawn shape of the 2 um edge band and
-  new wires there would change the LEF. A later base should keep islands
-  out of the band.
-- Sign-off's DRC draws a fifth of the die's windows on each run, and some
-  windows are seldom drawn: window 18,2 over release 1.3's change was first
-  reached by seed 525, after 478 other draws had been read. The seeds were
-  found by reading each run's window clips and stopping runs that reached
-  nothing new (`runs/r20_release_1_3.rst`); a later change may need as many.
-- The masks from V5 up are held, but M5 is not: holding it as well leaves
-  one rewired pin without access inside the fixed metal.
-- In shift mode, a timing session with the kit's stock Liberty leaves the
-  registers behind the clock gates untimed (the gate's `when` conditions
-  with SE held at 1), and reads shift hold kinder at SS than sign-off.
-  Functional mode reads within 0.4 ps of sign-off (`make handoff-timing`).
-
-- Two mutants survive the bench: the reset value of the apply datapath's
-  result-valid register (one idle pulse after a core reset) and the reset of
-  the lanes' RE read address (it reaches the RAMs only while they are idle).
-  No test at the ports has been found that sees either.
-- `mmse_apply` lines for an output exponent below -41 are not reached by any
-  vector set, nor is the reset synchronizer's test-mode branch in the bench
-  (it is exercised by the scan shift simulation).
-- At 0 dB SNR with four users about 5.5% of the output values clip at the
-  Q1.15 output, as the interface specifies.
-- The 3% drop is shared with the SoC's grid, and the RAM power figures are
-  estimates for abstract RAMs.
-
+- Release 1.7's clean rebuild: `make signoff` of all eleven configurations
+  from one commit, with the release bars, has not been run yet, and the
+  schedule for four hours is still to be set from the measured threads and
+  memory of each step.
+- Release 1.7's costs: 2,848 hold buffers against release 1.3's 2,383, since the ingests' gated beat registers need hold delay on their port paths and the closure ECO keeps 9 ps, and the inputs' setup at SS is +24.6 ps against +51.0. Its other weaknesses, and those of releases 1.2 to 1.6 (first of all release 1.6's hold of +0.9 ps at FF), are listed in [doc/releases.md](doc/releases.md#known-weaknesses).
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks: sign-off of lock, design, bench, coverage and mutants, then synthesis, floorplan and placement, the floorplan and scan check, the early sign-off on the placed DEF, and equivalence of the placed netlist with the RTL; the SDC comparison of the grades; and the synthesis, placement, floorplan check and early sign-off of the 1228.8 MHz grade and of both derivatives |
-| `make signoff` | Every stage from RTL to GDS, the closure and recovery ECOs, the whole sign-off of both, the project's own checks and the hand-off views, for releases 1.2 to 1.6 (nine configurations); the four layouts are built side by side, and the own checks run beside the whole runs, which go one at a time |
+| `make test` | The CI checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis, floorplan and placement of every configuration with its floorplan check and early sign-off; equivalence of the placed netlist; the SDC comparison of the grades; the derivatives' own tests |
+| `make signoff` | Every configuration from RTL to GDS, the closure and recovery ECOs, the whole sign-off runs with the release bars, the own checks and the hand-off views; each step's line gives its time, cores and peak memory |
 | `make bench` | The twelve testbench runs at `ISSUE_CYCLES` 96 (`make bench-issue` at 48 and 64) |
-| `make model-check model-loss cases` | The reference model's self-test, its loss table and the bench vectors |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC under `build/views` (listed in `doc/integration.rst`) |
-| `make handoff-timing` | The hand-off views timed in plain OpenSTA with the kit's Liberty, beside sign-off's figures |
-| `make hold-report tree-report power-report` | Hold buffers by cause and stage, the clock tree by leg and gate, power by group at TT and SS |
-| `make spare-report` | The spare islands of the final layout, their mix and the largest distance from a logic cell (`spare-report-test` feeds it a broken island) |
-| `make r13` | Release 1.3: the patched copy (`make r13-source`), its synthesis, the metal-only ECO on the release 1.2 layout, the recheck, the equivalence proof, the spare report and the mask comparison |
-| `make signoff-r13 own-checks-r13 views-r13` | Release 1.3's whole sign-off run, its scan shift, masks and DRC windows, and its views timed beside sign-off; `make signoff` runs all of these after release 1.2 |
-| `make fast fast-recover` | Release 1.4: the 1228.8 MHz grade from synthesis to GDS in `build/fast`, and its recovery ECO (`flow/fast.mk`) |
-| `make signoff-fast signoff-fast-recovered own-checks-fast own-checks-fast-recovered views-fast` | The grade's whole sign-off runs, its own checks on both levels, and its views with the LEF comparison against release 1.2's; `make signoff` runs all of these after release 1.3 |
-| `make sdc-grades` | Checks that the grade's SDC differs from the base's only in the period and the crossing bounds (`sdc-grades-test` feeds it a changed budget) |
-| `make rect rect-recover` | Release 1.5: the rectangular derivative from synthesis to GDS in `build/rect`, and its recovery ECO (`flow/rect.mk`) |
-| `make signoff-rect signoff-rect-recovered own-checks-rect own-checks-rect-recovered views-rect` | The derivative's whole sign-off runs, its own checks on both levels, and its views with the pin comparison against release 1.2's LEF by name, layer and shape |
-| `make rect-trial` | The placement trial: the derivative's netlist placed in the rectangle and in the L, and both timed by unit group (`make placed-groups`) |
-| `make rect-floorplan-test lef-shapes-test` | The rectangle's floorplan check fed a `ce_*` pin on the west edge and reorder RAMs out of their corner, and the pin comparison fed moved, widened and re-layered pins |
-| `make wide wide-recover` | Release 1.6: the wide-RAM derivative from synthesis to GDS in `build/wide`, and its recovery ECO (`flow/wide.mk`, its RTL patch in `eco/wide/`) |
-| `make signoff-wide signoff-wide-recovered own-checks-wide own-checks-wide-recovered views-wide` | The derivative's whole sign-off runs, its own checks on both levels, and its views with the full comparison of its LEF's outline and pins against release 1.2's |
-| `make wide-trial` | The placement trial: the derivative's placement beside release 1.2's, timed by unit group and globally routed for the congestion beside each RAM's pin edge (`make pin-edge-congestion`) |
-| `make wide-bench test-wide-wrappers test-wide-wrappers-swap wide-read-hold-x` | The locked bench on the derivative's copy; each merged wrapper against the pair it replaces (and failing on swapped halves); the bench in four states with RAMs that drive X when idle, on both RAM sets |
-| `make wide-check-floorplan wide-floorplan-test` | The derivative's floorplan check, and the check fed a pin source whose die is one step narrower |
-| `make group-slack` | Worst slack by path group on the hand-off views, setup at SS and hold at FF |
+| `make views handoff-timing` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC, timed in plain OpenSTA beside sign-off (`doc/integration.rst`) |
+| `make r13`, `make fast`, `make rect`, `make wide`, `make lp` | Each release's layout in its own build folder, with `-recover`, `signoff-`, `own-checks-` and `views-` targets of the same stem |
+| `make lp-trial` | The low-power derivative's placement trial beside release 1.2's placement |
+| `make power-r13 power-lp-rec power-compare` | Power at the workload by class and unit, and the two side by side (`flow/power.mk`) |
+| `make issue-profile` | Clock gate and RAM enables in each cycle of an issue, on the RTL |
+| `make test-lp-lockstep test-lp-lockstep-mutant power-tests` | Release 1.3 and the derivative side by side on every output and cycle, and the checks of the power scripts, each seen to fail on a bad input |
 
-CI runs `.ci/run`, which calls `make test`. `build/` may be a link to a
-cache folder; every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder; every result is rebuilt from the
+committed files. The project needs the sign-off command `signoff` (only
+its SIGNOFF PASS counts as signed off), the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator and
+KLayout. The synthesis, place-and-route, simulation and equivalence tools,
+their versions and the step each one runs are listed in
+[tools/README.rst](tools/README.rst).
 
-The project needs the sign-off command `signoff` (only its SIGNOFF PASS
-counts as signed off), the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`, OpenROAD, Yosys, Verilator and KLayout. The synthesis,
-place-and-route, simulation and equivalence tools, their versions and which
-step each one runs are listed in [tools/README.rst](tools/README.rst).
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file, with `pucch_pkg.sv` holding `ISSUE_CYCLES` |
-| `tb/` | The top-level testbench, its run table and the RAM and clock-gate simulation models |
-| `model/` | Bit-exact model, floating-point reference, signal generator, loss report |
-| `tests/` | Vector sets (`tests/cases`, generated by `model/gen_cases.py`) and unit benches |
-| `constraints/` | SDC for the `func` and `shift` modes, and the 1228.8 MHz grade's in `constraints/fast/` |
-| `flow/` | The layout flow, one Tcl script per stage, and its make rules, with the grade's (`fast.mk`) and the derivative's (`rect.mk`) settings |
-| `eco/` | The leakage-recovery ECO on the closed database, the metal-only ECO flow on the spare cells, and release 1.3's patches (`eco/r13/`) |
-| `checks/` | The project's own checks: scan shift simulation and Vt mix |
-| `signoff/` | Sign-off configurations, the locked limits and the pending list |
-| `doc/` | Specification, interface, arithmetic, units, design review, integration notes |
-| `runs/` | The table of runs, a record of each run that decided something, report excerpts |
-| `tools/` | Everything specific to the synthesis, layout, simulation and equivalence tools |
+The specification is `doc/plan.rst`, with the interface, arithmetic, units,
+design review and integration notes beside it in `doc/`, and every run
+that decided something has a record in `runs/`.

@@ -98,6 +98,7 @@ def report(args):
         sys.exit("issue_profile: no issue was seen")
     out = [f"Enables in each cycle of the issue interval ({cycles} cycles, {issues} issues, "
            f"{seen[cycles]} idle cycles), from {args.label}",
+           "written by flow/issue_profile.py from the simulator's run of its monitor (make issue-profile)",
            "'#' high in 90% of issues or more, '+' 10% or more, '.' fewer, ' ' never; cycle 0 is the issue",
            "",
            f"{'kind':4} {'enable':54} {'issue':>6} {'idle':>6}  strip"]

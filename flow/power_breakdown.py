@@ -226,7 +226,8 @@ def main():
             clock_pin_ungated[unit_of(row["instance"])] += float(row["clock_pin_internal_w"])
 
     mw = lambda value: f"{value * 1e3:8.3f}"
-    lines = [f"Power at the workload: {args.label}", "",
+    lines = [f"Power at the workload: {args.label}",
+             "written by flow/power_breakdown.py from the tables of flow/power_breakdown.tcl (flow/power.mk)", "",
              f"tables: {args.tables}", nets_note, "",
              f"total {sum(total) * 1e3:.3f} mW (internal {total[0] * 1e3:.3f}, switching {total[1] * 1e3:.3f}, "
              f"leakage {total[2] * 1e3:.3f}); standard cells {cells_total * 1e3:.3f} mW, "

@@ -28,7 +28,8 @@ def main():
         values = figures["classes_mw"][kind]
         return values["internal"] + values["switching"] + values["leakage"]
 
-    lines = [f"Power at the workload (TT): {after['label']} against {before['label']}", "",
+    lines = [f"Power at the workload (TT): {after['label']} against {before['label']}",
+             "written by flow/power_compare.py from two breakdowns of flow/power_breakdown.py (make power-compare)", "",
              f"{'class (mW)':16} {'before':>8} {'after':>8} {'change':>8}"]
     for kind in CLASSES:
         one, two = total(before, kind), total(after, kind)

@@ -55,7 +55,7 @@ setup and at the worse of SS and FF for hold.
 | Standard cells at the workload, 15% below release 1.3 (mW) | -- | -- | 15.050 (run 33) | -- | -- | -- | -- | -- | -- | not taken | 12.469, 17.1% below |
 | Standard-cell area (um2) | 9,408.6 | 9,408.6 | 9,408.6 | 9,450.3 | 9,450.3 | 9,293.2 | 9,293.2 | 9,273.6 | 9,273.6 | 9,395.9 | 9,395.9 |
 | Outline (um2), the L at most 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 35,777.6 (rectangle, locked limit 35,831.8) | 35,777.6 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 |
-| Release 1.2's 810 pins | -- | -- | same LEF | equal | equal | equal by name, layer and shape | equal | equal | equal | the recovered level's views | equal |
+| Release 1.2's 810 pins | the reference | the reference | same LEF | equal | equal | equal by name, layer and shape | equal | equal | equal | -- | equal (the recovered level's views) |
 | A PRB in at most 11,520 cycles | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 |
 | Routed netlist equal to the RTL | proved | proved | proved | proved | proved | proved | proved | proved | proved | proved | proved |
 
@@ -71,7 +71,12 @@ clean rebuild.
   from one commit, with the release bars, has not been run yet, and the
   schedule for four hours is still to be set from the measured threads and
   memory of each step.
-- Release 1.7's costs: 2,848 hold buffers against release 1.3's 2,383, since the ingests' gated beat registers need hold delay on their port paths and the closure ECO keeps 9 ps, and the inputs' setup at SS is +24.6 ps against +51.0. Its other weaknesses, and those of releases 1.2 to 1.6 (first of all release 1.6's hold of +0.9 ps at FF), are listed in [doc/releases.md](doc/releases.md#known-weaknesses).
+- Release 1.7's costs: 2,848 hold buffers against release 1.3's 2,383, since
+  the ingests' gated beat registers need hold delay on their port paths and
+  the closure ECO keeps 9 ps, and the inputs' setup at SS is +24.6 ps
+  against +51.0. Its other weaknesses, and those of releases 1.2 to 1.6
+  (first of all release 1.6's hold of +0.9 ps at FF), are listed in
+  [doc/releases.md](doc/releases.md#known-weaknesses).
 
 ## Building
 

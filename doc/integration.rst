@@ -735,3 +735,21 @@ anything on the output while the memory is not enabled. The wrappers' read
 registers now sample the output only in the cycle after an access, so
 gate-level simulation with the kit's behavioural views no longer shows them
 unknown between reads.
+
+Outline, pins and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's LEF has release 1.2's outline and all 810 of its pins,
+the supply pins included, with the same name, layer, shape and place, and
+``make views-lp`` fails if one differs (``build/lp/views/lef_compare.txt``).
+Only the obstructions differ, on M1 to M7. The hand-off ``func.sdc`` and
+``shift.sdc`` are release 1.3's line for line but for the reference pins,
+``u_ldl.second_step[5]`` for ``core_clk`` (254.8, 193.3 and 158.7 ps at
+SS, TT and FF) and ``u_ring.hit_write`` for ``ring_clk`` (89.5, 66.8 and
+54.4 ps). The views timed in plain OpenSTA read the functional mode's
+setup and hold within 0.6 ps of sign-off.
+
+Inputs take more hold delay than in release 1.3, since the ingests' beat
+registers are behind a gate, and their setup margin at SS falls from +51.0
+to +24.6 ps at ``re_tuser[0]``. The budgets of the interface page hold
+unchanged.

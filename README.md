@@ -28,8 +28,11 @@ check passes. The standard cells draw 12.469 mW at the workload against
 release 1.3's 15.050 mW, 17.1% below, against the target of at least 15%
 (`runs/r34_lp_power.txt`). Releases 1.2 to 1.6 stand as rebuilt and signed
 off with the release bars from a clean checkout of commit 11c55ae (run 32,
-238 minutes). The results, the pictures of every layout, the cost and gain
-of each grade and derivative and the weaknesses of each release are in
+238 minutes). CI (`.ci/run`, fresh clone, empty home) passed on commit
+006c09b in 1,226 s, with the derivative's placement, floorplan check,
+lockstep runs and early sign-off in it, while four DRC draws ran beside
+it. The results, the pictures of every layout, the cost and gain of each
+grade and derivative and the weaknesses of each release are in
 [doc/releases.md](doc/releases.md).
 
 ## Targets and results

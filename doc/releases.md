@@ -45,8 +45,9 @@ The plan came from a breakdown of release 1.3's power at the workload
 (run 33, `runs/r33_lp_trial.rst`), and both levels were signed off and
 recorded in the working build (run 34, `runs/r34_release_1_7.rst`). The
 standard cells draw 12.469 mW at the workload on the recovered layout
-against release 1.3's 15.050 mW, 17.1% below. The clean rebuild of all
-eleven configurations from one commit has not been run yet.
+against release 1.3's 15.050 mW, 17.1% below. CI passed on commit 006c09b
+in 1,226 s with the derivative in it. The clean rebuild of all eleven
+configurations from one commit has not been run yet.
 
 ### Release 1.6 (commit 11c55ae, run 32)
 

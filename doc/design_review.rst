@@ -385,7 +385,7 @@ L1    moderate  The tree's saving was sized at 1.4 fF for each register   The pl
                 taken off the always-clocked tree, which divides the      capacitance and says that the target rests on the routed  against the recovered layout, in
                 gated branches' switching too. On the trial the always-   comparison alone. The recovered layout draws 12.469 mW    own-checks-lp-recovered)
                 clocked core_clk network fell from 2,407.5 to 1,408.5     against 15.050, 17.1% below, with the clock root down
-                fF, 0.64 fF for each of 1,570 registers, and the trunks   0.84 mW (run 33)
+                fF, 0.64 fF for each of 1,570 registers, and the trunks   0.84 mW (run 34)
                 to the new gates stay, so the tree saves about 0.77 mW
                 and the plan's 2.3 to 2.7 mW became about 2.37 mW
                 (15.8%) against 2.26 mW needed

@@ -83,7 +83,9 @@ By change, the read registers saved 0.942 mW (their unit, from 1.207 to
 The lanes, the multipliers and the inversion drew 0.05 mW more, from their
 own placement and the ECO's hold buffers. Registers clocked on every cycle
 fell from 2,546 to 986. Sign-off's own power check reads 51.75 mW against
-54.33 mW, the same 2.58 mW, since its RAM estimates are the same for both.
+54.33 mW, the same 2.58 mW, since its RAM estimates are the same for both:
+its clock, sequential and combinational groups, the standard cells, read
+12.49 mW against 15.07 mW, also 17.1% below.
 
 Cost
 ----

@@ -123,7 +123,8 @@ What was not run or not checked
 
 The clean rebuild of all eleven configurations from one commit has not
 been run, so these figures stand in the working build only. The closed
-level's power was taken by sign-off alone, not by the breakdown. Sign-off's
+level's cells draw 12.579 mW at the workload by the same breakdown
+(``r34_power_lp_closed.txt``), before recovery's threshold swaps. Sign-off's
 DRC drew 94 of the 468 windows in each of the two runs, and no further
 seeds were drawn for this derivative. The lockstep testbench holds
 ``test_mode`` and ``scan_en`` at 0, so scan shift through the new gates is

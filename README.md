@@ -55,7 +55,7 @@ setup and at the worse of SS and FF for hold.
 | SLVT at most 35% of cells, RVT at least 30% after recovery | 4.8% | 0.5%, RVT 82.3% | 0.5%, RVT 82.3% | 7.2% | 1.7%, RVT 76.8% | 5.1% | 0.8%, RVT 83.9% | 6.2% | 0.9%, RVT 82.5% | 5.2% | 1.0%, RVT 83.2% |
 | Static IR drop within 3% per rail | 0.92% | 0.92% | 0.92% | 1.00% | 1.00% | 0.80% | 0.80% | 0.62% | 0.62% | 0.87% | 0.87% |
 | Power at the workload, sign-off (mW, RAMs estimated) | 54.45 | 54.33 | 54.33 | 60.51 | 60.36 | 54.23 | 54.12 | 44.34 | 44.20 | 51.86 | 51.75 |
-| Standard cells at the workload, 15% below release 1.3 (mW) | -- | -- | 15.050 (run 33) | -- | -- | -- | -- | -- | -- | not taken | 12.469, 17.1% below |
+| Standard cells at the workload, 15% below release 1.3 (mW) | -- | -- | 15.050 (run 33) | -- | -- | -- | -- | -- | -- | 12.579 | 12.469, 17.1% below |
 | Standard-cell area (um2) | 9,408.6 | 9,408.6 | 9,408.6 | 9,450.3 | 9,450.3 | 9,293.2 | 9,293.2 | 9,273.6 | 9,273.6 | 9,395.9 | 9,395.9 |
 | Outline (um2), the L at most 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 35,777.6 (rectangle, locked limit 35,831.8) | 35,777.6 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 |
 | Release 1.2's 810 pins | the reference | the reference | same LEF | equal | equal | equal by name, layer and shape | equal | equal | equal | -- | equal (the recovered level's views) |

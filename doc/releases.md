@@ -150,7 +150,7 @@ the recovered level's second.
 | Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | 11,520 | bench | met, all four |
 | Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | release 1.3's bench on the derivative's RTL, the same results; wrappers against the pairs they replace in unit benches | bench, coverage, mutants | met, all four |
 | Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | proved against the derivative's RTL, closed and recovered | `make equiv-layout` | met, all four |
-| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the windows that the two whole runs drew (176 of 468, `runs/r31_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
+| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 319 windows of 468 that the two whole runs and eight seeds drew (`runs/r35_wide_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
 | Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | functional timing within 0.9 ps (hold at FF reads 0.8 ps tighter); shift hold reads kinder, as for the base (`runs/r31_views_wide.txt`) | `make handoff-timing` | met, all four |
 | RAM macros (release 1.6: the channel-estimate banks and the reorder buffer in wide macros) | eight (six 256x128, two 256x64) | eight | eight | five (three 256x128, two 256x256), 9,799.4 um2 against 9,831.4 um2 | placement | met |
 
@@ -402,9 +402,11 @@ The wide-RAM derivative:
   charge every RAM 128.9 uW of leakage and 1.345 pJ per clock edge whatever
   its size. A compiled 256x256 memory holds the bit cells of two 256x128
   memories, so the gains on silicon may be much smaller.
-- DRC of the derivative was drawn by its two whole runs: 176 of the die's
-  468 windows, with no marker beyond the rules that stock blocks break. The
-  other 292 windows were not checked.
+- DRC of the derivative was drawn by its two whole runs and eight more
+  seeds on the recovered layout (run 35): 319 of the die's 468 windows,
+  with no marker beyond the rules that stock blocks break
+  (`runs/r35_wide_drc_windows.txt`). The other 149 windows were not
+  checked.
 - After recovery the setup margin at SS is +15.4 ps, the recovery's floor,
   against +26.9 ps closed.
 

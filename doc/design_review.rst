@@ -328,7 +328,7 @@ W1    moderate  The wide channel held no logic. Its 60% reserve kept the      Th
 W2    moderate  ``u_lanes.ce_word`` is clocked behind the lanes' clock gate   The tree keeps the base's settings. With the read         ``make hold-report`` on the closed layout
                 and the read registers are not, so each bit of the bank       registers in the channel (W1) no hold buffer ends at      (run 31), sign-off's FF hold
                 word needs hold delay on a path of one gate. 308 hold         ``ce_word`` on the final layout. The dependence on the
-                buffers went to ``ce_word`` on the first layout, against 26   tree is listed as a weakness (see the README)
+                buffers went to ``ce_word`` on the first layout, against 26   tree is listed as a weakness (doc/releases.md)
                 in release 1.2
 W3    moderate  The release's gain rests on the abstract views, which give    The specification and the integration notes give the      Sign-off's power check on both levels beside
                 every RAM 128.9 uW of leakage whatever its size. A compiled   0.39 mW as a figure of the abstract views and say that    release 1.3's

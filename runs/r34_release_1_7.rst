@@ -130,3 +130,16 @@ seeds were drawn for this derivative. The lockstep testbench holds
 ``test_mode`` and ``scan_en`` at 0, so scan shift through the new gates is
 covered by the scan-shift check on the netlists and by sign-off's shift
 mode timing, not by comparison with release 1.3.
+
+Measurement for the clean rebuild
+---------------------------------
+
+A whole run of the recovered level with 14 cores, alone on the machine
+(``signoff run signoff/lomnica_pucch_lp_recovered.toml -j 14 --out
+build/so/measure_lp_rec`` under ``/usr/bin/time -v``), ended in SIGNOFF PASS
+with 30 passed, its record within bounds, in 23.0 minutes of wall time,
+12.25 cores on average and 9.1 GB in its largest process. Its power check
+ended at 890 s, as in the record run with 7 cores beside other work (894
+s), since the workload simulation and gate-level runs are single chains.
+Eleven whole runs one after another need about 4.2 hours on their own.
+

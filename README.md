@@ -71,9 +71,12 @@ clean rebuild.
 ## Open
 
 - Release 1.7's clean rebuild: `make signoff` of all eleven configurations
-  from one commit, with the release bars, has not been run yet, and the
-  schedule for four hours is still to be set from the measured threads and
-  memory of each step.
+  from one commit, with the release bars, has not been run yet. One whole
+  run of the derivative alone on the machine at 14 cores took 23.0 minutes,
+  12.3 cores on average and 9.1 GB in its largest process (SIGNOFF PASS,
+  30 passed), and more cores did not shorten its longest checks, so eleven
+  runs one at a time need about 4.2 hours before the layouts and the last
+  steps. The schedule for about four hours is still to be found.
 - Release 1.7's costs: 2,848 hold buffers against release 1.3's 2,383, since
   the ingests' gated beat registers need hold delay on their port paths and
   the closure ECO keeps 9 ps, and the inputs' setup at SS is +24.6 ps

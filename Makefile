@@ -75,20 +75,27 @@ ci-flow: place check-floorplan sdc-grades sdc-grades-test
 # runs, the project's own checks and the hand-off views. Every step runs, and
 # the target fails at the end if any of them failed.
 #
-# The four layouts (the L with its recovery and release 1.3's ECO, the
-# 1228.8 MHz grade, the rectangular and the wide-RAM derivatives) are built
-# side by side at their pinned four threads. Then the whole runs go one at a time, with the
-# views after them, while the own checks run beside them. The steps that
-# read both (the DRC cover of release 1.3, the LEF comparisons) come last.
-# Each step's output goes to $(SIGNOFF_LOGS), with one line here that gives
-# its time, its mean cores (processor time over elapsed time) and the peak
-# memory of its largest process.
+# The layouts (the L with its recovery and release 1.3's ECO, the 1228.8 MHz
+# grade, the rectangular, wide-RAM and low-power derivatives) are built side
+# by side at their pinned four threads. Then three lanes run side by side:
+# the whole runs one at a time; the own checks, led by release 1.3's DRC
+# draws (two at four cores); and the hand-off views, each of which waits for
+# the whole run that its timing comparison reads, and the first for the DRC
+# draws too, so that at most a whole run (about 12 cores), one check and one
+# view step run together once the draws are done. The steps that read
+# several levels (the DRC cover of release 1.3, the LEF comparisons) come
+# last. Each step's output goes to $(SIGNOFF_LOGS), with one line here that
+# gives its time, its mean cores (processor time over elapsed time) and the
+# peak memory of its largest process.
 SIGNOFF_PREPARE := kit-libs r13-source wide-source lp-source floorplan
 SIGNOFF_LAYOUTS := signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide signoff-layouts-lp
 SIGNOFF_RUNS := signoff-closed signoff-recovered signoff-r13 signoff-fast signoff-fast-recovered \
                 signoff-rect signoff-rect-recovered signoff-wide signoff-wide-recovered \
-                signoff-lp signoff-lp-recovered \
-                views handoff-timing views-r13 views-fast views-rect views-wide views-lp
+                signoff-lp signoff-lp-recovered
+# Each view step with the steps it waits for (STEP@WAIT+WAIT)
+SIGNOFF_VIEWS := views@signoff-recovered+signoff-drc-seeds handoff-timing@signoff-recovered \
+                 views-r13@signoff-r13 views-fast@signoff-fast-recovered views-rect@signoff-rect-recovered \
+                 views-wide@signoff-wide-recovered views-lp@signoff-lp-recovered
 SIGNOFF_CHECKS := signoff-drc-seeds own-checks own-checks-recovered own-checks-r13 own-checks-fast own-checks-fast-recovered \
                   own-checks-rect own-checks-rect-recovered own-checks-wide own-checks-wide-recovered \
                   own-checks-lp own-checks-lp-recovered \
@@ -101,18 +108,37 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 # Whole runs apply the release bars, so nothing may be left open
 SIGNOFF_FLAGS ?= --release
 
-.PHONY: signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide signoff-layouts-lp signoff-lane-runs signoff-lane-checks
+.PHONY: signoff-layouts-base signoff-layouts-fast signoff-layouts-rect signoff-layouts-wide signoff-layouts-lp signoff-lane-runs signoff-lane-checks signoff-lane-views
 
-# $(call signoff_steps,STEPS): each step in turn, logged, with its time
-define signoff_steps
-	@mkdir -p $(SIGNOFF_LOGS); \
-	for step in $(1); do \
+# $(call signoff_steps,STEPS): each step in turn, logged, with its time; a
+# step leaves STEP.done in $(SIGNOFF_LOGS) when it ends, passed or not.
+# $(call signoff_steps_after,STEP@WAIT+WAIT ...): the same, each step once
+# the steps that it waits for have ended
+define signoff_step_run
 	  start=$$(date +%s); \
 	  if /usr/bin/time -o $(SIGNOFF_LOGS)/$$step.time -f '%e %U %S %M' \
 	      $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
 	  else result=FAILED; echo $$step >> $(SIGNOFF_LOGS)/failed.txt; fi; \
 	  usage=$$(tail -n 1 $(SIGNOFF_LOGS)/$$step.time | awk '$$1 > 0 {printf ", %.1f cores, peak %.1f GB", ($$2 + $$3) / $$1, $$4 / 1048576}'); \
 	  echo "$$(date +%H:%M) $$step: $$result in $$(( $$(date +%s) - start )) s$$usage$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -n 1 | sed 's/^/, /')"; \
+	  touch $(SIGNOFF_LOGS)/$$step.done
+endef
+
+define signoff_steps
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for step in $(1); do \
+	$(signoff_step_run); \
+	done
+endef
+
+define signoff_steps_after
+	@mkdir -p $(SIGNOFF_LOGS); \
+	for entry in $(1); do \
+	  step=$${entry%%@*}; \
+	  for wait in $$(echo $${entry#*@} | tr '+' ' '); do \
+	    while [ ! -e $(SIGNOFF_LOGS)/$$wait.done ]; do sleep 20; done; \
+	  done; \
+	$(signoff_step_run); \
 	done
 endef
 
@@ -121,7 +147,7 @@ signoff:
 	start=$$(date +%s); echo "make signoff: started $$(date '+%Y-%m-%d %H:%M')"; \
 	$(MAKE) --no-print-directory SIGNOFF_STAGE_STEPS="$(SIGNOFF_PREPARE)" signoff-stage; \
 	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_LAYOUTS); \
-	$(MAKE) --no-print-directory -j 2 signoff-lane-runs signoff-lane-checks; \
+	$(MAKE) --no-print-directory -j 3 signoff-lane-runs signoff-lane-checks signoff-lane-views; \
 	$(MAKE) --no-print-directory SIGNOFF_STAGE_STEPS="$(SIGNOFF_LAST)" signoff-stage; \
 	echo "make signoff: ended $$(date '+%Y-%m-%d %H:%M'), $$(( ($$(date +%s) - start) / 60 )) min"; \
 	if [ -s $(SIGNOFF_LOGS)/failed.txt ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed.txt)"; exit 1; fi; \
@@ -153,6 +179,9 @@ signoff-lane-runs:
 
 signoff-lane-checks:
 	$(call signoff_steps,$(SIGNOFF_CHECKS))
+
+signoff-lane-views:
+	$(call signoff_steps_after,$(SIGNOFF_VIEWS))
 
 # Release 1.3's DRC draws, two at a time on four cores each, beside the
 # whole runs

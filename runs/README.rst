@@ -51,6 +51,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 33     c913e79    low power, placed       +12.5      0           --           --        --     --        `r33_lp_trial <r33_lp_trial.rst>`_ (flow)
 34     c304099    low power, record       +30.4      0           +8.1         15        0      9,396     `r34_release_1_7 <r34_release_1_7.rst>`_
 35     1be748f    wide DRC draws          --         --          --           --        0      --        ``r35_wide_drc_windows.txt``
+36     46ad6ec    release 1.7, clean      +30.4      0           +8.1         15        0      9,396     `r36_release_1_7 <r36_release_1_7.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -139,3 +140,8 @@ derivative's breakdowns, ``r34_group_slack.txt`` its slack by path group,
 ``r34_hold_classes_lp.txt`` its hold buffers by class. Run 35 drew the
 wide-RAM derivative's DRC in eight more seeds (``r35_wide_drc_windows.txt``,
 ``make wide-drc-windows``).
+
+Run 36 rebuilt all eleven configurations from a clean checkout with the
+release bars; its row gives the low-power derivative's closed level, and
+``signoff_lp.txt`` and ``signoff_lp_recovered.txt`` are excerpts of its
+release runs of the derivative.

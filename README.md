@@ -21,33 +21,33 @@ Every configuration has release 1.2's pins (all 810) and the same SDC.
 
 ![Placement of the low-power derivative's recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout_lp.png)
 
-**Status: release 1.7 is closed in the working build and awaits its clean
-rebuild (flow of commit c304099, run 34).** Both levels of the low-power
-derivative end in SIGNOFF PASS with their figures recorded, and every own
-check passes. The standard cells draw 12.469 mW at the workload against
-release 1.3's 15.050 mW, 17.1% below, against the target of at least 15%
-(`runs/r34_lp_power.txt`). Releases 1.2 to 1.6 stand as rebuilt and signed
-off with the release bars from a clean checkout of commit 11c55ae (run 32,
-238 minutes). CI (`.ci/run`, fresh clone, empty home) passed on commit
-006c09b in 1,226 s, with the derivative's placement, floorplan check,
-lockstep runs and early sign-off in it, while four DRC draws ran beside
-it. The results, the pictures of every layout, the cost and gain of each
-grade and derivative and the weaknesses of each release are in
-[doc/releases.md](doc/releases.md).
+**Status: release 1.7 is signed off: `make signoff` from a clean checkout of
+commit 46ad6ec (run 36, empty build and home, 340 minutes) rebuilt all
+eleven configurations of releases 1.2 to 1.7 and signed each off with the
+release bars (SIGNOFF PASS), with every own check passing.** Every layout
+came out byte for byte as in the runs that the table names (for release
+1.7, run 34, flow of commit c304099). The low-power derivative's standard
+cells draw 12.469 mW at the workload against release 1.3's 15.050 mW,
+17.1% below, against the target of at least 15% (`runs/r34_lp_power.txt`).
+CI (`.ci/run`, fresh clone, empty home) passed on commit 006c09b in
+1,226 s, with the derivative's placement, floorplan check, lockstep runs
+and early sign-off in it. The results, the pictures of every layout, the
+cost and gain of each grade and derivative and the weaknesses of each
+release are in [doc/releases.md](doc/releases.md).
 
 ## Targets and results
 
 Each column is one configuration, and its figures come from the run and
 commit in its first row: sign-off's figures from its whole run with
 `--record` (`runs/signoff.csv`), the rest from the records named in
-`runs/README.rst`. Releases 1.2 to 1.6 were repeated byte for byte by the
-clean run 32 (commit 11c55ae) with `--release`. Times are ps, at SS for
+`runs/README.rst`. Every configuration was repeated byte for byte by the
+clean run 36 (commit 46ad6ec) with `--release`. Times are ps, at SS for
 setup and at the worse of SS and FF for hold.
 
 | Target (specification) | 1.2 closed | 1.2 recovered | 1.3 | 1.4 closed | 1.4 recovered | 1.5 closed | 1.5 recovered | 1.6 closed | 1.6 recovered | 1.7 closed | 1.7 recovered |
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | Run, commit | 17, 06c5672 | 17, 06c5672 | 20, c26ba2b | 22, c8d8fa9 | 22, c8d8fa9 | 25, 07ae177 | 25, 07ae177 | 31, 9030c52 | 31, 9030c52 | 34, c304099 | 34, c304099 |
-| Sign-off | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS (record) | PASS (record) |
+| Sign-off | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
 | Core clock at SS | 904.22 | 904.22 | 904.22 | 813.80 | 813.80 | 904.22 | 904.22 | 904.22 | 904.22 | 904.22 | 904.22 |
 | Setup at SS, func | +36.9 | +15.3 | +15.1 | +30.0 | +15.1 | +37.9 | +15.2 | +26.9 | +15.4 | +30.4 | +15.4 |
 | Hold, func and shift | +2.9 | +2.9 | +2.9 | +3.4 | +3.4 | +4.1 | +4.1 | +0.9 | +0.9 | +8.1 | +8.1 |
@@ -64,19 +64,17 @@ setup and at the worse of SS and FF for hold.
 
 Every configuration also meets the port budgets, the uncertainty and OCV
 of the specification, full scan with clock gating, signals on M1 to M7 and
-the spare rules, each signed off in the runs named. The 1.7 levels'
-figures are from the working build and have not yet been repeated by a
-clean rebuild.
+the spare rules, each signed off in the runs named and again in run 36.
 
 ## Open
 
-- Release 1.7's clean rebuild: `make signoff` of all eleven configurations
-  from one commit, with the release bars, has not been run yet. One whole
-  run of the derivative alone on the machine at 14 cores took 23.0 minutes,
-  12.3 cores on average and 9.1 GB in its largest process (SIGNOFF PASS,
-  30 passed), and more cores did not shorten its longest checks, so eleven
-  runs one at a time need about 4.2 hours before the layouts and the last
-  steps. The schedule for about four hours is still to be found.
+- Missed: the clean rebuild's aim of about four hours. Run 36 took
+  340 minutes. Whole runs go one at a time, and eleven of them need
+  about 4.2 hours even alone on the machine (20 to 23 minutes each at about
+  12 cores); beside release 1.3's DRC draws, which take two four-core seeds,
+  the machine stood at a load of 20.5 on 15 cores, four runs took 29 to 30
+  minutes and the draws 144; and the own checks, one at a time, ended 39
+  minutes after the last whole run (`runs/r36_release_1_7.rst`).
 - Release 1.7's costs: 2,848 hold buffers against release 1.3's 2,383, since
   the ingests' gated beat registers need hold delay on their port paths and
   the closure ECO keeps 9 ps, and the inputs' setup at SS is +24.6 ps

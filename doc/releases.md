@@ -33,7 +33,7 @@ The routed layout of release 1.2 is in
 
 ## Release history
 
-### Release 1.7 (working build, run 34)
+### Release 1.7 (commit 46ad6ec, run 36)
 
 Release 1.7 adds the low-power derivative of release 1.3: the same function
 cycle for cycle at the ports, the same testbench, outline, pins and eight
@@ -46,8 +46,18 @@ The plan came from a breakdown of release 1.3's power at the workload
 recorded in the working build (run 34, `runs/r34_release_1_7.rst`). The
 standard cells draw 12.469 mW at the workload on the recovered layout
 against release 1.3's 15.050 mW, 17.1% below. CI passed on commit 006c09b
-in 1,226 s with the derivative in it. The clean rebuild of all eleven
-configurations from one commit has not been run yet.
+in 1,226 s with the derivative in it. `make signoff` from a clean checkout
+of commit 46ad6ec (run 36, empty build and HOME, 340 minutes, six
+layouts) rebuilt and signed off all eleven configurations with the release
+bars, with every own check of each: every run ended in SIGNOFF PASS (29,
+30, 30, 29, 30, 29, 30, 29, 30, 29 and 30 passed), each with its record
+within bounds, every layout came out byte for byte as in the runs that
+made its figures (the derivative's as in run 34), and the last line was
+`make signoff: every step passed` (`runs/r36_release_1_7.rst`). The run
+took 100 minutes more than the four hours aimed at: eleven whole runs one
+at a time need about 4.2 hours alone, and release 1.3's DRC draws beside
+them slowed four of them to 29 and 30 minutes, and the own checks, run one
+at a time, ended 39 minutes after the last whole run.
 
 ### Release 1.6 (commit 11c55ae, run 32)
 
@@ -364,8 +374,15 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 The low-power derivative:
 
-- Its clean rebuild with the other ten configurations from one commit has
-  not been run, so its figures stand in the working build (run 34).
+- Its clean rebuild with the other ten configurations (run 36) took
+  340 minutes against the aim of about four hours. Eleven whole runs one
+  at a time need about 4.2 hours alone, and release 1.3's DRC draws, two
+  four-core seeds for 144 minutes, oversubscribe the machine beside them
+  (load 20.5 on 15 cores): a schedule of about four hours needs the draws
+  to take fewer cores beside the runs (fewer seeds or windows a seed), the
+  own checks to run two at a time (each takes about one core; they ended
+  39 minutes after the last whole run), and the runs themselves to
+  shorten.
 - The power target rests on the project's own breakdown. Its activity is
   the simulator's four-state run without cell delays, so glitches are left
   out, and 404 nets that stay X for the whole run (registers never loaded)

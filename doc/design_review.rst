@@ -25,7 +25,7 @@ R4    serious   Pairing by order shifts every later PRB after a reset or a      
                 missing ``tlast``                                                of the half behind, discard until the next PRB start
 R5    serious   A zero user with zero noise variance gives a zero pivot, and     Unit diagonal for inactive users, defined shift for an       ``test=corners``, ``model-check``
                 the reciprocal's normalization finds no leading one              all-zero matrix, loading of at least one LSB, pivot clamp
-                                                                                 at 2^-14 of the normalized scale
+                                                                                 at 2^-10 of the normalized scale
 R6    serious   An IDFT read meets an apply write of the single-port reorder     Write priority, the read waits one cycle, an assertion       ``test=stalls``, ``bench-issue`` (48)
                 RAM and one of them is lost                                      that no request is dropped
 R7    serious   The upper leg holds the channel RAMs and the lanes at 75%        Strip for ``ce_ingest`` at the notch edge, RAM pairs         Floorplan check after global placement

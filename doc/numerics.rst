@@ -83,18 +83,25 @@ LDL^H factorization
 * ``A[i][j] = sat24(rnd(Gn[i][j] << 14 - sum_{k<j} A[i][k] conj(L[j][k]), 14))``
   for ``i >= j``. ``A`` is Q3.21, and for ``i = j`` only the real part is
   kept.
-* ``d[j] = max(A[j][j], 2^(21-K))`` with the pivot clamp ``K = 14``.
+* ``d[j] = max(A[j][j], 2^(21-K))`` with the pivot clamp ``K = 10``.
 * ``L[i][j] = sat24(rnd(A[i][j] y[j], 9 + p[j]))`` for ``i > j``, in Q10.14.
 
 Each product ``A conj(L)`` has 35 fraction bits, so the subtraction lines up
-``Gn << 14`` with it. The clamp keeps every pivot at or above 2^-14 of the
-normalized scale, so ``|L| < 2^7.5`` and no entry of ``L`` saturates.
+``Gn << 14`` with it. The clamp keeps every pivot at or above 2^-10 of the
+normalized scale. In exact arithmetic ``|A[i][j]|^2 <= A[i][i] d[j]``, so
+``|L| < 2^5.5``. Rounding leaves an error in ``A``: where two users are nearly
+dependent, the pivot that the pair leaves is of the size of that error, and
+the ``A[i][j]`` beside it exceed the bound. The clamp lies above that error
+in the cases that ``model-check`` tries (a pair at any two positions, one
+user 2 to 4096 times the other, no loading): no entry of ``L`` saturates
+there, and the users outside the pair come within 200 LSB of the float
+MMSE's estimate.
 
 Reciprocal
 ----------
 
-The reciprocal of a pivot ``d`` (integer in ``[2^7, 2^23)``) is a mantissa
-``y`` in Q1.23 and the pivot's leading-one position ``p``.
+The reciprocal of an integer ``d`` in ``[2^7, 2^23)``, which holds every
+pivot, is a mantissa ``y`` in Q1.23 and the leading-one position ``p``.
 
 1. ``p = msb(d)`` and ``dn = d << (22 - p)``, so ``dn`` lies in
    ``[2^22, 2^23)``.

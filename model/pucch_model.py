@@ -12,7 +12,7 @@ RE_PER_PRB = SUBCARRIERS * DATA_SYMBOLS
 DATA_SYMBOL_OFDM = (0, 2, 3, 4, 6, 7, 9, 10, 11, 13)
 DMRS_SYMBOL_OFDM = (1, 5, 8, 12)
 
-PIVOT_CLAMP_K = 14
+PIVOT_CLAMP_K = 10
 
 # Interpolation taps per data symbol: m0, m1, w0, w1 (Q2.14)
 INTERPOLATION = (

@@ -44,7 +44,7 @@ package pucch_pkg;
   localparam int NV_W = 32;
 
   // Pivot clamp: every pivot at least 2^(21-K)
-  localparam int PIVOT_CLAMP_K = 14;
+  localparam int PIVOT_CLAMP_K = 10;
 
   // Lower-triangle order of the six off-diagonal entries
   // 0: (1,0)  1: (2,0)  2: (3,0)  3: (2,1)  4: (3,1)  5: (3,2)

@@ -111,12 +111,14 @@ errors:
 Each framing error adds one to the stream's error count in ``STATUS``. Beats
 outside a PRB (before the first ``sop`` after a reset or after an error) are
 discarded and not counted. A discarded beat is still accepted with ready
-high.
+high. Outside a PRB a beat waits like a ``sop`` beat while both buffers are
+full or in use.
 
 Each stream has two PRB buffers. ``tready`` is low on a ``sop`` beat while
 both buffers of that stream are full or in use, and the beat waits. Inside a
-PRB, ``re_tready`` is high every second cycle, because one beat is written as
-two 128-bit words, and ``ce_tready`` is high in every cycle.
+PRB, ``re_tready`` is low in the cycle after each accepted beat, because one
+beat is written as two 128-bit words, and high otherwise, and ``ce_tready`` is
+high in every cycle.
 
 Pairing
 -------
@@ -230,12 +232,14 @@ Address  Name              Access  Reset       Fields
 =======  ================  ======  ==========  ======================================================
 0x00     CFG_USERS         RW      0x0000000F  [3:0] active-user mask, bit ``u`` for user ``u``. Other bits read 0
 0x01     CFG_NOISE_FLOOR   RW      0x00000000  [31:0] least noise variance. The loading is the larger of this and the PRB's noise variance
-0x02     STATUS            RO      0x00000000  [7:0] pair drops, [15:8] RE framing errors, [23:16] channel framing errors, [31:24] PRBs sent
+0x02     STATUS            RO      0x00000000  [7:0] pair drops, [15:8] RE framing errors, [23:16] channel framing errors, [31:24] PRBs sent, counted when a PRB's last beat is taken
 =======  ================  ======  ==========  ======================================================
 
 The three counts in ``STATUS`` stop at 255, so a nonzero count stays set.
 The PRB count wraps. All four are cleared by a core reset and by nothing
-else. ``STATUS`` reflects the core with a delay of at most 64 ``ring_clk``
+else. During a core reset ``STATUS`` keeps the counts from before it until the
+first copy after the release, which arrives within 64 ``ring_clk`` cycles of
+the release. ``STATUS`` reflects the core with a delay of at most 64 ``ring_clk``
 cycles.
 
 Settings take effect at a PRB start: the sequencer takes a copy of both
@@ -263,17 +267,18 @@ their own clock, so every register has a synchronous reset.
 Reset          Minimum low time                  What it clears
 =============  ================================  =====================================================
 core_rst_n     16 ``core_clk`` cycles            Ingest, buffers' states, pipeline, framer, counts and the core's settings copy
-ring_rst_n     4 ``ring_clk`` cycles             Ring stop, registers (to their reset values) and the ring side of both crossings
+ring_rst_n     4 ``ring_clk`` cycles             Ring stop, registers (to their reset values) and the ring side of both crossings. ``STATUS`` reads 0 until the next copy of the core's counts arrives
 =============  ================================  =====================================================
 
 Both clocks run during a reset. A reset of one domain alone leaves the other
 running. Each reset acts through two synchronizer flops and the registered
 ports, so ready and valid outputs of a domain fall within three edges of its
 clock after the pin falls, stay low while the pin is low, and rise at the
-earliest on the fourth edge after the pin rises. So ``re_tready``,
-``ce_tready`` and ``out_tvalid`` are low from the fourth ``core_clk`` edge of
-a core reset until its release, and ``ring_i_ready`` and ``ring_o_valid``
-likewise on ``ring_clk``. Outputs before the first reset after power-up are
+earliest on the third edge after the pin rises, so the first transfer can
+take place on the fourth. So ``re_tready``, ``ce_tready`` and ``out_tvalid``
+are low at every ``core_clk`` edge from the fourth after the pin falls to the
+third after it rises, and ``ring_i_ready`` and ``ring_o_valid`` likewise on
+``ring_clk``. Outputs before the first reset after power-up are
 undefined. A PRB that
 was partly received, computed or sent is lost, and each ingest then discards
 beats until the next ``sop``. During a ring reset ``ring_i_ready`` and

@@ -142,5 +142,6 @@ computed in the 3 x 4 prime-factor form.
 2. ``x[(4 m1 + 9 m2) mod 12] = sat16(rnd(sum_{k1} T[k1][m2] C[(k1 m1) mod 3], 15))``
    for ``m1`` 0 to 2, in Q1.15.
 
-``C`` is ``e^(j 2 pi n / 3) / sqrt(12)`` in Q1.17:
-``C[0] = 37838``, ``C[1] = -18919 + 32768j``, ``C[2] = -18919 - 32768j``.
+``C`` approximates ``e^(j 2 pi n / 3) / sqrt(12)`` in Q1.17. ``C[1]`` and
+``C[2]`` are rounded half up, and ``C[0] = -2 Re C[1]``, so the three sum to
+zero: ``C[0] = 37838``, ``C[1] = -18919 + 32768j``, ``C[2] = -18919 - 32768j``.

@@ -17,7 +17,7 @@ carries four instances, one per 100 MHz carrier, chained on a register ring.
 | 1.6 | `lomnica_pucch_wide`, `_wide_recovered` | release 1.3's function in the L with five wider RAMs |
 | 1.7 | `lomnica_pucch_lp`, `_lp_recovered` | release 1.3's function in the L at lower power: fewer registers clocked on every cycle |
 
-Every configuration has release 1.2's pins (all 810) and the same SDC.
+Every configuration has release 1.2's pins (all 810) and the SDC of its grade.
 
 ![Placement of the low-power derivative's recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout_lp.png)
 

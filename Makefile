@@ -183,11 +183,14 @@ signoff-lane-checks:
 signoff-lane-views:
 	$(call signoff_steps_after,$(SIGNOFF_VIEWS))
 
-# Release 1.3's DRC draws, two at a time on four cores each, beside the
-# whole runs
+# Release 1.3's DRC draws beside the whole runs, by default two at a time on
+# four cores each
+SIGNOFF_SEED_JOBS ?= 2
+SIGNOFF_SEED_CORES ?= 4
+
 .PHONY: signoff-drc-seeds
 signoff-drc-seeds:
-	$(MAKE) --no-print-directory -j 2 r13-drc-seeds R13_SEED_CORES=4
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SEED_JOBS) r13-drc-seeds R13_SEED_CORES=$(SIGNOFF_SEED_CORES)
 
 signoff-closed:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

@@ -17,6 +17,8 @@ import scenario
 IDFT_TOLERANCE = 1.5          # LSB of Q1.15
 RECIP_TOLERANCE = 40          # LSB of Q1.23, one Newton step from an 8-bit seed
 FILTER_SNR_LIMIT = 50.0       # dB, fixed against float per data symbol at 40 dB SNR
+DEPENDENT_TOLERANCE = 200     # LSB of Q3.13, users outside a nearly dependent pair
+DEPENDENT_REPEATS = 20        # REs for each position and ratio of the pair
 
 
 class CheckFailed(Exception):
@@ -79,6 +81,48 @@ def check_filter():
     return "filter output at least %.1f dB above its error" % worst
 
 
+def dependent_items(rng):
+    """The directed cases, then random REs with the pair at every position and ratio."""
+    for name in scenario.DEPENDENT_CASES:
+        estimates, received = scenario.dependent_case(name)
+        yield "case " + name, (0, 1), estimates, received
+    for pair in scenario.DEPENDENT_POSITIONS:
+        for ratio, extra in scenario.DEPENDENT_RATIOS:
+            label = "pair %d, %d at ratio %d, extra %d" % (pair + (ratio, extra))
+            for _ in range(DEPENDENT_REPEATS):
+                estimates = scenario.dependent_estimates(rng, pair[0], pair[1], ratio, extra)
+                yield label, pair, estimates, scenario.dependent_received(rng, estimates)
+
+
+def check_dependent():
+    """Users outside a nearly dependent pair against the float MMSE, with no loading.
+
+    A saturation of L fails the check at once.
+    """
+    rng = np.random.default_rng(13)
+    worst = (0.0, None)
+    count = 0
+    errors = []
+    for label, pair, estimates, received in dependent_items(rng):
+        try:
+            o = model.process_re(received, estimates, estimates, 2, 0xF, 0)
+        except model.SaturationError as error:
+            raise CheckFailed("%s: %s" % (label, error))
+        exact = reference.mmse(reference.to_complex(estimates).T, reference.to_complex(received), 0.0) * 2**13
+        for user in range(model.USERS):
+            if user in pair:
+                continue
+            errors += [abs(o[user][0] - exact[user].real), abs(o[user][1] - exact[user].imag)]
+            if max(errors[-2:]) > worst[0]:
+                worst = (max(errors[-2:]), "%s, user %d" % (label, user))
+        count += 1
+    beyond = sum(error > DEPENDENT_TOLERANCE for error in errors)
+    if beyond:
+        raise CheckFailed("%s is %.0f LSB from float, and %d of %d parts are over %d"
+                          % (worst[1], worst[0], beyond, len(errors), DEPENDENT_TOLERANCE))
+    return "users outside a dependent pair within %.1f LSB of float over %d REs" % (worst[0], count)
+
+
 def check_vectors():
     """The committed sets must be what the model writes now."""
     committed = gen_cases.DEFAULT_OUTPUT
@@ -109,6 +153,7 @@ CHECKS = (
     ("idft", check_idft),
     ("reciprocal", check_recip),
     ("filter", check_filter),
+    ("dependent", check_dependent),
     ("vectors", check_vectors),
 )
 
@@ -127,9 +172,14 @@ def wrong_weight():
     model.INTERPOLATION = tuple(tuple(row) for row in table)
 
 
+def old_pivot_clamp():
+    model.PIVOT_CLAMP_K = 14
+
+
 MUTATIONS = (
     ("seed entry 100 with bit 9 flipped", wrong_seed, ("reciprocal",)),
     ("weight w0 of data symbol 4 at 10240", wrong_weight, ("filter",)),
+    ("pivot clamp at K = 14", old_pivot_clamp, ("dependent",)),
 )
 
 
@@ -152,6 +202,7 @@ def main():
 
     saved_seed = model.SEED
     saved_weights = model.INTERPOLATION
+    saved_clamp = model.PIVOT_CLAMP_K
     for label, mutate, expected in MUTATIONS:
         mutate()
         try:
@@ -166,6 +217,7 @@ def main():
         finally:
             model.SEED = saved_seed
             model.INTERPOLATION = saved_weights
+            model.PIVOT_CLAMP_K = saved_clamp
 
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0

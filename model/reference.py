@@ -26,6 +26,14 @@ def idft12(o):
     return np.fft.ifft(o, axis=0) * np.sqrt(12.0)
 
 
+def mmse(h, y, noise):
+    """(H^H H + noise I)^+ H^H y for channels h[..., a, u] and samples y[..., a]."""
+    hh = np.conj(np.swapaxes(h, -1, -2))
+    gram = hh @ h + noise * np.eye(h.shape[-1])
+    z = hh @ y[..., None]
+    return (np.linalg.pinv(gram, hermitian=True) @ z)[..., 0]
+
+
 def filter_prb(re, ce, mask, loading):
     """Frequency-domain estimates o[d][k][u] (complex, zero for inactive users).
 
@@ -48,11 +56,7 @@ def filter_prb(re, ce, mask, loading):
         m0, m1, w0, w1 = interpolation_weights(symbol)
         h = w0 * ce[m0] + w1 * ce[m1]
         h = h[:, active, :].transpose(0, 2, 1)
-        y = re[12 * symbol:12 * symbol + 12]
-        hh = np.conj(h.transpose(0, 2, 1))
-        gram = hh @ h + noise * np.eye(len(active))
-        z = (hh @ y[:, :, None])[:, :, 0]
-        o[symbol][:, active] = (np.linalg.pinv(gram, hermitian=True) @ z[:, :, None])[:, :, 0]
+        o[symbol][:, active] = mmse(h, re[12 * symbol:12 * symbol + 12], noise)
     return o
 
 

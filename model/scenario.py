@@ -154,3 +154,82 @@ def make_prb(rng, seq, mask, spreading, snr_db=None, noise_variance=None, noise_
     return Prb(seq=seq & 255, mask=mask, noise_variance=noise_variance, noise_floor=noise_floor,
                spreading=spreading, re=to_pairs(re_integers), ce=to_pairs(ce_integers),
                symbols=symbols, clipped=re_clipped + ce_clipped)
+
+
+# Nearly dependent users with no loading
+# User 1 is about 64 times user 0 and users 2 and 3 are independent. Each
+# case is the channel estimate of users 0 to 3 and one received RE, per
+# antenna, in LSB of Q1.15. With the old pivot clamp (K = 14) users 2 and 3
+# of case A saturated and L saturated in case B.
+DEPENDENT_CASES = {
+    "A": (
+        ((-66+12j, -57+109j, 51-43j, -63-10j, 5+54j, 7-50j, 59-16j, -111-25j),
+         (-4220+771j, -3652+6974j, 3267-2750j, -4028-643j, 319+3452j, 447-3200j, 3775-1020j, -7104-1600j),
+         (-5771-3552j, -116+6782j, 1540+12315j, 1251-1492j, -2029+1499j, 4731-11026j, 2481-8488j, 4091+2053j),
+         (-753-2614j, -4419+1569j, 7500+6416j, 1016-7339j, -3279+12879j, -2431-3422j, 7840+3603j, 3774+3536j)),
+        (208+2696j, -422-3230j, 1042-4146j, 66+1391j, -3158-4183j, -2210+1476j, -5950+4596j, -5179-5152j),
+    ),
+    "B": (
+        ((-76+92j, -44-37j, 31+72j, -28-37j, -21+16j, -38-125j, 9+21j, 139+44j),
+         (-4863+5890j, -2819-2365j, 1986+4609j, -1793-2372j, -1347+1024j, -2436-8001j, 578+1343j, 8900+2815j),
+         (2038-1569j, 6278-572j, -4013-690j, 5893-3449j, 1822-8230j, 3637-2758j, -1847-4473j, 4035+843j),
+         (-2777+2688j, -3636+7141j, -1397-618j, 8037+3039j, -3982+6428j, -2215+804j, -402-3526j, -3519+3427j)),
+        (-759+1764j, -5304-5542j, 4194+2301j, -8556+724j, -4469-530j, -5346-3224j, 1115+3570j, 3079-6394j),
+    ),
+}
+
+# The pair (weak, strong) at every ordered position, and the ratios with the
+# largest extra part of the strong user, LSB per part
+DEPENDENT_POSITIONS = ((0, 1), (1, 0), (1, 2), (2, 1), (2, 3), (3, 2), (0, 3), (3, 0))
+DEPENDENT_RATIOS = ((2, 4), (8, 4), (16, 4), (64, 4), (256, 4), (1024, 4), (4096, 4),
+                    (64, 64), (64, 256), (64, 1024))
+DEPENDENT_CHANNEL = 0.2
+DEPENDENT_SYMBOL = 0.35
+DEPENDENT_NOISE = 0.003
+
+
+def integer_pairs(values):
+    return [(int(value.real), int(value.imag)) for value in values]
+
+
+def dependent_case(name):
+    """Estimates e[u][a] and the received RE y[a] of a directed case, as pairs."""
+    estimates, received = DEPENDENT_CASES[name]
+    return [integer_pairs(row) for row in estimates], integer_pairs(received)
+
+
+def dependent_estimates(rng, weak, strong, ratio, extra):
+    """e[u][a] pairs: Gaussian users, and the weak one the strong one over ratio.
+
+    The strong user is then ratio times the weak one plus up to extra LSB per
+    part. Draws are kept within 0.9 of full scale, so that the product stays
+    in range.
+    """
+    limit = int(0.9 * 2**15)
+    shape = (model.USERS, model.ANTENNAS, 2)
+    e = np.clip(np.floor(rng.normal(0, DEPENDENT_CHANNEL * 2**15, shape) + 0.5), -limit, limit).astype(np.int64)
+    e[weak] = np.floor(e[strong] / ratio + 0.5)
+    e[strong] = np.clip(ratio * e[weak] + rng.integers(-extra, extra + 1, shape[1:]), -32768, 32767)
+    return to_pairs(e)
+
+
+def dependent_received(rng, estimates):
+    """y[a] pairs of QPSK from every user through the estimates, with a little noise."""
+    channel = np.array([[complex(*pair) for pair in row] for row in estimates]).T / 2**15
+    sent = DEPENDENT_SYMBOL * (rng.choice([-1, 1], model.USERS) + 1j * rng.choice([-1, 1], model.USERS))
+    noise = DEPENDENT_NOISE * (rng.standard_normal(model.ANTENNAS) + 1j * rng.standard_normal(model.ANTENNAS))
+    integers, _ = quantize(channel @ sent + noise)
+    return to_pairs(integers)
+
+
+def dependent_prb(seq, estimates, received):
+    """One PRB with the same estimates everywhere, no loading and every user active.
+
+    received maps an RE n = 12 d + k to its y[a], and every other RE is zero.
+    """
+    zero = [(0, 0)] * model.ANTENNAS
+    re = [list(received.get(n, zero)) for n in range(model.RE_PER_PRB)]
+    ce = [[[list(row) for row in estimates] for _ in range(model.SUBCARRIERS)]
+          for _ in range(model.DMRS_SYMBOLS)]
+    return Prb(seq=seq & 255, mask=0xF, noise_variance=0, noise_floor=0, spreading=4,
+               re=re, ce=ce, symbols=np.zeros((model.USERS, model.DATA_SYMBOLS, 12)))

@@ -219,6 +219,41 @@ def set_corners(rng):
     ]
 
 
+# Random PRBs of the dependent set: the pair (weak, strong) at every ordered
+# position that the directed cases leave out, and its ratio and extra part
+DEPENDENT_PRBS = (
+    ((1, 0), (2, 4)),
+    ((1, 2), (16, 4)),
+    ((2, 1), (64, 4)),
+    ((2, 3), (256, 4)),
+    ((3, 2), (1024, 4)),
+    ((0, 3), (4096, 4)),
+    ((3, 0), (64, 1024)),
+)
+
+
+def set_dependent(rng):
+    # The directed cases carry their RE on beat 24 (data symbol 2, subcarrier 0)
+    prbs = []
+    for name in scenario.DEPENDENT_CASES:
+        estimates, received = scenario.dependent_case(name)
+        prbs.append(scenario.dependent_prb(80 + len(prbs), estimates, {24: received}))
+
+    # Subcarrier 0 of every data symbol, so that each output symbol is one tone
+    for (weak, strong), (ratio, extra) in DEPENDENT_PRBS:
+        estimates = scenario.dependent_estimates(rng, weak, strong, ratio, extra)
+        received = {12 * symbol: scenario.dependent_received(rng, estimates)
+                    for symbol in range(model.DATA_SYMBOLS)}
+        prbs.append(scenario.dependent_prb(80 + len(prbs), estimates, received))
+    return prbs
+
+
+def dependent_judged():
+    """Mask of the users outside the pair, for each PRB of the dependent set."""
+    pairs = [(0, 1)] * len(scenario.DEPENDENT_CASES) + [pair for pair, _ in DEPENDENT_PRBS]
+    return [0xF & ~(1 << pair[0] | 1 << pair[1]) for pair in pairs]
+
+
 # Name, recipe and random seed of every set
 SETS = (
     ("workload", set_workload, 101),
@@ -230,6 +265,7 @@ SETS = (
     ("reset_ring", set_reset(140), 107),
     ("reset_both", set_reset(180), 108),
     ("corners", set_corners, 109),
+    ("dependent", set_dependent, 111),
 )
 
 # Sets that feed the per-unit vectors
@@ -425,6 +461,11 @@ def main():
             worst = check_flat_case(prbs[4], traces[4][2])
             if not arguments.quiet:
                 print("corners: flat SF 4 case within %.2f LSB of 0.707(1+j)" % worst)
+        if name == "dependent":
+            judged = HexFile("judged.hex", 4)
+            for mask in dependent_judged():
+                judged.add(mask)
+            write_files(os.path.join(arguments.output, name), "users outside the pair of each PRB", [judged])
         if name in UNIT_SOURCES:
             unit_sources += traces
         clipped = sum(prb.clipped for prb in prbs)

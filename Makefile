@@ -17,6 +17,7 @@ include tools/tools.mk
 -include tests/unit/control/control.mk
 -include tests/unit/wide/wide.mk
 -include tests/unit/lp/lp.mk
+-include tests/unit/dependent/dependent.mk
 -include checks/checks.mk
 -include flow/views.mk
 -include flow/fast.mk
@@ -56,6 +57,7 @@ test: ci-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI)/function
+	$(MAKE) test-dependent test-dependent-mutant
 
 ci-flow: place check-floorplan sdc-grades sdc-grades-test
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(CI)/early
@@ -199,6 +201,8 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
+	$(MAKE) --no-print-directory test-dependent || failed="$$failed test-dependent"; \
+	$(MAKE) --no-print-directory test-dependent-mutant || failed="$$failed test-dependent-mutant"; \
 	$(MAKE) --no-print-directory equiv-layout EQUIV_LAYOUT_NETLIST=$(BUILD)/flow/final.v || failed="$$failed equiv-layout"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 

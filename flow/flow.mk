@@ -24,19 +24,19 @@ RAM_SET ?=
 export RAM_SET
 
 # Outline basis
-# The scan netlist's cell area at RTL freeze, from the base's synthesis of
-# the frozen RTL. Every configuration's floorplan and floorplan check read
-# this one file, so a make with another build folder takes it from here.
+# The scan netlist's cell area at RTL freeze. flow/outline_basis.tcl measured
+# it on the base's synthesis of the frozen RTL, and the build ran it up to
+# commit 4552400. The RTL has changed since (the pivot clamp), so the figure
+# is kept here and the outline stays where the specification fixes it.
+# Every configuration's floorplan and floorplan check read this one file,
+# so a make with another build folder takes it from here.
+OUTLINE_BASIS_CELLS := 8654.8
 OUTLINE_BASIS ?= $(BUILD)/synth/outline_basis.txt
 export OUTLINE_BASIS
 
-$(BUILD)/synth/outline_basis.inputs: FORCE $(SYNTH_NETLIST)
-	$(call content_stamp,$@,flow/outline_basis.tcl $(FLOW_COMMON) $(SYNTH_NETLIST),$(PNR) -version)
-
-$(BUILD)/synth/outline_basis.txt: $(BUILD)/synth/outline_basis.inputs
-	@RESULTS_DIR=$(BUILD)/synth SYNTH_NETLIST=$(SYNTH_NETLIST) OUTLINE_BASIS=$@ \
-	$(PNR) -exit flow/outline_basis.tcl > $(BUILD)/synth/outline_basis.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/synth/outline_basis.log; exit 1; }
+$(BUILD)/synth/outline_basis.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "cells_um2 $(OUTLINE_BASIS_CELLS)" | cmp -s - $@ || echo "cells_um2 $(OUTLINE_BASIS_CELLS)" > $@
 	@cat $@
 
 .PHONY: floorplan place check-floorplan

@@ -1,8 +1,9 @@
 # Outline basis: standard-cell area of the scan netlist at RTL freeze
 #
-# Every flop is counted at the area of its scan twin. The netlist is the
-# frozen RTL's synthesis, so no later netlist moves the outline; the RAMs
-# are counted from each design by the floorplan.
+# Every flop is counted at the area of its scan twin, and the RAMs are
+# counted from each design by the floorplan. It measured the frozen RTL's
+# synthesis (8654.8 um2), and flow/flow.mk keeps that figure, since the RTL
+# has changed since. The build runs it up to commit 4552400.
 
 source [file dirname [info script]]/setup.tcl
 

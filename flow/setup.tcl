@@ -120,7 +120,8 @@ set_dont_use $dont_use_cells
 
 # Outline sizing
 # The basis is the scan netlist's cell area at RTL freeze (OUTLINE_BASIS,
-# written by flow/outline_basis.tcl) plus the RAMs of the design in hand.
+# the figure that flow/outline_basis.tcl measured, kept in flow/flow.mk)
+# plus the RAMs of the design in hand.
 # The L is a 3:2 box without its northeast corner (0.4 of the width by 0.5
 # of the height); the rectangle is the 3:2 box itself. The core is the die
 # less 1.08 um on every edge, notch edges included. The die height is a
@@ -129,7 +130,7 @@ set_dont_use $dont_use_cells
 # holds the basis at 53% is taken.
 proc outline_basis_cells {} {
   if {![info exists ::env(OUTLINE_BASIS)] || ![file readable $::env(OUTLINE_BASIS)]} {
-    error "no outline basis: OUTLINE_BASIS must name the file that flow/outline_basis.tcl writes"
+    error "no outline basis: OUTLINE_BASIS must name the file that flow/flow.mk writes"
   }
   set file [open $::env(OUTLINE_BASIS)]
   set text [read $file]

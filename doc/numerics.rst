@@ -94,8 +94,9 @@ dependent, the pivot that the pair leaves is of the size of that error, and
 the ``A[i][j]`` beside it exceed the bound. The clamp lies above that error
 in the cases that ``model-check`` tries (a pair at any two positions, one
 user 2 to 4096 times the other, no loading): no entry of ``L`` saturates
-there, and the users outside the pair come within 200 LSB of the float
-MMSE's estimate.
+there, and the users outside the pair come within 400 LSB (Q3.13) of the
+float MMSE's estimate. That float estimate is itself sensitive, and moves by
+up to 345 LSB when only the channel is rounded to Q2.14.
 
 Reciprocal
 ----------

@@ -57,7 +57,7 @@ test: ci-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI)/function
-	$(MAKE) test-dependent test-dependent-mutant
+	$(MAKE) model-check test-dependent test-dependent-mutant
 
 ci-flow: place check-floorplan sdc-grades sdc-grades-test
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/flow/3_place.def --out $(CI)/early

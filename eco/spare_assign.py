@@ -97,7 +97,7 @@ def trace_chains(nets, pin_net, masters):
                         return None
                     if inst != "PIN" and pin == "SI" and masters[inst].startswith("SDF"):
                         return inst
-                    if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", masters[inst]):
+                    if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", masters[inst]):
                         following.append(pin_net[(inst, "Y")])
             frontier = following
         raise ValueError(f"no scan path from net {net}")

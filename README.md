@@ -86,7 +86,7 @@ the spare rules, each signed off in the runs named and again in run 36.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis, floorplan and placement of every configuration with its floorplan check and early sign-off; equivalence of the placed netlist; the SDC comparison of the grades; the derivatives' own tests |
+| `make test` | The CI checks (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis, floorplan and placement of every configuration with its floorplan check and early sign-off; equivalence of the placed netlist; the SDC comparison of the grades; the derivatives' own tests; the model check and the RTL test of nearly dependent users |
 | `make signoff` | Every configuration from RTL to GDS, the closure and recovery ECOs, the whole sign-off runs with the release bars, the own checks and the hand-off views; each step's line gives its time, cores and peak memory |
 | `make bench` | The twelve testbench runs at `ISSUE_CYCLES` 96 (`make bench-issue` at 48 and 64) |
 | `make views handoff-timing` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC, timed in plain OpenSTA beside sign-off (`doc/integration.rst`) |
@@ -95,6 +95,7 @@ the spare rules, each signed off in the runs named and again in run 36.
 | `make power-r13 power-lp-rec power-compare` | Power at the workload by class and unit, and the two side by side (`flow/power.mk`) |
 | `make issue-profile` | Clock gate and RAM enables in each cycle of an issue, on the RTL |
 | `make test-lp-lockstep test-lp-lockstep-mutant power-tests` | Release 1.3 and the derivative side by side on every output and cycle, and the checks of the power scripts, each seen to fail on a bad input |
+| `make test-dependent test-dependent-mutant` | Nearly dependent users with no loading at the ports (`tests/cases/dependent`): the RTL against the model bit for bit, the users outside the pair against the float MMSE and L in range, and the same run on a copy with the old pivot clamp, which must fail |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. The project needs the sign-off command `signoff` (only

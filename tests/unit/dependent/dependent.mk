@@ -4,7 +4,10 @@ DEPENDENT_DIR := tests/unit/dependent
 DEPENDENT_BUILD := $(BUILD)/unit/dependent
 DEPENDENT_TOPS := $(BENCH_TOP) dependent_monitor
 DEPENDENT_ARGS := +test=workload +set=dependent $(BENCH_PERIOD)
-DEPENDENT_BENCH = $(BENCH_MODELS) tb/lomnica_pucch_tb.sv $(DEPENDENT_DIR)/dependent_monitor.sv
+# The bench files of the design in hand, since release 1.3 and the
+# derivatives carry their own copy of the testbench and RAM models
+DEPENDENT_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))') \
+                  $(DEPENDENT_DIR)/dependent_monitor.sv
 
 # Copy of the RTL with the old pivot clamp
 DEPENDENT_MUTANT := $(DEPENDENT_BUILD)/mutant

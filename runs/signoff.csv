@@ -118,7 +118,7 @@ lomnica_pucch_rect,power_mw,54.2296
 lomnica_pucch_rect,setup_slack_ns,0.03786
 lomnica_pucch_rect,synth_cells,49691
 lomnica_pucch_rect,timed_endpoints,55194
-lomnica_pucch_rect,wire_length_um,398809
+lomnica_pucch_rect,wire_length_um,416302
 lomnica_pucch_rect_recovered,bench_prb_cycles,11520
 lomnica_pucch_rect_recovered,bench_stall_cycles,28800
 lomnica_pucch_rect_recovered,cell_area_um2,9293.16
@@ -133,7 +133,7 @@ lomnica_pucch_rect_recovered,power_mw,54.1189
 lomnica_pucch_rect_recovered,setup_slack_ns,0.015176
 lomnica_pucch_rect_recovered,synth_cells,49691
 lomnica_pucch_rect_recovered,timed_endpoints,55194
-lomnica_pucch_rect_recovered,wire_length_um,398809
+lomnica_pucch_rect_recovered,wire_length_um,416302
 lomnica_pucch_wide,bench_prb_cycles,11520
 lomnica_pucch_wide,bench_stall_cycles,28800
 lomnica_pucch_wide,cell_area_um2,9273.58

@@ -21,65 +21,77 @@ Every configuration has release 1.2's pins (all 810) and the SDC of its grade.
 
 ![Placement of the low-power derivative's recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout_lp.png)
 
-**Status: release 1.7 is signed off: `make signoff` from a clean checkout of
-commit 46ad6ec (run 36, empty build and home, 340 minutes) rebuilt all
-eleven configurations of releases 1.2 to 1.7 and signed each off with the
-release bars (SIGNOFF PASS), with every own check passing.** Every layout
-came out byte for byte as in the runs that the table names (for release
-1.7, run 34, flow of commit c304099). The low-power derivative's standard
-cells draw 12.469 mW at the workload against release 1.3's 15.050 mW,
-17.1% below, against the target of at least 15% (`runs/r34_lp_power.txt`).
-CI (`.ci/run`, fresh clone, empty home) passed on commit 006c09b in
-1,226 s, with the derivative's placement, floorplan check, lockstep runs
-and early sign-off in it. The results, the pictures of every layout, the
-cost and gain of each grade and derivative and the weaknesses of each
-release are in [doc/releases.md](doc/releases.md).
+**Status: the pivot clamp of the LDL^H factorization is mended in every
+configuration, and all eleven levels of releases 1.2 to 1.7 were laid out
+again and signed off with the release bars (SIGNOFF PASS) in run 37, on
+the flow of commit 4692ba6, with every own check passing.** The clamp now
+keeps every pivot at 2^-10 of the normalized scale, so two nearly
+dependent users with no loading leave the other users' estimates near the
+float MMSE's, where the old clamp at 2^-14 gave full scale
+(`runs/r37_pivot_clamp.rst`). The model check and an RTL test at the ports
+fail on the old clamp. Run 37 ran in the working build and not from a clean
+clone (see Open). The low-power derivative's standard cells draw 12.506 mW
+at the workload against release 1.3's 15.024 mW, 16.8% below, against the
+target of at least 15% (`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh
+clone, empty home) passed on commit b87ab07 in 926 s, and later commits
+change records and documents only. The pictures of
+every layout, the cost and gain of each grade and derivative and the
+weaknesses of each release are in [doc/releases.md](doc/releases.md).
 
 ## Targets and results
 
-Each column is one configuration, and its figures come from the run and
-commit in its first row: sign-off's figures from its whole run with
-`--record` (`runs/signoff.csv`), the rest from the records named in
-`runs/README.rst`. Every configuration was repeated byte for byte by the
-clean run 36 (commit 46ad6ec) with `--release`. Times are ps, at SS for
-setup and at the worse of SS and FF for hold.
+Each column is one level, and every figure comes from run 37 (flow of
+commit 4692ba6): sign-off's from its whole run with `--release`
+(excerpts in `runs/signoff_*.txt`), the Vt mix from the own checks
+(`make vt-mix`), the cells' power at the workload from `make power-compare`
+and `make power-lp`, and the pins from the views' LEF comparisons. Times
+are ps.
 
 | Target (specification) | 1.2 closed | 1.2 recovered | 1.3 | 1.4 closed | 1.4 recovered | 1.5 closed | 1.5 recovered | 1.6 closed | 1.6 recovered | 1.7 closed | 1.7 recovered |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| Run, commit | 17, 06c5672 | 17, 06c5672 | 20, c26ba2b | 22, c8d8fa9 | 22, c8d8fa9 | 25, 07ae177 | 25, 07ae177 | 31, 9030c52 | 31, 9030c52 | 34, c304099 | 34, c304099 |
-| Sign-off | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS | PASS |
+| Run, commit | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 | 37, 4692ba6 |
+| Sign-off, release bars | PASS (29) | PASS (30) | PASS (30) | PASS (29) | PASS (30) | PASS (29) | PASS (30) | PASS (29) | PASS (30) | PASS (29) | PASS (30) |
 | Core clock at SS | 904.22 | 904.22 | 904.22 | 813.80 | 813.80 | 904.22 | 904.22 | 904.22 | 904.22 | 904.22 | 904.22 |
-| Setup at SS, func | +36.9 | +15.3 | +15.1 | +30.0 | +15.1 | +37.9 | +15.2 | +26.9 | +15.4 | +30.4 | +15.4 |
-| Hold, func and shift | +2.9 | +2.9 | +2.9 | +3.4 | +3.4 | +4.1 | +4.1 | +0.9 | +0.9 | +8.1 | +8.1 |
-| Scan shift and ring at 100 MHz, shift setup | met | met | +330.3 | +461.1 | +461.1 | +586.2 | +586.2 | +561.7 | +561.7 | +582.1 | +582.1 |
-| SLVT at most 35% of cells, RVT at least 30% after recovery | 4.8% | 0.5%, RVT 82.3% | 0.5%, RVT 82.3% | 7.2% | 1.7%, RVT 76.8% | 5.1% | 0.8%, RVT 83.9% | 6.2% | 0.9%, RVT 82.5% | 5.2% | 1.0%, RVT 83.2% |
-| Static IR drop within 3% per rail | 0.92% | 0.92% | 0.92% | 1.00% | 1.00% | 0.80% | 0.80% | 0.62% | 0.62% | 0.87% | 0.87% |
-| Power at the workload, sign-off (mW, RAMs estimated) | 54.45 | 54.33 | 54.33 | 60.51 | 60.36 | 54.23 | 54.12 | 44.34 | 44.20 | 51.86 | 51.75 |
-| Standard cells at the workload, 15% below release 1.3 (mW) | -- | -- | 15.050 (run 33) | -- | -- | -- | -- | -- | -- | 12.579 | 12.469, 17.1% below |
-| Standard-cell area (um2) | 9,408.6 | 9,408.6 | 9,408.6 | 9,450.3 | 9,450.3 | 9,293.2 | 9,293.2 | 9,273.6 | 9,273.6 | 9,395.9 | 9,395.9 |
-| Outline (um2), the L at most 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 35,777.6 (rectangle, locked limit 35,831.8) | 35,777.6 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 |
-| Release 1.2's 810 pins | the reference | the reference | same LEF | equal | equal | equal by name, layer and shape | equal | equal | equal | -- | equal (the recovered level's views) |
+| Setup at SS, func | +31.1 | +15.3 | +13.8 | +22.2 | +15.5 | +32.5 | +15.4 | +30.1 | +15.2 | +15.4 | +14.5 |
+| Setup at FF, func | +230.6 | +227.1 | +226.8 | +180.0 | +173.7 | +256.7 | +223.8 | +235.9 | +236.4 | +213.7 | +213.8 |
+| Hold, func and shift, SS / FF | +18.3 / +3.4 | +18.3 / +3.4 | +18.3 / +3.4 | +18.9 / +3.7 | +21.4 / +3.7 | +16.1 / +4.2 | +18.8 / +4.5 | +18.3 / +4.4 | +18.3 / +4.4 | +17.1 / +8.7 | +26.5 / +8.7 |
+| Scan shift and ring at 100 MHz, shift setup | +610.8 | +610.8 | +312.1 | +525.8 | +483.7 | +628.5 | +586.9 | +632.8 | +611.0 | +533.2 | +533.2 |
+| SLVT at most 35% of cells, RVT at least 30% after recovery | 5.5% | 0.8%, RVT 84.9% | 0.8%, RVT 84.9% | 5.4% | 1.5%, RVT 78.8% | 4.6% | 1.4%, RVT 83.7% | 2.0% | 0.4%, RVT 83.3% | 4.7% | 0.8%, RVT 84.4% |
+| Static IR drop within 3% per rail | 0.91% | 0.91% | 0.91% | 1.35% | 1.35% | 0.82% | 0.82% | 0.65% | 0.65% | 0.85% | 0.85% |
+| Power at the workload, sign-off (mW, RAMs estimated) | 54.43 | 54.30 | 54.31 | 60.78 | 60.66 | 54.41 | 54.31 | 44.49 | 44.41 | 51.90 | 51.79 |
+| Standard cells at the workload, 15% below release 1.3 (mW) | -- | -- | 15.024 | -- | -- | -- | -- | -- | -- | 12.613 | 12.506, 16.8% below |
+| Standard-cell area (um2) | 9,367.9 | 9,367.9 | 9,367.9 | 9,518.6 | 9,518.6 | 9,358.5 | 9,358.5 | 9,303.9 | 9,303.9 | 9,489.4 | 9,489.4 |
+| Outline (um2), the L at most 44,789.8, the rectangle at most 35,831.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 | 35,777.6 | 35,777.6 | 44,789.8 | 44,789.8 | 44,789.8 | 44,789.8 |
+| Release 1.2's 810 pins (the recovered level's views) | the reference | the reference | same LEF | equal | equal | equal by name, layer and shape | equal by name, layer and shape | equal | equal | -- | equal |
 | A PRB in at most 11,520 cycles | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 | 11,520 |
 | Routed netlist equal to the RTL | proved | proved | proved | proved | proved | proved | proved | proved | proved | proved | proved |
 
-Every configuration also meets the port budgets, the uncertainty and OCV
-of the specification, full scan with clock gating, signals on M1 to M7 and
-the spare rules, each signed off in the runs named and again in run 36.
+Every level also meets the port budgets, the uncertainty and OCV of the
+specification, full scan with clock gating, signals on M1 to M7 and the
+spare rules, each signed off in run 37. The record of `runs/signoff.csv`
+holds the figures of the runs that made each level first (runs 16 to 34);
+every release run of run 37 found its figures within bounds of it, the
+rectangle's after its routed wire was renewed.
 
 ## Open
 
-- Missed: the clean rebuild's aim of about four hours. Run 36 took
-  340 minutes. Whole runs go one at a time, and eleven of them need
-  about 4.2 hours even alone on the machine (20 to 23 minutes each at about
-  12 cores); beside release 1.3's DRC draws, which take two four-core seeds,
-  the machine stood at a load of 20.5 on 15 cores, four runs took 29 to 30
-  minutes and the draws 144; and the own checks, one at a time, ended 39
-  minutes after the last whole run (`runs/r36_release_1_7.rst`).
-- Release 1.7's costs: 2,848 hold buffers against release 1.3's 2,383, since
-  the ingests' gated beat registers need hold delay on their port paths and
-  the closure ECO keeps 9 ps, and the inputs' setup at SS is +24.6 ps
-  against +51.0. Its other weaknesses, and those of releases 1.2 to 1.6
-  (first of all release 1.6's hold of +0.9 ps at FF), are listed in
+- No clean rebuild since the pivot clamp's change. Run 37 started from an
+  empty build folder but ran the steps of `make signoff` from scripts
+  beside the build, and mended two causes of failure on the way (the
+  outline basis and release 1.3's chain search), so no run shows yet that
+  `make signoff` in a fresh clone of this commit makes run 37's layouts
+  byte for byte. Run 36, the last clean rebuild, took 340 minutes against
+  an aim of about four hours (`runs/r36_release_1_7.rst`).
+- The detailed tables of [doc/releases.md](doc/releases.md) (targets by
+  grade, cost and gain of each derivative) describe the layouts before the
+  change, from the runs that they name. Only the weaknesses' slack figures
+  were taken again from run 37, and release 1.7's hold-buffer count was
+  not.
+- The tests of nearly dependent users judge the users outside the pair to
+  400 LSB of Q3.13, since the float estimate itself moves by up to 345 LSB
+  when only the channel is rounded, and three or four nearly dependent
+  users were not tried. The other weaknesses of every release, first of
+  all the hold margins of 3.4 to 4.4 ps at FF of releases 1.2 to 1.6, are listed in
   [doc/releases.md](doc/releases.md#known-weaknesses).
 
 ## Building
@@ -98,7 +110,10 @@ the spare rules, each signed off in the runs named and again in run 36.
 | `make test-dependent test-dependent-mutant` | Nearly dependent users with no loading at the ports (`tests/cases/dependent`): the RTL against the model bit for bit, the users outside the pair against the float MMSE and L in range, and the same run on a copy with the old pivot clamp, which must fail |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
-committed files. The project needs the sign-off command `signoff` (only
+committed files. `flow/outline_basis.tcl` measured the outline basis on the
+frozen RTL's synthesis and runs in the build up to commit 4552400; the
+figure is now kept in `flow/flow.mk`, so that no later RTL moves the
+outline. The project needs the sign-off command `signoff` (only
 its SIGNOFF PASS counts as signed off), the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator and
 KLayout. The synthesis, place-and-route, simulation and equivalence tools,

@@ -20,18 +20,39 @@ with their commits. Paths are relative to the repository root.
 ![Placement of the low-power derivative's recovered layout](../runs/layout_lp.png)
 
 The first picture shows the placement of release 1.2, which release 1.3 keeps
-cell for cell, the second that of the 1228.8 MHz grade (run 22), the
-third that of the rectangular derivative (run 25), the fourth that of
-the wide-RAM derivative (run 31) and the fifth that of the low-power
-derivative (run 34), all drawn by `flow/placement_picture.py` (`make
-placement-picture`, `make fast-picture`, `make rect-picture`, `make
-wide-picture`, `make lp-picture`). The first four were redrawn from the
-layouts of the clean run 32, which are those of the runs named byte for
-byte, with each title broken to fit the picture's width.
+cell for cell, the second that of the 1228.8 MHz grade, the third that of
+the rectangular derivative, the fourth that of the wide-RAM derivative and
+the fifth that of the low-power derivative, all drawn from the layouts of
+run 37 (after the pivot clamp's change) by `flow/placement_picture.py`
+(`make placement-picture`, `make fast-picture`, `make rect-picture`, `make
+wide-picture`, `make lp-picture`).
 The routed layout of release 1.2 is in
 [runs/layout_routed.png](../runs/layout_routed.png).
 
 ## Release history
+
+### The pivot clamp in every release (run 37)
+
+The LDL^H factorization of every configuration now clamps its pivots at
+2^-10 of the normalized scale, not 2^-14 (commit 211cd75). With two nearly
+dependent users and no loading, which the interface allows and the noise
+floor's reset value gives, the old clamp raised a pivot that was rounding
+error and divided rounding error by it, so the other users' estimates came
+out at full scale. The model check and an RTL test at the ports of nearly
+dependent users fail on the old clamp (`make model-check`, `make
+test-dependent`), and every configuration's own checks run the RTL test on
+its own RTL. The change is in the shared RTL, so all six layouts were made
+again and all eleven levels signed off with the release bars in run 37
+(`runs/r37_pivot_clamp.rst`), in the working build and not from a clean
+clone. The outline basis is now a figure kept in the flow, the frozen
+RTL's, since the mended RTL synthesizes 30.8 um2 larger and would have
+moved every outline by a step. Release 1.3 is the metal-only ECO on the
+new recovered layout of release 1.2, and its DRC draws five seeds chosen
+for its new change. The low-power derivative's standard cells draw
+12.506 mW at the workload against release 1.3's 15.024 mW, 16.8% below
+(`runs/r37_lp_power.txt`). The figures below this section and in the
+sections on cost and gain are those of the runs that they name, before the
+change. Run 37's figures of every level are in the README.
 
 ### Release 1.7 (commit 46ad6ec, run 36)
 
@@ -118,6 +139,10 @@ files were removed after commit 2fc067e, where it still runs, and its record
 is `runs/r15_metal_eco_trial.rst`.
 
 ## Targets and results
+
+The tables of this section describe the layouts before the pivot clamp's
+change, from the runs that they name. The layouts of run 37 replace them,
+and their sign-off figures are in the README's table.
 
 ### The L's grades and the derivatives
 
@@ -372,6 +397,20 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 ## Known weaknesses
 
+The pivot clamp's change (run 37):
+
+- The layouts were made and signed off in the working build, not from a
+  clean clone. The last clean rebuild of every configuration, `make
+  signoff` of commit 46ad6ec (run 36), predates the change, so no run shows
+  yet that a fresh checkout makes run 37's layouts byte for byte.
+- The bound on nearly dependent users rests on the model check's and the
+  RTL test's cases (a pair at any two positions, one user 2 to 4096 times
+  the other, no loading). Three or four nearly dependent users, and
+  channels that differ between DMRS symbols, were not tried.
+- The float MMSE of a nearly dependent pair with no loading moves by up to
+  345 LSB of Q3.13 when only the channel is rounded to Q2.14, so the tests
+  judge the other users to 400 LSB and the pair itself not at all.
+
 The low-power derivative:
 
 - Its clean rebuild with the other ten configurations (run 36) took
@@ -392,10 +431,15 @@ The low-power derivative:
   does not carry a gate's activity to its output, so placed gate shares
   (and the placed comparison) judge direction only.
 - The gated port registers and the ECO's 9 ps margin cost 465 more hold
-  buffers than release 1.3 has (2,848 against 2,383), 716 more in the
-  margin and port classes, and the inputs' setup at SS is +24.6 ps.
+  buffers than release 1.3 had (2,848 against 2,383, run 34, before the
+  pivot clamp's change), 716 more in the margin and port classes. The hold
+  buffers of run 37's layouts were not counted.
 - The paired RAMs keep a read gate and a `ce_q` register each, three of
   each more than the shared enables need.
+- The closed level's setup at SS is +15.4 ps on run 37's layout, on the
+  input path from `re_tuser[0]` to `u_re_ingest.early_seen` (+30.4 ps on
+  run 34's). The recovery's setup floor followed it down from 15 to 14.2 ps
+  by its own timing, and sign-off reads +14.5 ps after recovery.
 - The lockstep testbench does not exercise `test_mode` or `scan_en`, and
   runs from X only, not from a random start state.
 - Sign-off's DRC drew 94 of 468 windows in each of the two runs, with no
@@ -403,29 +447,30 @@ The low-power derivative:
 
 The wide-RAM derivative:
 
-- Hold at FF is +0.9 ps on both levels, at the input `ce_tdata[174]`. The
-  closure ECO repairs hold to 5 ps, and its own route took 4 ps of that
-  back there.
-- The reorder RAM's write word took 216 hold buffers (1,586 in all), since
+- Hold at FF is +4.4 ps on both levels (run 37), at
+  `u_ce_ingest.wr_addr[2]` into `u_ce_ram1`, and was +0.9 ps before the
+  pivot clamp's change. The closure ECO repairs hold to 5 ps, and its own
+  route takes part of that back.
+- On run 31's layout the reorder RAM's write word took 216 hold buffers
+  (1,586 in all), since
   the RAM stands at the far east end and the skew into it is +4.8 ps on
   average at FF. The tree's placement of RAM clock buffers was not changed
   for the derivative.
 - `u_lanes.ce_word` is clocked behind the lanes' clock gate and the read
   registers are not, so the bank word can need hold delay on a one-gate
-  path. The first layout of run 31 put 308 hold buffers on it. On the final
-  layout no hold buffer ends at `ce_word`, but the margin depends on where
-  the tree places that gate's leaves.
+  path. The first layout of run 31 put 308 hold buffers on it. On its final
+  layout no hold buffer ended at `ce_word`, but the margin depends on where
+  the tree places that gate's leaves, and run 37's layout was not counted.
 - The power and leakage gains rest on the kit's abstract RAM views, which
   charge every RAM 128.9 uW of leakage and 1.345 pJ per clock edge whatever
   its size. A compiled 256x256 memory holds the bit cells of two 256x128
   memories, so the gains on silicon may be much smaller.
-- DRC of the derivative was drawn by its two whole runs and eight more
-  seeds on the recovered layout (run 35): 319 of the die's 468 windows,
-  with no marker beyond the rules that stock blocks break
-  (`runs/r35_wide_drc_windows.txt`). The other 149 windows were not
-  checked.
-- After recovery the setup margin at SS is +15.4 ps, the recovery's floor,
-  against +26.9 ps closed.
+- DRC of run 37's layout was drawn by the two whole runs alone, 94 of the
+  die's 468 windows each. The eight more seeds of run 35 (319 windows with
+  those runs, `runs/r35_wide_drc_windows.txt`) drew the layout before the
+  pivot clamp's change.
+- After recovery the setup margin at SS is +15.2 ps, the recovery's floor,
+  against +30.1 ps closed (run 37).
 
 The rectangular derivative:
 
@@ -438,29 +483,32 @@ The rectangular derivative:
 - The global route's tightest spot lies in the `ce_ingest` strip at the
   east edge (104% of its tracks, 19 gcell edges over after the last pass,
   none short of tracks). The detailed route has no violation.
-- Hold at FF is +4.1 ps on both levels, at `re_tdata[6]`. The closure ECO
-  repairs hold to 5 ps, and its own route takes 0.9 ps of that back.
-- After recovery the setup margin at SS is +15.2 ps, the recovery's floor,
-  against +37.9 ps closed.
-- DRC of the derivative was drawn by its two whole runs and eight seeds
-  (run 28): 294 of the die's 384 windows, with no marker beyond the rules
-  that stock blocks break. The other 90 windows were not checked.
+- Hold at FF is +4.2 ps on the closed level and +4.5 ps on the recovered
+  one (run 37), at `re_tuser[0]` on the closed level.
+  The closure ECO repairs hold to 5 ps, and its own route takes 0.8 ps of
+  that back.
+- After recovery the setup margin at SS is +15.4 ps, the recovery's floor,
+  against +32.5 ps closed (run 37).
+- DRC of run 37's layout was drawn by the two whole runs alone, 77 of the
+  die's 384 windows each. The eight seeds of run 28 (294 windows with
+  those runs) drew the layout before the pivot clamp's change.
 - The lanes' broadcast operands cross the 88 um between the two RAM
   groups. At placement their worst path read +23.0 ps against +45.6 ps in
   the L, and after the tree -24.0 ps, which the tree stage's repair closed.
 - The pin placer keeps the L's order of the pin groups on the west edge,
   but within a group the bits lie in an order of their own, so the SoC must
   take the derivative's pin places from its own LEF.
-- The outline basis is now taken from release 1.2's synthesized netlist
-  and the placed RAMs by both the floorplan and its check. It still rests
-  on that synthesis as it is rebuilt, so a new synthesis version could
-  move the outline of every configuration. The configurations that copy
-  the L's pins fail their floorplan check if their die differs from it.
+- The outline basis is the frozen RTL's cell area, kept as a figure
+  (8654.8 um2) in `flow/flow.mk`, and the placed RAMs, read by both the
+  floorplan and its check. A synthesis of today's RTL would give 8685.6
+  um2, one more step of the outline rule, so the figure must not be
+  remeasured. The configurations that copy the L's pins fail their
+  floorplan check if their die differs from it.
 
 The 1228.8 MHz grade:
 
-- Hold at FF is +3.4 ps on both levels, at the channel-estimate input
-  `ce_tdata[38]`. The grade's closure ECO repairs hold to 5 ps on sign-off's
+- Hold at FF is +3.7 ps on both levels (run 37), at
+  `u_re_ingest.wr_data[22]` into `u_re_ram1`. The grade's closure ECO repairs hold to 5 ps on sign-off's
   extraction with the constraints read after it. With both corners loaded it
   counts the port budgets from one register for both corners, where
   sign-off picks one at each; on the grade's layout the two lie within
@@ -470,14 +518,14 @@ The 1228.8 MHz grade:
   its port budgets can count from a register several ps off sign-off's,
   which the grade's first layout showed (15 input ends short by up to
   2.5 ps).
-- After recovery the grade's setup margin at SS is +15.1 ps, the
-  recovery's floor, against +30.0 ps closed.
+- After recovery the grade's setup margin at SS is +15.5 ps, the
+  recovery's floor, against +22.2 ps closed (run 37).
 - The grade carries 1,608 spare cells (2.8% of its cells) against the
   base's 1,248 (2.2%), since its reach is 22.5 um and no island may lie in
   the edge band; 14 of its 67 islands fill gaps off the grid.
-- DRC of the grade was drawn by its two whole runs and four seeds: 303 of
-  the die's 468 windows, with no marker beyond the rules that stock blocks
-  break. The other 165 windows were not checked.
+- DRC of run 37's layout was drawn by the grade's two whole runs alone, 94
+  of the die's 468 windows each. The four seeds of run 22 (303 windows with
+  those runs) drew the layout before the pivot clamp's change.
 - `u_re_ram0`'s clock pin lands 2.9 ps before the register mean at SS and
   its inputs took 7 hold buffers, while `u_re_ram1` is clocked 34.8 ps early,
   which costs setup into it.
@@ -493,9 +541,12 @@ The 1105.92 MHz grade and earlier releases:
   (the apply accumulators) rest on 20,000 random cycles. The full proof of
   the routed and recovered netlists against the RTL is the equivalence
   checker's (`make equiv-layout`, run 17), with scan held off.
-- DRC was run on part of the die's 468 windows only (see the table). The
-  other windows were not checked.
-- Hold slack at FF is 2.9 ps, at the channel-estimate input ports. The
+- DRC was run on part of the die's 468 windows only: 94 in each whole run
+  of run 37, and for release 1.3 the five seeds of `eco/r13/drc_seeds.txt`
+  over its change (`runs/r37_drc_windows.txt`). The other windows were not
+  checked.
+- Hold slack at FF is 3.4 ps (run 37), at the scan input of
+  `u_seq.issue_ctx[55]`. The
   closure ECO repairs hold to 5 ps on the router's extraction, with the
   constraints read before it, which reads hold a few ps kinder than
   sign-off (the cause is in the grade's first item above).
@@ -508,13 +559,13 @@ The 1105.92 MHz grade and earlier releases:
   patterns it missed 19 of the 32 noise-floor registers of release 1.3,
   which sign-off's `equiv` and the equivalence checker found; it now draws
   65,536. The proofs, not the search, decide the change.
-- Release 1.3's farthest patch gate sits 41.4 um from the centre of its
-  pins (reach 25 um), after OAI21 ran short near the ring stop. Eight of
-  the 52 islands are now incomplete, and the largest distance from a logic
-  cell to a complete island grew from 23.7 to 62.4 um near them (`make
-  spare-report`). Shift-mode setup on `ring_node_id` to `u_ring.o_data[31]`
-  fell from +601.8 to +330.3 ps, since the patched cone's gates stand far
-  from it.
+- Release 1.3's farthest patch gate sits 41.1 um from the centre of its
+  pins (reach 25 um, run 37), after OAI21 ran short near the patch. Seven
+  of the 52 islands are now incomplete, and the largest distance from a
+  logic cell to a complete island is 62.2 um near them (`make
+  spare-report`). Shift-mode setup fell from +610.8 ps on the recovered
+  layout to +312.1 ps, since the patched cone's gates stand far from
+  their loads.
 - Ten islands (16, 30 to 34, 39, 45, 46 and 51) have a cell within 3 um of
   the die's edges, and the metal-only flow takes none of their 240 spares,
   because the abstract keeps every drawn shape of the 2 um edge band and

@@ -55,6 +55,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 35     1be748f    wide DRC draws          --         --          --           --        0      --        ``r35_wide_drc_windows.txt``
 36     46ad6ec    release 1.7, clean      +30.4      0           +8.1         15        0      9,396     `r36_release_1_7 <r36_release_1_7.rst>`_
 37     4692ba6    pivot clamp, 11 levels  +31.1      0           +3.4         20        0      9,368     `r37_pivot_clamp <r37_pivot_clamp.rst>`_
+38     16c0c77    layouts, clean clone    --         --          --           --        --     9,368     `r37_pivot_clamp <r37_pivot_clamp.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -143,3 +144,8 @@ layouts (``make power-compare``), ``r37_power_lp_closed.txt`` the
 derivative's closed breakdown (``make power-lp``), and
 ``r37_drc_windows.txt`` the DRC windows over release 1.3's change (``make
 r13-drc-cover``). The pictures ``layout*.png`` are drawn from its layouts.
+
+Run 38 made the six layouts of run 37 again in a fresh clone of commit
+16c0c77 with an empty build and home (``make signoff``'s first two
+phases), and every DEF came out byte for byte as run 37's; its record is
+the last section of ``r37_pivot_clamp.rst``.

@@ -217,12 +217,15 @@ and CI ran beside the whole runs, which took 20 to 24 minutes then, and at
 What was not done
 -----------------
 
-* ``make signoff`` from a fresh clone was not run on the mended RTL, so no
-  run yet shows that a clean checkout makes these layouts byte for byte.
-  The steps ran in the working build, which started empty on this
-  machine, and two of them ran by hand (release 1.3's ECO after its fix,
-  and the rectangle's record renewal); the rectangle's release runs and its
-  views were made again after the renewal.
+* ``make signoff`` from a fresh clone was not run on the mended RTL. The
+  steps ran in the working build, which started empty on this machine, and
+  two of them ran by hand (release 1.3's ECO after its fix, and the
+  rectangle's record renewal); the rectangle's release runs and its views
+  were made again after the renewal. Run 38 then made the six layouts in a
+  fresh clone of commit 16c0c77, with an empty build and home, by make
+  signoff's first two phases (10.5 minutes), and all eleven DEFs came out
+  byte for byte as listed above. The whole runs, own checks and views were
+  not repeated there.
 * CI (``.ci/run``, fresh clone, empty home) passed on commit b87ab07 in
   926 s, beside the last whole runs, and on commit a9e6fea in 1,615 s
   beside the draws. The commits after b87ab07 change records and documents

@@ -25,12 +25,13 @@ Every configuration has release 1.2's pins (all 810) and the SDC of its grade.
 configuration, and all eleven levels of releases 1.2 to 1.7 were laid out
 again and signed off with the release bars (SIGNOFF PASS) in run 37, on
 the flow of commit 4692ba6, with every own check passing.** The clamp now
-keeps every pivot at 2^-10 of the normalized scale, so two nearly
+keeps every pivot at or above 2^-10 of the normalized scale, so two nearly
 dependent users with no loading leave the other users' estimates near the
 float MMSE's, where the old clamp at 2^-14 gave full scale
 (`runs/r37_pivot_clamp.rst`). The model check and an RTL test at the ports
-fail on the old clamp. Run 37 ran in the working build and not from a clean
-clone (see Open). The low-power derivative's standard cells draw 12.506 mW
+fail on the old clamp. Run 37 ran in the working build, and run 38 made
+the same eleven layouts byte for byte from a fresh clone of commit 16c0c77
+with an empty build and home, in 10.5 minutes. The low-power derivative's standard cells draw 12.506 mW
 at the workload against release 1.3's 15.024 mW, 16.8% below, against the
 target of at least 15% (`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh
 clone, empty home) passed on commit b87ab07 in 926 s, and later commits
@@ -75,13 +76,13 @@ rectangle's after its routed wire was renewed.
 
 ## Open
 
-- No clean rebuild since the pivot clamp's change. Run 37 started from an
-  empty build folder but ran the steps of `make signoff` from scripts
-  beside the build, and mended two causes of failure on the way (the
-  outline basis and release 1.3's chain search), so no run shows yet that
-  `make signoff` in a fresh clone of this commit makes run 37's layouts
-  byte for byte. Run 36, the last clean rebuild, took 340 minutes against
-  an aim of about four hours (`runs/r36_release_1_7.rst`).
+- No whole `make signoff` since the pivot clamp's change. Run 37 started
+  from an empty build folder but ran its steps from scripts beside the
+  build, and mended two causes of failure on the way (the outline basis and
+  release 1.3's chain search). Run 38 rebuilt only the layouts from a fresh
+  clone (every DEF byte for byte as run 37's), not the whole runs, own
+  checks and views. Run 36, the last whole clean rebuild, took 340 minutes
+  against an aim of about four hours (`runs/r36_release_1_7.rst`).
 - The detailed tables of [doc/releases.md](doc/releases.md) (targets by
   grade, cost and gain of each derivative) describe the layouts before the
   change, from the runs that they name. Only the weaknesses' slack figures

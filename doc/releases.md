@@ -43,8 +43,8 @@ dependent users fail on the old clamp (`make model-check`, `make
 test-dependent`), and every configuration's own checks run the RTL test on
 its own RTL. The change is in the shared RTL, so all six layouts were made
 again and all eleven levels signed off with the release bars in run 37
-(`runs/r37_pivot_clamp.rst`), in the working build and not from a clean
-clone. The outline basis is now a figure kept in the flow, the frozen
+(`runs/r37_pivot_clamp.rst`), in the working build. Run 38 made the same
+layouts byte for byte from a fresh clone. The outline basis is now a figure kept in the flow, the frozen
 RTL's, since the mended RTL synthesizes 30.8 um2 larger and would have
 moved every outline by a step. Release 1.3 is the metal-only ECO on the
 new recovered layout of release 1.2, and its DRC draws five seeds chosen
@@ -399,10 +399,11 @@ figures of release 1.2 are in `runs/r16_release_1_2.rst`.
 
 The pivot clamp's change (run 37):
 
-- The layouts were made and signed off in the working build, not from a
-  clean clone. The last clean rebuild of every configuration, `make
-  signoff` of commit 46ad6ec (run 36), predates the change, so no run shows
-  yet that a fresh checkout makes run 37's layouts byte for byte.
+- The layouts were made and signed off in the working build (run 37). Run
+  38 made the same eleven layouts byte for byte from a fresh clone of commit
+  16c0c77, but ran no whole run, own check or view there. The last whole
+  clean rebuild, `make signoff` of commit 46ad6ec (run 36), predates the
+  change.
 - The bound on nearly dependent users rests on the model check's and the
   RTL test's cases (a pair at any two positions, one user 2 to 4096 times
   the other, no loading). Three or four nearly dependent users, and

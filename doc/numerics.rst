@@ -92,11 +92,15 @@ normalized scale. In exact arithmetic ``|A[i][j]|^2 <= A[i][i] d[j]``, so
 ``|L| < 2^5.5``. Rounding leaves an error in ``A``: where two users are nearly
 dependent, the pivot that the pair leaves is of the size of that error, and
 the ``A[i][j]`` beside it exceed the bound. The clamp lies above that error
-in the cases that ``model-check`` tries (a pair at any two positions, one
-user 2 to 4096 times the other, no loading): no entry of ``L`` saturates
-there, and the users outside the pair come within 400 LSB (Q3.13) of the
-float MMSE's estimate. That float estimate is itself sensitive, and moves by
-up to 345 LSB when only the channel is rounded to Q2.14.
+in the cases that ``model-check`` tries: a pair at any two positions, one
+user 2 to 4096 times the other, no loading, channels of 0.2 rms per part,
+and a received vector that the estimates explain up to noise of 0.003 rms
+per part. No entry of ``L`` saturates there, and the users outside the pair
+come within 400 LSB (Q3.13) of the float MMSE's estimate, which in the same
+cases moves by up to 345 LSB when only the channel is rounded to Q2.14.
+With more signal that the estimates do not explain, the float MMSE with no
+loading amplifies it along the pair's nearly null direction, and is no
+reference for the users outside the pair.
 
 Reciprocal
 ----------

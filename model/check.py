@@ -17,11 +17,12 @@ import scenario
 IDFT_TOLERANCE = 1.5          # LSB of Q1.15
 RECIP_TOLERANCE = 40          # LSB of Q1.23, one Newton step from an 8-bit seed
 FILTER_SNR_LIMIT = 50.0       # dB, fixed against float per data symbol at 40 dB SNR
-# Users outside a nearly dependent pair, in LSB of Q3.13. The float MMSE of
-# such a pair with no loading is itself sensitive, and moves by up to 345 LSB
-# when only the channel is rounded to Q2.14, so the bound is set well above
-# the 277 LSB seen in 96,000 parts and far below the full scale that the
-# old clamp gave.
+# Users outside a nearly dependent pair, in LSB of Q3.13, for received
+# vectors that the estimates explain up to scenario.DEPENDENT_NOISE. The
+# float MMSE of such a pair with no loading is itself sensitive, and moves by
+# up to 345 LSB when only the channel is rounded to Q2.14, so the bound is
+# set well above the 277 LSB seen in 96,000 parts and far below the full
+# scale that a clamp at 2^-14 gives (the planted fault below).
 DEPENDENT_TOLERANCE = 400
 DEPENDENT_REPEATS = 20        # REs for each position and ratio of the pair
 

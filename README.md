@@ -21,23 +21,25 @@ Every configuration has release 1.2's pins (all 810) and the SDC of its grade.
 
 ![Placement of the low-power derivative's recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout_lp.png)
 
-**Status: the pivot clamp of the LDL^H factorization is mended in every
-configuration, and all eleven levels of releases 1.2 to 1.7 were laid out
-again and signed off with the release bars (SIGNOFF PASS) in run 37, on
-the flow of commit 4692ba6, with every own check passing.** The clamp now
-keeps every pivot at or above 2^-10 of the normalized scale, so two nearly
-dependent users with no loading leave the other users' estimates near the
-float MMSE's, where the old clamp at 2^-14 gave full scale
-(`runs/r37_pivot_clamp.rst`). The model check and an RTL test at the ports
-fail on the old clamp. Run 37 ran in the working build, and run 38 made
-the same eleven layouts byte for byte from a fresh clone of commit 16c0c77
-with an empty build and home, in 10.5 minutes. The low-power derivative's standard cells draw 12.506 mW
-at the workload against release 1.3's 15.024 mW, 16.8% below, against the
-target of at least 15% (`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh
-clone, empty home) passed on commit b87ab07 in 926 s, and later commits
-change records and documents only. The pictures of
-every layout, the cost and gain of each grade and derivative and the
-weaknesses of each release are in [doc/releases.md](doc/releases.md).
+**Status: all eleven levels of releases 1.2 to 1.7 were laid out and
+signed off with the release bars (SIGNOFF PASS) in run 37, on the flow of
+commit 4692ba6, with every own check passing.** The LDL^H factorization of
+every configuration clamps its pivots at 2^-10 of the normalized scale
+([doc/numerics.rst](doc/numerics.rst), LDL^H factorization), so two nearly
+dependent users with no loading saturate no entry of L, and the other
+users' estimates come within 400 LSB of the float MMSE's where the
+estimates explain the received vector up to little noise (`make
+model-check`, `make test-dependent`). Run 37 ran in the working build. Run
+38 made the same eleven layouts byte for byte from a fresh clone of commit
+16c0c77 with an empty build and home, in 10.5 minutes; it did not run the
+whole sign-off runs, own checks or views again (see Open). The low-power
+derivative's standard cells draw 12.506 mW at the workload against release
+1.3's 15.024 mW, 16.8% below, against the target of at least 15%
+(`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh clone, empty home) passed
+on commit b87ab07 in 926 s, and later commits change records, documents
+and comments only. The pictures of every layout, the cost and gain of
+each grade and derivative and the weaknesses of each release are in
+[doc/releases.md](doc/releases.md).
 
 ## Targets and results
 
@@ -90,8 +92,10 @@ rectangle's after its routed wire was renewed.
   not.
 - The tests of nearly dependent users judge the users outside the pair to
   400 LSB of Q3.13, since the float estimate itself moves by up to 345 LSB
-  when only the channel is rounded, and three or four nearly dependent
-  users were not tried. The other weaknesses of every release, first of
+  when only the channel is rounded, and only with received vectors that
+  the estimates explain up to noise of 0.003 rms per part: with more
+  unexplained signal the float MMSE with no loading is no reference. Three
+  or four nearly dependent users were not tried. The other weaknesses of every release, first of
   all the hold margins of 3.4 to 4.4 ps at FF of releases 1.2 to 1.6, are listed in
   [doc/releases.md](doc/releases.md#known-weaknesses).
 

@@ -406,7 +406,8 @@ The pivot clamp's change (run 37):
   change.
 - The bound on nearly dependent users rests on the model check's and the
   RTL test's cases (a pair at any two positions, one user 2 to 4096 times
-  the other, no loading). Three or four nearly dependent users, and
+  the other, no loading, and a received vector that the estimates explain
+  up to noise of 0.003 rms per part). Three or four nearly dependent users, and
   channels that differ between DMRS symbols, were not tried.
 - The float MMSE of a nearly dependent pair with no loading moves by up to
   345 LSB of Q3.13 when only the channel is rounded to Q2.14, so the tests

@@ -28,7 +28,7 @@ FAST_SETTINGS = BUILD=$(FAST) KIT=$(KIT) \
   REPORT_SDC=constraints/fast/func.sdc HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_fast_recovered/report.json
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_SETTINGS)
 
-.PHONY: fast-inputs fast-place fast fast-recover fast-layout signoff-fast signoff-fast-recovered \
+.PHONY: fast-inputs fast-place fast fast-recover fast-layout fast-reports signoff-fast signoff-fast-recovered \
         own-checks-fast own-checks-fast-recovered views-fast fast-picture sdc-grades sdc-grades-test lef-compare-test
 
 # The patched sources and the base's floorplan come first, from this make
@@ -74,6 +74,12 @@ own-checks-fast-recovered: fast-recover
 	$(FAST_MAKE) vt-mix VT_MIX_INPUT=$(FAST)/eco/recovered.def VT_MIX_RECOVERED=1 || failed="$$failed vt-mix"; \
 	$(FAST_MAKE) spare-report SPARE_REPORT_DEF=$(FAST)/eco/recovered.def || failed="$$failed spare-report"; \
 	if [ -n "$$failed" ]; then echo "own checks of the 1228.8 MHz grade's recovered layout failed:$$failed"; exit 1; fi
+
+# Cause reports for the cost against release 1.3: hold buffers by class and
+# the tree on the closed layout, power and slack by path group on the
+# hand-off views
+fast-reports: views-fast
+	$(FAST_MAKE) hold-report tree-report power-report group-slack
 
 # Hand-off views from the grade's recovered layout, timed beside its
 # sign-off run. The outline and pins of its LEF must equal release 1.2's,

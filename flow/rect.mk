@@ -23,7 +23,7 @@ RECT_SETTINGS = BUILD=$(RECT) KIT=$(KIT) \
   HANDOFF_SIGNOFF=$(BUILD)/signoff/$(TOP)_rect_recovered/report.json
 RECT_MAKE = $(MAKE) --no-print-directory $(RECT_SETTINGS)
 
-.PHONY: rect-inputs rect-place rect rect-recover rect-picture rect-layout rect-l-place rect-trial \
+.PHONY: rect-inputs rect-place rect rect-recover rect-picture rect-layout rect-reports rect-l-place rect-trial \
         signoff-rect signoff-rect-recovered own-checks-rect own-checks-rect-recovered views-rect
 
 # The patched sources come first, from this make
@@ -74,6 +74,10 @@ own-checks-rect: rect
 	$(RECT_MAKE) own-checks || failed="$$failed own-checks"; \
 	$(RECT_MAKE) spare-report || failed="$$failed spare-report"; \
 	if [ -n "$$failed" ]; then echo "own checks of the rectangular derivative failed:$$failed"; exit 1; fi
+
+# Cause reports for the cost and gain against release 1.3, as for the grade
+rect-reports: views-rect
+	$(RECT_MAKE) hold-report tree-report power-report group-slack
 
 # Hand-off views from the derivative's recovered layout, timed beside its
 # sign-off run. Its LEF must hold every pin of release 1.2's with the same

@@ -56,6 +56,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 36     46ad6ec    release 1.7, clean      +30.4      0           +8.1         15        0      9,396     `r36_release_1_7 <r36_release_1_7.rst>`_
 37     4692ba6    pivot clamp, 11 levels  +31.1      0           +3.4         20        0      9,368     `r37_pivot_clamp <r37_pivot_clamp.rst>`_
 38     16c0c77    layouts, clean clone    --         --          --           --        --     9,368     `r37_pivot_clamp <r37_pivot_clamp.rst>`_
+39     c6e3b8c    cause reports           --         --          --           --        --     --        `r39_cause_reports <r39_cause_reports.rst>`_ (flow)
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -149,3 +150,8 @@ Run 38 made the six layouts of run 37 again in a fresh clone of commit
 16c0c77 with an empty build and home (``make signoff``'s first two
 phases), and every DEF came out byte for byte as run 37's; its record is
 the last section of ``r37_pivot_clamp.rst``.
+
+Run 39 ran the cause reports of every configuration on run 37's layouts
+(``make cause-reports``): ``r39_group_slack.txt`` holds the slack by path
+group and ``r39_pin_edges.txt`` the congestion beside the RAMs' pin edges,
+both written by that target.

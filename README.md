@@ -85,11 +85,14 @@ rectangle's after its routed wire was renewed.
   clone (every DEF byte for byte as run 37's), not the whole runs, own
   checks and views. Run 36, the last whole clean rebuild, took 340 minutes
   against an aim of about four hours (`runs/r36_release_1_7.rst`).
-- The detailed tables of [doc/releases.md](doc/releases.md) (targets by
-  grade, cost and gain of each derivative) describe the layouts before the
-  change, from the runs that they name. Only the weaknesses' slack figures
-  were taken again from run 37, and release 1.7's hold-buffer count was
-  not.
+- The tables of [doc/releases.md](doc/releases.md) are from run 37 and
+  its cause reports (run 39, `make cause-reports`), but for the rows that
+  name an earlier run: the rectangle's placed-wire comparison (run 24), the
+  tree trials (run 11) and the band trials (run 26) were made on the
+  layouts before the pivot clamp's change and not made again. The
+  low-power derivative's hold buffers rose from 2,848 (run 34) to 3,874 on
+  run 37's layout, 1,880 more than release 1.3's base layers; the rise was
+  not traced.
 - The tests of nearly dependent users judge the users outside the pair to
   400 LSB of Q3.13, since the float estimate itself moves by up to 345 LSB
   when only the channel is rounded, and only with received vectors that
@@ -110,9 +113,10 @@ rectangle's after its routed wire was renewed.
 | `make r13`, `make fast`, `make rect`, `make wide`, `make lp` | Each release's layout in its own build folder, with `-recover`, `signoff-`, `own-checks-` and `views-` targets of the same stem |
 | `make lp-trial` | The low-power derivative's placement trial beside release 1.2's placement |
 | `make power-r13 power-lp-rec power-compare` | Power at the workload by class and unit, and the two side by side (`flow/power.mk`) |
+| `make cause-reports` | Hold buffers by class, clock tree latency, power and leakage, slack by path group and the congestion beside the RAMs' pin edges, on every configuration's layouts: the sources of the release page's cost tables |
 | `make issue-profile` | Clock gate and RAM enables in each cycle of an issue, on the RTL |
 | `make test-lp-lockstep test-lp-lockstep-mutant power-tests` | Release 1.3 and the derivative side by side on every output and cycle, and the checks of the power scripts, each seen to fail on a bad input |
-| `make test-dependent test-dependent-mutant` | Nearly dependent users with no loading at the ports (`tests/cases/dependent`): the RTL against the model bit for bit, the users outside the pair against the float MMSE and L in range, and the same run on a copy with the old pivot clamp, which must fail |
+| `make test-dependent test-dependent-mutant` | Nearly dependent users with no loading at the ports (`tests/cases/dependent`): the RTL against the model bit for bit, the users outside the pair against the float MMSE and L in range, and the same run on a copy with the pivot clamp at 2^-14, which must fail |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the
 committed files. `flow/outline_basis.tcl` measured the outline basis on the

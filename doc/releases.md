@@ -140,260 +140,242 @@ is `runs/r15_metal_eco_trial.rst`.
 
 ## Targets and results
 
-The tables of this section describe the layouts before the pivot clamp's
-change, from the runs that they name. The layouts of run 37 replace them,
-and their sign-off figures are in the README's table.
+Every figure of this section is from run 37 (flow of commit 4692ba6, the
+working build), on the layouts whose DEFs run 38 made again byte for byte,
+unless another run is named. Sign-off's figures are from each level's
+whole run with `--release`; the own checks' from the same run's own checks and views
+(`make vt-mix`, `make scan-shift`, `make spare-report`, `make
+equiv-layout`, `make handoff-timing`); and the cause reports (`make
+hold-report`, `make tree-report`, `make power-report`, `make group-slack`,
+`make pin-edge-congestion`) were run on those layouts afterwards (run 39).
+Run records are in [runs/](../runs/README.rst). Paths through the RAMs rest
+on their abstract, typical-only views and are estimates.
 
 ### The L's grades and the derivatives
 
-The 1105.92 MHz column gives release 1.3 (run 20, commit c26ba2b, repeated
-by the clean runs 21 and 23) where the figure changed with it, and release
-1.2 (run 17, commit 06c5672) otherwise. The 1228.8 MHz column gives run 22
-(commit c8d8fa9, the grade's whole sign-off runs with `--record` in the
-working build), which run 23 (commit 4b69cdf, clean, `--release`)
-repeated on byte-identical layouts. Where a cell holds two figures, they
-are the closed design's and, for the 1105.92 MHz grade, release 1.3's (the
-metal-only ECO on the recovered layout) or, for the 1228.8 MHz grade, the
-recovered level's. The derivative's column gives run 25 (commit 07ae177's
-flow, both levels' whole sign-off runs with `--record` in the working
-build), which run 27 (commit 14f80f7, clean, `--release`) repeated on
-byte-identical layouts, the closed level's figure first and the recovered
-level's second. The wide-RAM derivative's column gives run 31 (commit
-9030c52's flow, both levels' whole sign-off runs with `--record` in the
-working build), which run 32 (commit 11c55ae, clean, `--release`)
-repeated on byte-identical layouts, the closed level's figure first and
-the recovered level's second.
+Where a cell holds two figures, they are the closed level's and the
+recovered level's; for the 1105.92 MHz grade the second is release 1.3's
+(the metal-only ECO on release 1.2's recovered layout).
 
-| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Wide-RAM derivative | Source | State |
-|---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +36.9 / +15.1 ps | 813.80 ps: setup +30.0 / +15.1 ps | 904.22 ps: setup +37.9 / +15.2 ps | 904.22 ps: setup +26.9 / +15.4 ps | slack, func SS | met, all four |
-| Setup at FF | +255.0 / +238.7 ps | +171.2 / +171.7 ps | +250.3 / +235.5 ps | +262.9 / +234.2 ps | slack, func FF | met, all four |
-| Hold at SS and FF | +18.1 and +2.9 ps; release 1.3 +17.8 and +2.9 ps | +15.6 and +3.4 ps, both levels | +13.7 and +4.1 ps, both levels | +19.7 and +0.9 ps, both levels | slack, func | met, all four |
-| Scan shift and ring at 100 MHz | shift setup +330.3 ps (release 1.3), hold as func | shift setup +461.1 ps, hold as func | shift setup +586.2 ps, hold as func | shift setup +561.7 ps, hold as func | slack, shift | met, all four |
-| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns, worst `ring_node_id` +461.1 ps at SS | 0.9 ns | 0.9 ns | sdc, constrained | met, all four |
-| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | as constrained, port skew 17.8 ps | as constrained, port skew 12.9 ps | as constrained, port skew 12.3 ps | sdc, clocks | met, all four |
-| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | as constrained | as constrained | sdc, corners | met, all four |
-| Full scan, clock gating | 8 chains, 500 bits through each; chain 7 of 263 flops in release 1.3 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, all four |
-| SLVT at most 35% of cells | 4.8% / 0.5% | 7.2% / 1.7% | 5.1% / 0.8% | 6.2% / 0.9% | `make vt-mix` | met, all four |
-| RVT at least 30% after recovery | 82.3% | 76.8% | 83.9% | 82.5% | `make vt-mix` | met, all four |
-| Recovery with no new violations, closed database frozen | SIGNOFF PASS (run 17) | SIGNOFF PASS, 7,447 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,327 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 6,916 cells resized, nothing added, moved or rerouted | frozen, goals | met, all four |
-| Static IR drop within 3% per rail | 0.92% (6.5 mV) at 54.3 mW | 1.00% (7.0 mV) at 60.4 mW, RAMs at 2.23 and 1.34 mW | 0.80% (5.6 mV) at 54.1 mW | 0.62% (4.35 mV) at 44.3 mW, RAMs at 2 and 4 mW | ir | met, all four (estimate, abstract RAMs) |
-| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | the same | the same | routing | met, all four |
-| Outline: the L at most 44,789.8 um2 (its box), the rectangle at most 35,831.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | 3:2 rectangle at most 35,831.8 um2 (locked): 231.66 x 154.44 um, 35,777.6 um2 | the L: 259.20 x 172.80 um, 44,789.76 um2 | goals | met, all four |
-| Same pins in every configuration | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 (`runs/r23_views_fast.txt`) | all 810 pins of release 1.2 with the same name, layer and shape; `ce_*` east in its upper half, `out_*` south, the rest west in the L's order (`runs/r25_views_rect.txt`) | LEF outline and all 810 pins equal to release 1.2's, supply pins included; obstructions differ on M1 to M7 (`runs/r31_views_wide.txt`) | `make views-fast`, `make views-rect` | met, both |
-| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (21.1 um); none in the band | 1,200 in 50 islands, reach 25 um (24.0 um); none in the band | 1,176 in 49 islands, reach 25 um (21.5 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
-| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | 11,520 | bench | met, all four |
-| Bit-exact, coverage, mutants (release 1.3's bench) | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | the same RTL and bench, the same results | the same RTL and bench, the same results | release 1.3's bench on the derivative's RTL, the same results; wrappers against the pairs they replace in unit benches | bench, coverage, mutants | met, all four |
-| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | proved against release 1.3's RTL, closed and recovered | proved against the derivative's RTL, closed and recovered | `make equiv-layout` | met, all four |
-| DRC and LVS | no marker beyond the stock rules in the windows drawn (235 of 468 on release 1.2; all 36 over release 1.3's change); LVS clean | no marker beyond the stock rules in the 303 windows of 468 that the two whole runs and four seeds drew (`runs/r22_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 294 windows of 384 that the two whole runs and eight seeds drew (`runs/r28_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 319 windows of 468 that the two whole runs and eight seeds drew (`runs/r35_wide_drc_windows.txt`); LVS clean | drc, lvs | met in the windows drawn |
-| Hand-off views timed beside sign-off | functional timing within 0.4 ps | functional timing within 1.2 ps (hold at SS); shift hold reads kinder, as for the base | functional timing within 0.7 ps; shift hold reads kinder, as for the base | functional timing within 0.9 ps (hold at FF reads 0.8 ps tighter); shift hold reads kinder, as for the base (`runs/r31_views_wide.txt`) | `make handoff-timing` | met, all four |
-| RAM macros (release 1.6: the channel-estimate banks and the reorder buffer in wide macros) | eight (six 256x128, two 256x64) | eight | eight | five (three 256x128, two 256x256), 9,799.4 um2 against 9,831.4 um2 | placement | met |
+| Target (specification) | 1105.92 MHz grade | 1228.8 MHz grade | Rectangular derivative | Wide-RAM derivative | Low-power derivative | Source | State |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 904.22 ps: setup +31.1 / +13.8 ps (release 1.2 recovered +15.3) | 813.80 ps: setup +22.2 / +15.5 ps | 904.22 ps: setup +32.5 / +15.4 ps | 904.22 ps: setup +30.1 / +15.2 ps | 904.22 ps: setup +15.4 / +14.5 ps | slack, func SS | met, all five |
+| Setup at FF | +230.6 / +226.8 ps | +180.0 / +173.7 ps | +256.7 / +223.8 ps | +235.9 / +236.4 ps | +213.7 / +213.8 ps | slack, func FF | met, all five |
+| Hold at SS and FF | +18.3 and +3.4 ps, every level | +18.9 / +21.4 and +3.7 ps | +16.1 / +18.8 and +4.2 / +4.5 ps | +18.3 and +4.4 ps, both levels | +17.1 / +26.5 and +8.7 ps | slack, func | met, all five |
+| Scan shift and ring at 100 MHz | shift setup +610.8 / +312.1 ps, hold as func | shift setup +525.8 / +483.7 ps, hold as func | shift setup +628.5 / +586.9 ps, hold as func | shift setup +632.8 / +611.0 ps, hold as func | shift setup +533.2 ps, both levels, hold as func | slack, shift | met, all five |
+| Crossing and asynchronous-input bound | 0.9 ns | 0.8 ns | 0.9 ns | 0.9 ns | 0.9 ns | sdc, constrained | met, all five |
+| Port budgets RE 450, channel 360, output 410 ps, ring 4 ns | as constrained, port skew 18.7 ps | as constrained, port skew 17.3 ps | as constrained, port skew 11.6 ps | as constrained, port skew 12.6 ps | as constrained, port skew 31.8 ps | sdc, clocks | met, all five |
+| Uncertainty 27 / 8 ps, 5% OCV, setup at SS, hold at SS and FF | as constrained | as constrained | as constrained | as constrained | as constrained | sdc, corners | met, all five |
+| Full scan, clock gating | 8 chains, 500 bits through each; 13,172 flops, 13,173 in release 1.3 with chain 7 of 263 | 8 chains of 13,173 flops, 500 bits through each, chain 7 of 263 | the same | the same | 8 chains of 13,181 flops, 500 bits through each, chain 7 of 263 | `make scan-shift` | met, all five |
+| SLVT at most 35% of cells | 5.5% / 0.8% | 5.4% / 1.5% | 4.6% / 1.4% | 2.0% / 0.4% | 4.7% / 0.8% | `make vt-mix` | met, all five |
+| RVT at least 30% after recovery | 84.9% | 78.8% | 83.7% | 83.3% | 84.4% | `make vt-mix` | met, all five |
+| Recovery with no new violations, closed database frozen | SIGNOFF PASS, 5,890 cells resized, nothing added, moved or rerouted | SIGNOFF PASS, 5,489 cells resized, the same | SIGNOFF PASS, 5,879 cells resized, the same | SIGNOFF PASS, 5,239 cells resized, the same | SIGNOFF PASS, 6,018 cells resized, the same | frozen, goals | met, all five |
+| Static IR drop within 3% per rail | 0.91% (6.4 mV) at 54.3 mW | 1.35% (9.45 mV) at 60.7 mW, RAMs at 2.23 and 1.34 mW | 0.82% (5.75 mV) at 54.3 mW | 0.65% (4.55 mV) at 44.4 mW, RAMs at 2 and 4 mW | 0.85% (5.96 mV) at 51.8 mW | ir | met, all five (estimate, abstract RAMs) |
+| Signals on M1 to M7, supply on M8 and M9 | signals M2 to M7, supply pins on M9 | the same | the same | the same | the same | routing | met, all five |
+| Outline: the L at most 44,789.8 um2 (its box), the rectangle at most 35,831.8 um2 | 259.20 x 172.80 um, 44,789.76 um2 | the same | 3:2 rectangle at most 35,831.8 um2 (locked): 231.66 x 154.44 um, 35,777.6 um2 | the L: 259.20 x 172.80 um, 44,789.76 um2 | the same | goals | met, all five |
+| Same pins in every configuration | -- | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 | all 810 pins of release 1.2 with the same name, layer and shape; `ce_*` east in its upper half, `out_*` south, the rest west in the L's order | LEF outline and all 810 pins equal to release 1.2's, supply pins included; obstructions differ on M1 to M7 | LEF outline and all 810 pins equal to release 1.2's; obstructions differ on M1 to M7 | views' LEF comparisons (`make views-fast` and the others) | met, all four |
+| Spare islands, no spare within 3 um of the die's edges | 1,248 in 52 islands, reach 25 um (23.7 um); 10 islands in the edge band | 1,608 in 67 islands, reach 22.5 um (20.9 um); none in the band | 1,200 in 50 islands, reach 25 um (24.0 um); none in the band | 1,176 in 49 islands, reach 25 um (22.0 um); none in the band | 1,224 in 51 islands, reach 25 um (22.9 um); none in the band | `make spare-report` | met; the base's edge band is a known weakness |
+| Throughput, a PRB in at most 11,520 cycles | 11,520 at `ISSUE_CYCLES` 96 | 11,520 | 11,520 | 11,520 | 11,520 | bench | met, all five |
+| Bit-exact, coverage, mutants | every beat of 12 runs; 99.9% lines, 99.7% branches; 96.7% and 95% | release 1.3's RTL and bench, the same results | the same | release 1.3's bench on the derivative's RTL, the same results | release 1.3's bench on the derivative's RTL, the same results | bench, coverage, mutants | met, all five |
+| Equivalence of the routed netlists with the RTL | proved, closed and recovered (release 1.2), and the ECO netlist (release 1.3) | proved against release 1.3's RTL, closed and recovered | the same | proved against the derivative's RTL, closed and recovered | the same | `make equiv-layout` | met, all five |
+| DRC and LVS | no marker beyond the stock rules in the windows drawn: 94 of 468 in each whole run; over release 1.3's change all 30 windows, 222 of 468 with the five seeds (`runs/r37_drc_windows.txt`); LVS clean | no marker beyond the stock rules in the 94 windows of 468 that each whole run drew; LVS clean | the same in 77 of 384 windows; LVS clean | the same in 94 of 468 windows; LVS clean | the same in 94 of 468 windows; LVS clean | drc, lvs | met in the windows drawn |
+| Hand-off views timed beside sign-off | functional timing within 0.4 ps (release 1.3 within 0.1 ps); shift hold at SS reads about 10 ps kinder | within 0.4 ps; shift hold reads kinder, as for the base | within 0.3 ps; shift hold reads kinder | within 0.3 ps, but hold at SS reads 1.8 ps kinder; shift hold reads kinder | within 0.3 ps, but hold at SS reads 1.1 ps tighter; shift hold reads kinder | `make handoff-timing` | met, all five |
+| RAM macros (release 1.6: the channel-estimate banks and the reorder buffer in wide macros) | eight (six 256x128, two 256x64) | eight | eight | five (three 256x128, two 256x256), 9,799.4 um2 against 9,831.4 um2 | eight | placement | met |
 
 ### Cost of the 1228.8 MHz grade
 
 Against release 1.3, whose base layers are release 1.2's. Tree and hold
-figures are from `make tree-report` and `make hold-report` (run 16 for
-release 1.2, run 22 for the grade), power and drop from sign-off at the
-workload (TT), and the cells' own leakage at SS from `make power-report`.
+figures are from `make tree-report` and `make hold-report` on the closed
+layouts (release 1.2's for release 1.3), power, leakage at TT and drop from
+sign-off at the workload (TT), and the cells' own leakage at SS from `make
+power-report` on the hand-off views of the recovered layouts.
 
 | Figure | Release 1.3 | 1228.8 MHz grade |
 |---|---|---|
-| Standard-cell area | 9,408.6 um2 | 9,450.3 um2 (+0.4%) |
-| Placed cells, of them spares | 57,193, 1,248 | 58,283, 1,608 |
-| Cells at synthesis | 49,691 | 50,841 |
-| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 68.0%, 24.8%, 7.2% |
-| Vt mix recovered | 82.3%, 17.2%, 0.5% | 76.8%, 21.5%, 1.7% |
-| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,605 (410, 702, 7, 461, 25) |
-| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 237.4 / 259.6 / 279.2 ps, 41.8 ps |
-| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 161.9 ps, 34.8 ps |
-| Power at the workload (TT), recovered | 54.33 mW | 60.36 mW (+11.1%) |
-| Clock power (TT) | 3.03 mW | 3.19 mW |
-| Static IR drop | 0.92% (6.5 mV) | 1.00% (7.0 mV) |
-| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.061 mW |
-| Cells' own leakage after recovery, SS | 0.216 mW | 0.268 mW (+24%) |
+| Standard-cell area | 9,367.9 um2 | 9,518.6 um2 (+1.6%) |
+| Placed cells, of them spares | 56,748, 1,248 | 58,757, 1,608 |
+| Cells at synthesis | 49,647 | 51,530 |
+| Vt mix closed (RVT, LVT, SLVT) | 77.3%, 17.2%, 5.5% | 72.1%, 22.5%, 5.4% |
+| Vt mix recovered | 84.9%, 14.3%, 0.8% | 78.8%, 19.7%, 1.5% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 1,994 (483, 980, 20, 497, 14) | 1,715 (441, 784, 126, 364, 0) |
+| Tree latency at SS, min / mean / max, skew | 239.7 / 257.5 / 282.7 ps, 43.1 ps | 235.3 / 252.6 / 267.3 ps, 32.0 ps |
+| Tree latency at FF, mean, skew | 162.4 ps, 32.0 ps | 159.9 ps, 30.5 ps |
+| Power at the workload (TT), recovered | 54.31 mW | 60.66 mW (+11.7%) |
+| Clock power (TT) | 2.95 mW | 3.38 mW |
+| Static IR drop | 0.91% (6.4 mV) | 1.35% (9.45 mV) |
+| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.060 mW |
+| Cells' own leakage after recovery, SS | 0.213 mW | 0.263 mW (+24%) |
 
 ### Cost and gain of the rectangular derivative
 
 Against release 1.3, whose function it has. Slack by path group is from
 `make group-slack` on the hand-off views of both recovered layouts
-(`runs/r25_group_slack.txt`), tree and hold figures from `make tree-report`
-and `make hold-report` (run 16 for release 1.2's base layers, run 25 for the
-derivative), power and drop from sign-off at the workload (TT), and the
-cells' own leakage at SS from `make power-report`.
+(`runs/r39_group_slack.txt`), and the other figures from the sources named
+for the grade above.
 
 | Figure | Release 1.3 (L) | Rectangular derivative |
 |---|---|---|
 | Die area | 35,831.8 um2 (the L; its box 44,789.8 um2) | 35,777.6 um2 (-0.2%) |
-| Routed wire length | 406,728 um | 398,809 um (-1.9%) |
-| Placed wire (HPWL), the same netlist in both outlines (run 24) | 352,090 um | 342,350 um (-2.8%) |
-| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.2, +15.3, +17.0, +24.6, +17.3 ps |
-| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +60.7, +48.1, +590.5, +277.7 ps |
-| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps (lanes) | +3.4, +10.0, +4.8 ps (lanes) |
-| Standard-cell area | 9,408.6 um2 | 9,293.2 um2 (-1.2%) |
-| Placed cells, of them spares | 57,193, 1,248 | 56,256, 1,200 |
-| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 75.3%, 19.6%, 5.1% |
-| Vt mix recovered | 82.3%, 17.2%, 0.5% | 83.9%, 15.3%, 0.8% |
-| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,489 (406, 851, 0, 232, 0) |
-| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 220.4 / 233.4 / 247.1 ps, 26.7 ps |
-| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 145.1 ps, 23.7 ps |
-| Power at the workload (TT), recovered | 54.33 mW | 54.12 mW (-0.4%) |
-| Clock power (TT) | 3.03 mW | 2.91 mW |
-| Static IR drop | 0.92% (6.5 mV) | 0.80% (5.6 mV) |
-| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.053 mW |
-| Cells' own leakage after recovery, SS | 0.216 mW | 0.212 mW |
+| Routed wire length | 410,734 um | 416,302 um (+1.4%) |
+| Placed wire (HPWL), the same netlist in both outlines (run 24, before the pivot clamp's change) | 352,090 um | 342,350 um (-2.8%) |
+| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +13.8, +15.9, +15.5, +25.7, +15.7 ps | +17.7, +15.4, +16.8, +20.8, +16.0 ps |
+| Setup at SS: inputs, outputs, RAM reads, RAM writes | +28.5, +109.6, +581.0, +306.7 ps | +21.0, +102.7, +571.1, +254.9 ps |
+| Hold at FF: inputs, RAM writes, worst register group | +5.6, +3.6, +3.4 ps (`u_seq`) | +5.0, +4.5, +5.0 ps (lanes) |
+| Standard-cell area | 9,367.9 um2 | 9,358.5 um2 (-0.1%) |
+| Placed cells, of them spares | 56,748, 1,248 | 57,506, 1,200 |
+| Vt mix closed (RVT, LVT, SLVT) | 77.3%, 17.2%, 5.5% | 75.5%, 19.9%, 4.6% |
+| Vt mix recovered | 84.9%, 14.3%, 0.8% | 83.7%, 14.9%, 1.4% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 1,994 (483, 980, 20, 497, 14) | 2,364 (698, 1,260, 79, 327, 0) |
+| Tree latency at SS, min / mean / max, skew | 239.7 / 257.5 / 282.7 ps, 43.1 ps | 234.4 / 247.9 / 260.8 ps, 26.4 ps |
+| Tree latency at FF, mean, skew | 162.4 ps, 32.0 ps | 153.8 ps, 18.1 ps |
+| Power at the workload (TT), recovered | 54.31 mW | 54.31 mW |
+| Clock power (TT) | 2.95 mW | 3.02 mW |
+| Static IR drop | 0.91% (6.4 mV) | 0.82% (5.75 mV) |
+| Leakage after recovery, TT (RAMs included) | 1.053 mW | 1.055 mW |
+| Cells' own leakage after recovery, SS | 0.213 mW | 0.228 mW (+7%) |
 
-The rectangle pays nothing for its shape. The clock enters just above the
-RE RAMs and reaches every register within 294 um, so the tree is 26 ps
-shallower and 11 ps tighter, and the smaller skew needs 894 fewer hold
-buffers, most of them on scan shift paths. The cost is in the middle of
-the die: the lanes' broadcast operands cross the 88 um between the RE RAMs
-and the channel RAMs (run 24), and the band where three RAM channels open
-is over the plan's 60% density (run 26).
+The rectangle's tree is 10 ps shallower and 17 ps tighter at SS, and its
+scan shift paths take 170 fewer hold buffers, but its port and margin
+classes take 495 more (370 more in all), 69 of its 79 RAM-input buffers
+are on `u_rob_ram1`, and its routed wire is 1.4% longer; its power at the
+workload equals release 1.3's. The cost is in the middle of the die: the
+lanes' broadcast operands cross the 88 um between the RE RAMs and the
+channel RAMs (run 24), and the band where three RAM channels open was over
+the plan's 60% density in the floorplans of run 26.
 
 ### Cost and gain of the wide-RAM derivative
 
-Against release 1.3, whose function it has. Slack by path group is from
-`make group-slack` on the hand-off views of both recovered layouts
-(`runs/r25_group_slack.txt` for release 1.3, `runs/r31_group_slack.txt`
-for the derivative), tree and hold figures from `make tree-report` and
-`make hold-report` (run 16 for release 1.2's base layers, run 31 for the
-derivative), power and drop from sign-off at the workload (TT), leakage
-from `make power-report`, and the congestion from `make
-pin-edge-congestion` on the layouts after the tree (`runs/r31_pin_edges.txt`).
-Power and leakage of the RAMs are those of the kit's abstract views, which
-give every RAM the same leakage and clock energy whatever its size, so the
-gains in those rows are estimates that the SoC's memory views must confirm.
+Against release 1.3, whose function it has, from the sources named above;
+the congestion is from `make pin-edge-congestion` on the layouts after the
+tree (`runs/r39_pin_edges.txt`), and the gcell edges over capacity from the
+route stage's log. Power and leakage of the RAMs are those of
+the kit's abstract views, which give every RAM the same leakage and clock
+energy whatever its size, so the gains in those rows are estimates that the
+SoC's memory views must confirm.
 
 | Figure | Release 1.3 | Wide-RAM derivative |
 |---|---|---|
 | RAM macros, area | 8, 9,831.4 um2 | 5, 9,799.4 um2 |
-| Utilization of the L core at placement (cells, taps, RAMs) | 54.6% | 54.3% |
-| Leakage after recovery, TT (RAMs included) | 1.053 mW | 0.667 mW (-0.386 mW) |
-| Cells' own leakage after recovery, SS | 0.216 mW | 0.217 mW |
-| Power at the workload (TT), recovered | 54.33 mW | 44.20 mW (-18.6%), of which about 8.9 mW is the clock energy of three fewer abstract RAMs |
-| Clock power (TT) | 3.03 mW | 2.72 mW |
-| Static IR drop | 0.92% (6.5 mV) | 0.62% (4.35 mV) |
-| Routed wire length | 406,728 um | 356,165 um (-12.4%) |
-| Fullest gcell beside a RAM's pin edge after the tree; congested gcell edges | 89.0% (`u_ce_ram2`, `u_ce_ram3`); 14 | 87.5% (`u_ce_ram1`); 0 |
-| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.7, +16.2, +15.4, +46.8, +18.2 ps |
-| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +42.8, +117.6, +592.8, +383.7 ps |
-| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps (lanes) | +0.1, +4.6, +5.0 ps (lanes) |
-| Standard-cell area | 9,408.6 um2 | 9,273.6 um2 (-1.4%) |
-| Placed cells, of them spares | 57,193, 1,248 | 55,875, 1,176 |
-| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 73.6%, 20.3%, 6.2% |
-| Vt mix recovered | 82.3%, 17.2%, 0.5% | 82.5%, 16.6%, 0.9% |
-| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 1,586 (416, 689, 246, 235, 0) |
-| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 232.7 / 247.9 / 266.8 ps, 34.1 ps |
-| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 154.6 ps, 24.6 ps |
+| Utilization of the L core at placement (cells, taps, RAMs) | 54.7% | 54.4% |
+| Leakage after recovery, TT (RAMs included) | 1.053 mW | 0.665 mW (-0.388 mW) |
+| Cells' own leakage after recovery, SS | 0.213 mW | 0.205 mW |
+| Power at the workload (TT), recovered | 54.31 mW | 44.41 mW (-18.2%), of which about 8.9 mW is the clock energy of three fewer abstract RAMs |
+| Clock power (TT) | 2.95 mW | 2.92 mW |
+| Static IR drop | 0.91% (6.4 mV) | 0.65% (4.55 mV) |
+| Routed wire length | 410,734 um | 354,764 um (-13.6%) |
+| Fullest gcell beside a RAM's pin edge after the tree; gcell edges over capacity at the route stage's last global route | 86.3% (`u_ce_ram2`, `u_ce_ram3`); 20 | 89.0% (`u_ce_ram0`); 1 |
+| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +13.8, +15.9, +15.5, +25.7, +15.7 ps | +15.2, +15.7, +15.2, +18.6, +17.9 ps |
+| Setup at SS: inputs, outputs, RAM reads, RAM writes | +28.5, +109.6, +581.0, +306.7 ps | +75.5, +110.9, +578.5, +314.0 ps |
+| Hold at FF: inputs, RAM writes, worst register group | +5.6, +3.6, +3.4 ps (`u_seq`) | +5.2, +4.4, +5.0 ps (`u_norm`) |
+| Standard-cell area | 9,367.9 um2 | 9,303.9 um2 (-0.7%) |
+| Placed cells, of them spares | 56,748, 1,248 | 56,857, 1,176 |
+| Vt mix closed (RVT, LVT, SLVT) | 77.3%, 17.2%, 5.5% | 74.9%, 23.2%, 2.0% |
+| Vt mix recovered | 84.9%, 14.3%, 0.8% | 83.3%, 16.3%, 0.4% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 1,994 (483, 980, 20, 497, 14) | 2,024 (342, 826, 308, 548, 0) |
+| Tree latency at SS, min / mean / max, skew | 239.7 / 257.5 / 282.7 ps, 43.1 ps | 234.5 / 246.8 / 261.3 ps, 26.9 ps |
+| Tree latency at FF, mean, skew | 162.4 ps, 32.0 ps | 153.7 ps, 20.1 ps |
 
 The derivative gains more than the RAMs' leakage. With the read registers
 beside the wide banks' pins (run 30) the channel word reaches the lanes
-over a few micrometres, the wire is 12% shorter and the global route has
-no congested edge. It pays in hold: the reorder RAM stands at the far east
-end of the lower leg, and its write word took 216 hold buffers, where
-release 1.3's RAM inputs took 23. Hold at FF is +0.9 ps at sign-off.
+over a few micrometres, the wire is 13.6% shorter and the global route ends
+with one gcell edge over capacity against release 1.3's 20. It pays in
+hold: the reorder RAM stands at the far east end of the lower leg, and its
+inputs took 179 hold buffers and the channel banks' 129, where release
+1.3's RAM inputs took 20. Hold at FF is +4.4 ps at sign-off.
 
 ### Cost and gain of the low-power derivative
 
-Against release 1.3, whose function it has, from run 34
-(`runs/r34_release_1_7.rst`). Power at the workload by class and unit is
-from `make power-compare` on both recovered layouts by the same scripts
-(`runs/r34_lp_power.txt`), slack by path group from `make group-slack` on
-the hand-off views (`runs/r25_group_slack.txt` for release 1.3,
-`runs/r34_group_slack.txt`), tree and hold figures from `make tree-report`
-and `make hold-report` on the closed layouts, leakage from `make
-power-report`.
+Against release 1.3, whose function it has. Power at the workload by class
+and unit is from `make power-compare` on both recovered layouts by the same
+scripts (`runs/r37_lp_power.txt`), the registers clocked on every cycle
+from the same breakdown, and the other figures from the sources named
+above.
 
 | Figure | Release 1.3 | Low-power derivative |
 |---|---|---|
-| Standard cells at the workload (TT), recovered | 15.050 mW | 12.469 mW (-17.1%) |
-| Clock tree, gates, register clock, register data, combinational | 2.962, 0.069, 4.288, 2.612, 5.119 mW | 2.209, 0.078, 2.677, 2.344, 5.161 mW |
-| RAM read registers, ingests, clock root | 1.207, 0.935, 2.062 mW | 0.265, 0.103, 1.222 mW |
-| Lanes, apply, LDL^H, normalizer, IDFT | 5.761, 1.691, 1.264, 0.958, 0.467 mW | 5.779, 1.716, 1.272, 0.953, 0.468 mW |
-| Power at the workload, sign-off, recovered | 54.33 mW | 51.75 mW (RAM estimates unchanged) |
-| Leakage after recovery, TT (RAMs included); cells' own at SS | 1.053 mW; 0.216 mW | 1.053 mW; 0.223 mW |
-| Registers, clock gates, registers clocked on every cycle | 13,173, 84, 2,546 | 13,181, 97, 986 |
-| Setup at SS: inputs, outputs, RAM reads, RAM writes | +51.0, +67.9, +570.5, +323.5 ps | +24.6, +46.7, +566.9, +317.3 ps |
-| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +15.3, +15.3, +16.1, +18.8, +15.6 ps | +15.9, +18.1, +19.1, +21.0, +15.4 ps |
-| Hold at FF: inputs, RAM writes, worst register group | +5.2, +3.2, +2.9 ps | +7.5, +8.1, +8.9 ps |
-| Standard-cell area | 9,408.6 um2 | 9,395.9 um2 |
-| Vt mix closed (RVT, LVT, SLVT) | 75.5%, 19.8%, 4.8% | 75.7%, 19.2%, 5.2% |
-| Vt mix recovered | 82.3%, 17.2%, 0.5% | 83.2%, 15.8%, 1.0% |
-| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 2,383 (571, 946, 23, 842, 1) | 2,848 (1,238, 995, 19, 595, 1) |
-| Tree latency at SS, min / mean / max, skew | 243.1 / 259.0 / 280.6 ps, 37.5 ps | 241.6 / 254.8 / 274.0 ps, 32.5 ps |
-| Tree latency at FF, mean, skew | 161.8 ps, 23.6 ps | 158.8 ps, 25.0 ps |
-| Routed wire length | 406,728 um | 412,290 um (+1.4%) |
-| Static IR drop | 0.92% (6.5 mV) | 0.87% (6.07 mV) |
+| Standard cells at the workload (TT), recovered | 15.024 mW | 12.506 mW (-16.8%) |
+| Clock tree, gates, register clock, register data, combinational | 2.874, 0.073, 4.289, 2.650, 5.138 mW | 2.222, 0.077, 2.677, 2.380, 5.150 mW |
+| RAM read registers, ingests, clock root | 1.210, 0.935, 1.951 mW | 0.266, 0.107, 1.247 mW |
+| Lanes, apply, LDL^H, normalizer, IDFT | 5.810, 1.710, 1.290, 0.959, 0.466 mW | 5.805, 1.715, 1.270, 0.943, 0.466 mW |
+| Power at the workload, sign-off, recovered | 54.31 mW | 51.79 mW (RAM estimates unchanged) |
+| Leakage after recovery, TT (RAMs included); cells' own at SS | 1.053 mW; 0.213 mW | 1.054 mW; 0.217 mW |
+| Registers, clock gates, registers clocked on every cycle | 13,173, 84, 2,548 | 13,181, 97, 986 |
+| Setup at SS: inputs, outputs, RAM reads, RAM writes | +28.5, +109.6, +581.0, +306.7 ps | +14.9, +56.7, +567.3, +264.7 ps |
+| Setup at SS by group: lanes, apply, LDL^H, normalizer, IDFT | +13.8, +15.9, +15.5, +25.7, +15.7 ps | +14.5, +15.3, +14.7, +22.9, +17.9 ps |
+| Hold at FF: inputs, RAM writes, worst register group | +5.6, +3.6, +3.4 ps (`u_seq`) | +9.2, +8.7, +8.9 ps (`u_norm`) |
+| Standard-cell area | 9,367.9 um2 | 9,489.4 um2 (+1.3%) |
+| Vt mix closed (RVT, LVT, SLVT) | 77.3%, 17.2%, 5.5% | 76.7%, 18.6%, 4.7% |
+| Vt mix recovered | 84.9%, 14.3%, 0.8% | 84.4%, 14.9%, 0.8% |
+| Hold buffers: all (margin, ports, RAM inputs, scan shift, far leaves) | 1,994 (483, 980, 20, 497, 14) | 3,874 (1,299, 1,790, 79, 688, 18) |
+| Tree latency at SS, min / mean / max, skew | 239.7 / 257.5 / 282.7 ps, 43.1 ps | 242.0 / 257.8 / 289.7 ps, 47.7 ps |
+| Tree latency at FF, mean, skew | 162.4 ps, 32.0 ps | 160.9 ps, 42.0 ps |
+| Routed wire length | 410,734 um | 408,156 um (-0.6%) |
+| Static IR drop | 0.91% (6.4 mV) | 0.85% (5.96 mV) |
 
-The derivative pays in hold buffers: the ingests' beat registers are behind
-a gate now, so their port paths need hold delay from 0 ps, and the closure
-ECO's margin of 9 ps, kept over its route by a second round, adds margin
-buffers. Those buffers take the inputs' setup at SS to +24.6 ps.
+The derivative pays in hold buffers, 1,880 more than release 1.3's base
+layers: the ingests' beat registers are behind a gate now, so their port
+paths need hold delay from 0 ps, and the closure ECO's margin of 9 ps, kept
+over its route by a second round, adds margin buffers. The inputs' setup at
+SS is +14.9 ps, from `re_tuser[0]` into `u_re_ingest.early_seen`.
 
 ### The 1105.92 MHz grade in detail
 
-Figures of the base are from the sign-off command's whole run of the closed
-design in run 17 (release 1.2, commit 06c5672, `runs/signoff_closed.txt`)
-unless another run or check is named. Run 16 built the same layout in the
-working checkout and recorded the same figures. The rows marked release 1.3
-are from run 20 (commit c26ba2b), the whole sign-off runs of the
-metal-only ECO with `--record` and with `--release` (`runs/signoff_r13.txt`),
-which the clean rebuild of run 21 repeated on the same layout. Run records are in [runs/](../runs/README.rst).
-Paths through the RAMs rest on their abstract, typical-only views and are
-estimates.
+Figures of release 1.2 are from the sign-off command's whole runs of the
+closed and recovered levels, and the rows marked release 1.3 from its whole
+run (`runs/signoff_r13.txt`), unless another run or check is named.
 
 | Target (specification) | Measured | Source | State |
 |---|---|---|---|
-| Core clock 1105.92 MHz (904.22 ps) at SS, 0.63 V, 100 C | setup +36.9 ps at SS, +255.0 ps at FF | run 17, slack | met |
-| Hold at SS and FF | +18.1 ps at SS, +2.9 ps at FF | run 17, slack | met |
-| Ring clock 100 MHz, scan shift 100 MHz | shift setup +601.8 ps, hold +2.9 ps | run 17, slack (mode shift) | met |
-| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | as constrained | run 17, sdc | met |
-| Port budgets: RE 450 ps, channel 360 ps, output 410 ps, ring 4 ns | as constrained, port skew 14.1 ps | run 17, sdc and clocks | met |
-| Modes func and shift, full scan, clock gating | 8 chains, 13,172 of 13,172 flops, 500 bits through each; the 52 spare flops stay off the chains until a fix takes one | run 17, `make scan-shift` | met |
-| Utilization 53% at RTL freeze | 53.0% of the L core from the scan netlist; 54.6% after placement, spares included | `make check-floorplan` | met |
-| L outline, 3:2 box, notch 40% x 50% | die 259.20 x 172.80 um, notch 103.68 x 86.40 um | floorplan log | met |
-| Die area: the outline's bounding box at most 44,789.8 um2 (locked goal) | 44,789.76 um2 (259.20 x 172.80 um) | run 17, goals (`die_area_um2`) | met |
+| Core clock 1105.92 MHz (904.22 ps) at SS, 0.63 V, 100 C | setup +31.1 ps at SS, +230.6 ps at FF | slack | met |
+| Hold at SS and FF | +18.3 ps at SS, +3.4 ps at FF | slack | met |
+| Ring clock 100 MHz, scan shift 100 MHz | shift setup +610.8 ps, hold +3.4 ps | slack (mode shift) | met |
+| Uncertainty 27 ps setup, 8 ps hold; 5% OCV | as constrained | sdc | met |
+| Port budgets: RE 450 ps, channel 360 ps, output 410 ps, ring 4 ns | as constrained, port skew 18.7 ps | sdc and clocks | met |
+| Modes func and shift, full scan, clock gating | 8 chains, 13,172 of 13,172 flops, 500 bits through each; the 52 spare flops stay off the chains until a fix takes one | `make scan-shift` | met |
+| Utilization 53% at RTL freeze | 53.0% of the L core from the frozen RTL's cell area (8,654.8 um2) and the RAMs; 54.7% after placement, spares included | `make check-floorplan` | met |
+| L outline, 3:2 box, notch 40% x 50% | die 259.20 x 172.80 um, notch 103.68 x 86.40 um | floorplan check | met |
+| Die area: the outline's bounding box at most 44,789.8 um2 (locked goal) | 44,789.76 um2 (259.20 x 172.80 um) | goals (`die_area_um2`) | met |
 | Pins: channel on the notch edge, RE and ring west, output south | as placed | `make check-floorplan` | met |
-| Signals on M1 to M7, M8 and M9 for power | signals M2 to M7, supply pins on M9 | run 17, routing | met |
-| Static IR drop within 3% per rail (2 mW and 1.2 mW per RAM) | 0.92% (6.5 mV) at 54.4 mW | run 17, ir | met (estimate, abstract RAMs) |
-| SLVT at most 35% of cells | 4.8% closed, 0.5% recovered | run 17, `make vt-mix` | met |
-| RVT at least 30% after recovery | 82.3% (75.5% before) | run 17, `make recover` | met |
-| Setup and hold met after recovery at both corners, no new violations | setup +15.3 ps at SS, hold +17.8 ps at SS and +2.9 ps at FF; SIGNOFF PASS with the closed database frozen | run 17 (`runs/signoff_recovered.txt`) | met |
-| Spare cells (release 1.2): about 2% of the placed cells, in islands on a regular grid over both legs, every logic cell within about 25 um of a complete island | 1,248 cells (2.2% of 57,193), 52 islands of 24 on a staggered 30.24 x 25.92 um grid, none in a RAM halo or the notch; largest distance 23.7 um | `make spare-report`, run 17 | met |
-| Release 1.3: symbol number on the output, broadcast ring writes, in metal and vias on the release 1.2 base | SIGNOFF PASS of `signoff/lomnica_pucch_r13.toml` with 29 checks (bench and gatesim with the patched testbench, coverage 99.9% lines and 99.7% branches, mutants 96.7% and 95%, equiv and rtl against the changed netlist and RTL, frozen, timing in both modes, DRC, LVS, IR, goals, record), and with 30 under the release bars | run 20, `runs/r20_release_1_3.rst` | met |
-| Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (75 nets rerouted); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | run 20, frozen; `make mask-compare` | met |
-| Release 1.3: setup and hold at SS and FF in both modes | func setup +15.1 ps SS, +238.7 ps FF; hold +17.8 ps SS, +2.9 ps FF; shift setup +330.3 ps SS (+601.8 ps in release 1.2); worst path through a new net +142.3 ps at SS | run 20, slack; `runs/r20_release_1_3.rst` | met |
-| Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops, odd); 500 bits through each chain | run 20, `make scan-shift` on the patched netlist | met |
-| Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF equals release 1.2's, its header comment aside: no spare is taken from an island within 3 um of the die's edges, and the touched nets are routed with the 2 um edge band blocked | run 20, `make views-r13` | met |
-| Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | run 20, `make eco-metal` | met |
-| Release 1.3: DRC on every window that the change's wires touch | all 36 windows that the change touches are drawn by the whole run and nine seeds (`eco/r13/drc_seeds.txt`), chosen from 479 seed draws that were read; none has a marker beyond the rules that stock blocks break; `make r13-drc-cover` passes | run 21, `runs/r21_drc_windows.txt` | met |
-| Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 2,383 (1,477 in release 1.1) | `make hold-report`, run 16 | met |
-| Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 259.0 ps (243.1 to 280.6 ps, skew 37.5 ps) | `make tree-report`, run 16 | aim missed, see below |
-| Power at the workload (TT) and clock share | 54.45 mW closed, 54.33 mW recovered; clock 3.03 mW (54.13, 54.03 and 2.85 mW in release 1.1) | run 17, power | reported |
-| About 50,000 placed cells | 57,193 placed (1,248 spares, 2,383 hold buffers), 49,529 logic cells at synthesis | run 17, placement and size | above the estimate, see below |
-| Throughput, PRB within 120 x `ISSUE_CYCLES` (at most 11,520) | 11,520 cycles at `ISSUE_CYCLES` 96 | run 17, bench | met |
-| Bit-exact against the model | every output beat of 12 runs | run 17, bench and gatesim | met |
-| Coverage 90% lines and branches | 99.9% lines, 99.7% branches | run 17, coverage | met |
-| Mutants 85% of 30, 70% of 20 in control | 96.7%, 95% | run 17, mutants | met |
-| DRC and LVS | No marker beyond the rules that stock blocks break, in the windows drawn: 235 of the die's 468 on the layout of release 1.2 (run 17 and six more draws); the other windows were not checked. LVS clean (metal and vias traced to the cells' pins, no devices) | run 17, drc and lvs; draws in `runs/r17_release_1_2.rst` | met in the windows drawn |
-| Equivalence of the routed netlist with the RTL | Proved against the RTL by the equivalence checker with scan held off, for the closed and the recovered netlists (`make equiv-layout`). Sign-off's `equiv` proves the final netlist equal to the synthesized one; its `rtl` proves all but 917 of 40,683 compare points against the RTL and leaves those (the apply accumulators) to 20,000 random cycles | run 17, own checks; run 17, equiv and rtl | met |
+| Signals on M1 to M7, M8 and M9 for power | signals M2 to M7, supply pins on M9 | routing | met |
+| Static IR drop within 3% per rail (2 mW and 1.2 mW per RAM) | 0.91% (6.4 mV) at 54.4 mW | ir | met (estimate, abstract RAMs) |
+| SLVT at most 35% of cells | 5.5% closed, 0.8% recovered | `make vt-mix` | met |
+| RVT at least 30% after recovery | 84.9% (77.3% before) | `make vt-mix` | met |
+| Setup and hold met after recovery at both corners, no new violations | setup +15.3 ps at SS, hold +18.3 ps at SS and +3.4 ps at FF; SIGNOFF PASS with the closed database frozen | `runs/signoff_recovered.txt` | met |
+| Spare cells (release 1.2): about 2% of the placed cells, in islands on a regular grid over both legs, every logic cell within about 25 um of a complete island | 1,248 cells (2.2% of 56,748), 52 islands of 24 on a staggered 30.24 x 25.92 um grid, none in a RAM halo or the notch; largest distance 23.7 um | `make spare-report` | met |
+| Release 1.3: symbol number on the output, broadcast ring writes, in metal and vias on the release 1.2 base | SIGNOFF PASS of `signoff/lomnica_pucch_r13.toml` under the release bars, 30 checks passed (bench and gatesim with the patched testbench, coverage 99.9% lines and 99.7% branches, mutants 96.7% and 95%, equiv and rtl against the changed netlist and RTL, frozen, timing in both modes, DRC, LVS, IR, goals, record) | `runs/signoff_r13.txt` | met |
+| Release 1.3: cells added, removed and moved 0; masks above M5 held | 0, 0 and 0 (74 nets rerouted, 38 spares taken); V5 to M9 unchanged by sign-off's frozen check and by `make mask-compare`; the changed masks are V1 to M5 | frozen; `make mask-compare` | met |
+| Release 1.3: setup and hold at SS and FF in both modes | func setup +13.8 ps SS, +226.8 ps FF; hold +18.3 ps SS, +3.4 ps FF; shift setup +312.1 ps SS (+610.8 ps in release 1.2) | slack | met |
+| Release 1.3: full scan, the taken spare flop on its clock's chain | the broadcast register on a spare flop moved to `ring_clk` and stitched into chain 7 (263 flops, odd); 500 bits through each chain | `make scan-shift` on the patched netlist | met |
+| Release 1.3: hand-off views rebuilt, LEF unchanged against release 1.2, views timed in OpenSTA | GDS, netlist, Liberty per corner, SPEF and SDC rebuilt; functional timing within 0.1 ps of sign-off; the LEF equals release 1.2's, its header comment aside: no spare is taken from an island within 3 um of the die's edges, and the touched nets are routed with the 2 um edge band blocked | `make views-r13` | met |
+| Release 1.3: own proof of the patched netlist against the changed RTL | EQUIVALENT (`make equiv-eco`, scan_en held low) | `make eco-metal` | met |
+| Release 1.3: DRC on every window that the change's wires touch | all 30 windows that the change touches are drawn by the whole run and five seeds (`eco/r13/drc_seeds.txt`); none has a marker beyond the rules that stock blocks break; `make r13-drc-cover` passes | `runs/r37_drc_windows.txt` | met |
+| Hold buffers (release 1.1 aim: half of release 1.0's 7,892) | 1,994 (1,477 in release 1.1) | `make hold-report` | met |
+| Clock tree latency at SS (release 1.1 aim: about 200 ps) | mean 257.5 ps (239.7 to 282.7 ps, skew 43.1 ps) | `make tree-report` | aim missed, see below |
+| Power at the workload (TT) and clock share | 54.43 mW closed, 54.30 mW recovered; clock 2.95 mW | power | reported |
+| About 50,000 placed cells | 56,748 placed (1,248 spares, 1,994 hold buffers), 49,707 logic cells at synthesis | placement and size | above the estimate, see below |
+| Throughput, PRB within 120 x `ISSUE_CYCLES` (at most 11,520) | 11,520 cycles at `ISSUE_CYCLES` 96 | bench | met |
+| Bit-exact against the model | every output beat of 12 runs | bench and gatesim | met |
+| Coverage 90% lines and branches | 99.9% lines, 99.7% branches | coverage | met |
+| Mutants 85% of 30, 70% of 20 in control | 96.7%, 95% | mutants | met |
+| DRC and LVS | No marker beyond the rules that stock blocks break, in the windows drawn: 94 of the die's 468 in each whole run; the other windows were not checked. LVS clean (metal and vias traced to the cells' pins, no devices) | drc and lvs | met in the windows drawn |
+| Equivalence of the routed netlist with the RTL | Proved against the RTL by the equivalence checker with scan held off, for the closed and the recovered netlists (`make equiv-layout`). Sign-off's `equiv` proves the final netlist equal to the synthesized one; its `rtl` proves 12,259 of 13,172 registers' next states and every output, clock and reset against the RTL, and leaves 913 registers to 64 random runs of 20,000 cycles | own checks; equiv and rtl | met |
 
 The design is larger than the plan's estimate of 50,000 cells. `ISSUE_CYCLES`
 is at 96, the end of its range that comes nearest (49,657 cells at
-synthesis against 53,118 at 64), and the rest of the design is built once
+synthesis against 53,118 at 64, `runs/sizing.rst`), and the rest of the design is built once
 at every interval. Registers are a quarter of the cells, and the kit's flops
 have only an inverted output, so most registers also carry an inverter.
 
-Sign-off's own `utilisation_pct` (44.3%) divides by the core's bounding box,
+Sign-off's own `utilisation_pct` (44.2%) divides by the core's bounding box,
 not by the L, so the 53% target is measured by the floorplan check.
 
 The tree's latency misses the aim of about 200 ps. The clock enters at the
 middle of the west edge, and the registers sit 5 to 7 LVT buffer levels
 down, at about 40 ps a level at SS. An SLVT tree reached 219 ps in a trial
 but added 0.17 mW of leakage at SS, so the tree stays LVT
-(`runs/r11_tree_hold.rst`). With the spare islands the mean rose from 248.1
-to 259.0 ps and the skew fell from 54.3 to 37.5 ps. The before-and-after
-figures of release 1.2 are in `runs/r16_release_1_2.rst`.
+(`runs/r11_tree_hold.rst`). The spare islands raised the mean from 248.1
+to 259.0 ps and cut the skew from 54.3 to 37.5 ps on the layouts of run 16
+(`runs/r16_release_1_2.rst`).
 
 ## Known weaknesses
 
@@ -432,10 +414,11 @@ The low-power derivative:
 - The breakdown of a placed design times ideal clocks, and there the timer
   does not carry a gate's activity to its output, so placed gate shares
   (and the placed comparison) judge direction only.
-- The gated port registers and the ECO's 9 ps margin cost 465 more hold
-  buffers than release 1.3 had (2,848 against 2,383, run 34, before the
-  pivot clamp's change), 716 more in the margin and port classes. The hold
-  buffers of run 37's layouts were not counted.
+- The gated port registers and the ECO's 9 ps margin cost 1,880 more hold
+  buffers than release 1.3's base layers have (3,874 against 1,994 on run
+  37's layouts), 1,626 more in the margin and port classes. Run 34's layout
+  of the derivative had 2,848; the rise to 3,874 (most of it in the ECO's
+  margin buffers, 1,198 of the 1,299) was not traced.
 - The paired RAMs keep a read gate and a `ce_q` register each, three of
   each more than the shared enables need.
 - The closed level's setup at SS is +15.4 ps on run 37's layout, on the
@@ -453,16 +436,15 @@ The wide-RAM derivative:
   `u_ce_ingest.wr_addr[2]` into `u_ce_ram1`, and was +0.9 ps before the
   pivot clamp's change. The closure ECO repairs hold to 5 ps, and its own
   route takes part of that back.
-- On run 31's layout the reorder RAM's write word took 216 hold buffers
-  (1,586 in all), since
-  the RAM stands at the far east end and the skew into it is +4.8 ps on
-  average at FF. The tree's placement of RAM clock buffers was not changed
-  for the derivative.
+- On run 37's layout the reorder RAM's inputs took 179 hold buffers and
+  `u_ce_ram1`'s 90 (2,024 in all), since the reorder RAM stands at the far
+  east end. The tree's placement of RAM clock buffers was not changed for
+  the derivative.
 - `u_lanes.ce_word` is clocked behind the lanes' clock gate and the read
   registers are not, so the bank word can need hold delay on a one-gate
-  path. The first layout of run 31 put 308 hold buffers on it. On its final
-  layout no hold buffer ended at `ce_word`, but the margin depends on where
-  the tree places that gate's leaves, and run 37's layout was not counted.
+  path. The first layout of run 31 put 308 hold buffers on it. On run 37's
+  layout no hold buffer ends at `ce_word`, but the margin depends on where
+  the tree places that gate's leaves.
 - The power and leakage gains rest on the kit's abstract RAM views, which
   charge every RAM 128.9 uW of leakage and 1.345 pJ per clock edge whatever
   its size. A compiled 256x256 memory holds the bit cells of two 256x128
@@ -477,14 +459,17 @@ The wide-RAM derivative:
 The rectangular derivative:
 
 - The band between the channel RAMs and the reorder RAMs, where three RAM
-  channels open, holds 64.1% of its rows at placement and 65.0% on the
-  final layout, over the plan's 60% per region. Three floorplans were tried
-  and each lost the placement (`runs/r26_band_trials.rst`), so the band is
-  printed by the floorplan check as a known exception and not judged. Its
-  detailed route is clean.
-- The global route's tightest spot lies in the `ce_ingest` strip at the
-  east edge (104% of its tracks, 19 gcell edges over after the last pass,
-  none short of tracks). The detailed route has no violation.
+  channels open, held 64.1% of its rows at placement on the layouts before
+  the pivot clamp's change, over the plan's 60% per region, and three
+  floorplans that tried to empty it each lost the placement
+  (`runs/r26_band_trials.rst`). The floorplan check therefore prints the
+  band as a known exception and does not judge it; on run 37's layout the
+  band holds 58.8%, but the check's line reads "over 60%" whatever the
+  figure. Its detailed route is clean.
+- The route stage's global route ends with 29 tracks over on 24 gcell
+  edges (19 of them on M6), none short of tracks (run 37); on run 25's
+  layout the tightest spot lay in the `ce_ingest` strip at the east edge.
+  The detailed route has no violation.
 - Hold at FF is +4.2 ps on the closed level and +4.5 ps on the recovered
   one (run 37), at `re_tuser[0]` on the closed level.
   The closure ECO repairs hold to 5 ps, and its own route takes 0.8 ps of
@@ -522,27 +507,30 @@ The 1228.8 MHz grade:
   2.5 ps).
 - After recovery the grade's setup margin at SS is +15.5 ps, the
   recovery's floor, against +22.2 ps closed (run 37).
-- The grade carries 1,608 spare cells (2.8% of its cells) against the
+- The grade carries 1,608 spare cells (2.7% of its cells) against the
   base's 1,248 (2.2%), since its reach is 22.5 um and no island may lie in
   the edge band; 14 of its 67 islands fill gaps off the grid.
 - DRC of run 37's layout was drawn by the grade's two whole runs alone, 94
   of the die's 468 windows each. The four seeds of run 22 (303 windows with
   those runs) drew the layout before the pivot clamp's change.
-- `u_re_ram0`'s clock pin lands 2.9 ps before the register mean at SS and
-  its inputs took 7 hold buffers, while `u_re_ram1` is clocked 34.8 ps early,
-  which costs setup into it.
+- `u_re_ram0`'s clock pin lands 1.0 ps after the register mean at SS and
+  its inputs took 52 hold buffers, while `u_re_ram1` is clocked 20.0 ps
+  early (30 buffers), which costs setup into it (run 37).
 - The SDC sets no slew limit on clock paths, so no own check of clock slew
-  runs. Sign-off's clocks check judges the tree's slew (36.7 ps).
+  runs. Sign-off's clocks check judges the tree's slew (37.0 ps).
 - The grade's sign-off reads release 1.3's patched design description,
   whose flow entry names the base's constraints; sign-off notes this, and
   times the grade's own SDC, which its modes name.
 
 The 1105.92 MHz grade and earlier releases:
 
-- Sign-off's `rtl` check is not a full proof: 917 of 40,683 compare points
-  (the apply accumulators) rest on 20,000 random cycles. The full proof of
-  the routed and recovered netlists against the RTL is the equivalence
-  checker's (`make equiv-layout`, run 17), with scan held off.
+- Sign-off's `rtl` check is not a full proof: it leaves the next states of
+  913 of 13,172 registers undecided (623 in the lanes, 114 in the apply
+  unit's multiplier, 129 in the LDL^H unit's multiplier and reciprocal, 47
+  in the IDFT), and those rest on 64 random runs of 20,000 cycles (run 37).
+  The full proof of the routed and recovered netlists against the RTL is
+  the equivalence checker's (`make equiv-layout`, run 37), with scan held
+  off.
 - DRC was run on part of the die's 468 windows only: 94 in each whole run
   of run 37, and for release 1.3 the five seeds of `eco/r13/drc_seeds.txt`
   over its change (`runs/r37_drc_windows.txt`). The other windows were not
@@ -552,10 +540,10 @@ The 1105.92 MHz grade and earlier releases:
   closure ECO repairs hold to 5 ps on the router's extraction, with the
   constraints read before it, which reads hold a few ps kinder than
   sign-off (the cause is in the grade's first item above).
-- The spare islands raised the hold buffers from 1,477 to 2,383 (input
-  ports 946, scan shift 842, margin 571). The islands change the placement
-  and the tree; the classes are in `runs/r16_release_1_2.rst`, and the
-  cause was not traced further.
+- Release 1.2's layout takes 1,994 hold buffers (input ports 980, scan
+  shift 497, margin 483, run 37), against 1,477 in release 1.1 without the
+  spare islands (run 16). The islands change the placement and the tree;
+  the cause was not traced further.
 - The patch search of the metal-only flow finds changed registers and
   reuses old nets by simulation on biased random patterns. At 4,096
   patterns it missed 19 of the 32 noise-floor registers of release 1.3,
@@ -578,6 +566,9 @@ The 1105.92 MHz grade and earlier releases:
   reached by seed 525, after 478 other draws had been read. The seeds were
   found by reading each run's window clips and stopping runs that reached
   nothing new (`runs/r20_release_1_3.rst`); a later change may need as many.
+- Every GDS carries the time it was written (its library and cell
+  dates), so a GDS made again differs in bytes from the earlier one, and
+  rebuilds are compared by their DEFs.
 - The masks from V5 up are held, but M5 is not: holding it as well leaves
   one rewired pin without access inside the fixed metal.
 - In shift mode, a timing session with the kit's stock Liberty leaves the

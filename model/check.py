@@ -100,6 +100,66 @@ def dependent_items(rng):
                 yield label, pair, estimates, scenario.dependent_received(rng, estimates)
 
 
+DEPENDENT_GROUP_REPEATS = 200  # REs for each shape of the groups
+DEPENDENT_GROUP_RATIOS = (2, 8, 64, 256, 1024)
+
+
+def group_estimates(rng, shape):
+    """e[u][a] pairs with users on one direction: "three", "four" or "two pairs".
+
+    On each direction the weakest user is the strongest divided by the
+    largest ratio and rounded, and each other one a ratio times it plus up to
+    4 LSB per part. Returns the estimates and the user outside the groups, or
+    None.
+    """
+    limit = int(0.9 * 2**15)
+    shape_of = (model.USERS, model.ANTENNAS, 2)
+    e = np.clip(np.floor(rng.normal(0, scenario.DEPENDENT_CHANNEL * 2**15, shape_of) + 0.5),
+                -limit, limit).astype(np.int64)
+    users = rng.permutation(model.USERS)
+    if shape == "two pairs":
+        groups, outside = (users[:2], users[2:]), None
+    else:
+        size = 3 if shape == "three" else 4
+        groups, outside = (users[:size],), (int(users[3]) if size == 3 else None)
+    for group in groups:
+        ratios = rng.choice(DEPENDENT_GROUP_RATIOS, len(group) - 1)
+        weak = np.floor(e[group[-1]] / ratios.max() + 0.5)
+        e[group[0]] = weak
+        for user, ratio in zip(group[1:], ratios):
+            e[user] = np.clip(ratio * weak + rng.integers(-4, 5, shape_of[1:]), -32768, 32767)
+    return scenario.to_pairs(e), outside
+
+
+def check_dependent_groups():
+    """Three or four users on one direction, and two pairs, with no loading.
+
+    No entry of L may saturate, and a user outside three on one direction
+    is held to the float MMSE as outside a pair.
+    """
+    rng = np.random.default_rng(17)
+    worst = 0.0
+    count = 0
+    for shape in ("three", "four", "two pairs"):
+        for _ in range(DEPENDENT_GROUP_REPEATS):
+            estimates, outside = group_estimates(rng, shape)
+            received = scenario.dependent_received(rng, estimates)
+            try:
+                o = model.process_re(received, estimates, estimates, 2, 0xF, 0)
+            except model.SaturationError as error:
+                raise CheckFailed("%s on one direction: %s" % (shape, error))
+            count += 1
+            if outside is None:
+                continue
+            exact = reference.mmse(reference.to_complex(estimates).T, reference.to_complex(received), 0.0) * 2**13
+            error = max(abs(o[outside][0] - exact[outside].real), abs(o[outside][1] - exact[outside].imag))
+            if error > DEPENDENT_TOLERANCE:
+                raise CheckFailed("user %d outside three on one direction is %.0f LSB from float, over %d"
+                                  % (outside, error, DEPENDENT_TOLERANCE))
+            worst = max(worst, error)
+    return "no L saturated in %d REs of groups; user outside three within %.1f LSB of float" % (count, worst)
+
+
 def check_dependent():
     """Users outside a nearly dependent pair against the float MMSE, with no loading.
 
@@ -160,6 +220,7 @@ CHECKS = (
     ("reciprocal", check_recip),
     ("filter", check_filter),
     ("dependent", check_dependent),
+    ("groups", check_dependent_groups),
     ("vectors", check_vectors),
 )
 
@@ -185,7 +246,7 @@ def old_pivot_clamp():
 MUTATIONS = (
     ("seed entry 100 with bit 9 flipped", wrong_seed, ("reciprocal",)),
     ("weight w0 of data symbol 4 at 10240", wrong_weight, ("filter",)),
-    ("pivot clamp at K = 14", old_pivot_clamp, ("dependent",)),
+    ("pivot clamp at K = 14", old_pivot_clamp, ("dependent", "groups")),
 )
 
 

@@ -98,7 +98,9 @@ rectangle's after its routed wire was renewed.
   when only the channel is rounded, and only with received vectors that
   the estimates explain up to noise of 0.003 rms per part: with more
   unexplained signal the float MMSE with no loading is no reference. Three
-  or four nearly dependent users were not tried. The other weaknesses of every release, first of
+  and four users on one direction and two pairs are tried in the model
+  alone (`make model-check`), not at the RTL's ports, and with four users
+  or two pairs only L's range is judged, which a clamp at 2^-14 passes too. The other weaknesses of every release, first of
   all the hold margins of 3.4 to 4.4 ps at FF of releases 1.2 to 1.6, are listed in
   [doc/releases.md](doc/releases.md#known-weaknesses).
 

@@ -389,8 +389,11 @@ The pivot clamp's change (run 37):
 - The bound on nearly dependent users rests on the model check's and the
   RTL test's cases (a pair at any two positions, one user 2 to 4096 times
   the other, no loading, and a received vector that the estimates explain
-  up to noise of 0.003 rms per part). Three or four nearly dependent users, and
-  channels that differ between DMRS symbols, were not tried.
+  up to noise of 0.003 rms per part). Three and four users on one
+  direction and two pairs are tried in the model alone, 200 REs of each
+  (`make model-check`), not at the RTL's ports; with four users or two
+  pairs only L's range is judged, which a clamp at 2^-14 passes too.
+  Channels that differ between DMRS symbols were not tried.
 - The float MMSE of a nearly dependent pair with no loading moves by up to
   345 LSB of Q3.13 when only the channel is rounded to Q2.14, so the tests
   judge the other users to 400 LSB and the pair itself not at all.

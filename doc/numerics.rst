@@ -99,11 +99,10 @@ per part. No entry of ``L`` saturates there, and the users outside the pair
 come within 400 LSB (Q3.13) of the float MMSE's estimate, which in the same
 cases moves by up to 345 LSB when only the channel is rounded to Q2.14.
 The same holds for a user outside three users on one direction (ratios 2
-to 1024), and no
-entry of ``L`` saturates with four users on one direction or with two pairs.
-With more signal that the estimates do not explain, the float MMSE with no
-loading amplifies it along the pair's nearly null direction, and is no
-reference for the users outside the pair.
+to 1024), and no entry of ``L`` saturates with four users on one direction
+or with two pairs. With more signal that the estimates do not explain, the
+float MMSE with no loading amplifies it along the pair's nearly null
+direction, and is no reference for the users outside the pair.
 
 Reciprocal
 ----------

@@ -441,15 +441,16 @@ proc box_density {left bottom right top} {
 
 # Band of the channel mouths
 # The southeast holds a band between the channel RAMs and the reorder RAMs
-# into which three channels open. It is over 60% on the derivative's
-# layout and no floorplan change brought it under without losing timing,
-# so its density is printed as a known exception rather than judged.
+# into which three channels open. It was over 60% on the derivative's
+# earlier layouts and no floorplan change brought it under without losing
+# timing, so its density is printed as a known exception rather than
+# judged.
 if {$outline eq "rect"} {
   lassign [box_density [expr {$ce_west - 1.0}] [um [[$rams(rob,1) getBBox] yMax]] $width $ce_bottom] band_rows band_used
   if {$band_rows <= 0} {
     result density_band 0 "the band of the channel mouths has no rows"
   } else {
-    puts [format "  note  %-28s %.1f%% of %.0f um2 of rows, over 60%%, a known exception" density_band [expr {100.0 * $band_used / $band_rows}] $band_rows]
+    puts [format "  note  %-28s %.1f%% of %.0f um2 of rows (the plan's limit 60%%), a known exception, not judged" density_band [expr {100.0 * $band_used / $band_rows}] $band_rows]
   }
 }
 

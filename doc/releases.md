@@ -466,9 +466,9 @@ The rectangular derivative:
   the pivot clamp's change, over the plan's 60% per region, and three
   floorplans that tried to empty it each lost the placement
   (`runs/r26_band_trials.rst`). The floorplan check therefore prints the
-  band as a known exception and does not judge it; on run 37's layout the
-  band holds 58.8%, but the check's line reads "over 60%" whatever the
-  figure. Its detailed route is clean.
+  band as a known exception with its density and does not judge it, so a
+  later layout is not held to 60% there; on run 37's layout the band holds
+  58.8% at placement. Its detailed route is clean.
 - The route stage's global route ends with 29 tracks over on 24 gcell
   edges (19 of them on M6), none short of tracks (run 37); on run 25's
   layout the tightest spot lay in the `ce_ingest` strip at the east edge.

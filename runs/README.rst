@@ -57,6 +57,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 37     4692ba6    pivot clamp, 11 levels  +31.1      0           +3.4         20        0      9,368     `r37_pivot_clamp <r37_pivot_clamp.rst>`_
 38     16c0c77    layouts, clean clone    --         --          --           --        --     9,368     `r37_pivot_clamp <r37_pivot_clamp.rst>`_
 39     c6e3b8c    cause reports           --         --          --           --        --     --        `r39_cause_reports <r39_cause_reports.rst>`_ (flow)
+40     c6e3b8c    11 levels, clean        +31.1      0           +3.4         20        0      9,368     `r40_clean_rebuild <r40_clean_rebuild.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -155,3 +156,8 @@ Run 39 ran the cause reports of every configuration on run 37's layouts
 (``make cause-reports``): ``r39_group_slack.txt`` holds the slack by path
 group and ``r39_pin_edges.txt`` the congestion beside the RAMs' pin edges,
 both written by that target.
+
+Run 40 rebuilt all eleven levels from a clean checkout of commit c6e3b8c
+with the release bars (``make signoff``, 175 minutes); every DEF and every
+sign-off figure came out as run 37's. Its row gives release 1.2's closed
+level.

@@ -21,21 +21,20 @@ Every configuration has release 1.2's pins (all 810) and the SDC of its grade.
 
 ![Placement of the low-power derivative's recovered layout: RAMs, standard cells coloured by unit, pins by interface](runs/layout_lp.png)
 
-**Status: all eleven levels of releases 1.2 to 1.7 were laid out and
-signed off with the release bars (SIGNOFF PASS) in run 37, on the flow of
-commit 4692ba6, with every own check passing.** The LDL^H factorization of
-every configuration clamps its pivots at 2^-10 of the normalized scale
+**Status: all eleven levels of releases 1.2 to 1.7 are signed off with
+the release bars (SIGNOFF PASS), in run 37 in the working build (flow of
+commit 4692ba6) and again in run 40, `make signoff` of commit c6e3b8c in a
+fresh clone with an empty build and home (175 minutes, every step
+passed), whose layouts and sign-off figures equal run 37's
+(`runs/r40_clean_rebuild.rst`).** The LDL^H factorization of every
+configuration clamps its pivots at 2^-10 of the normalized scale
 ([doc/numerics.rst](doc/numerics.rst), LDL^H factorization), so two nearly
 dependent users with no loading saturate no entry of L, and the other
 users' estimates come within 400 LSB of the float MMSE's where the
 estimates explain the received vector up to little noise (`make
-model-check`, `make test-dependent`). Run 37 ran in the working build. Run
-38 made the same eleven layouts byte for byte from a fresh clone of commit
-16c0c77 with an empty build and home, in 10.5 minutes; it did not run the
-whole sign-off runs, own checks or views again (see Open). The low-power
-derivative's standard cells draw 12.506 mW at the workload against release
-1.3's 15.024 mW, 16.8% below, against the target of at least 15%
-(`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh clone, empty home) passed
+model-check`, `make test-dependent`). The low-power derivative's standard
+cells draw 12.506 mW at the workload against release 1.3's 15.024 mW,
+16.8% below, against the target of at least 15% (`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh clone, empty home) passed
 on commit b87ab07 in 926 s, and later commits change records, documents
 and comments only. The pictures of every layout, the cost and gain of
 each grade and derivative and the weaknesses of each release are in
@@ -44,7 +43,8 @@ each grade and derivative and the weaknesses of each release are in
 ## Targets and results
 
 Each column is one level, and every figure comes from run 37 (flow of
-commit 4692ba6): sign-off's from its whole run with `--release`
+commit 4692ba6), which run 40 repeated figure for figure: sign-off's from
+its whole run with `--release`
 (excerpts in `runs/signoff_*.txt`), the Vt mix from the own checks
 (`make vt-mix`), the cells' power at the workload from `make power-compare`
 and `make power-lp`, and the pins from the views' LEF comparisons. Times
@@ -73,18 +73,11 @@ Every level also meets the port budgets, the uncertainty and OCV of the
 specification, full scan with clock gating, signals on M1 to M7 and the
 spare rules, each signed off in run 37. The record of `runs/signoff.csv`
 holds the figures of the runs that made each level first (runs 16 to 34);
-every release run of run 37 found its figures within bounds of it, the
-rectangle's after its routed wire was renewed.
+every release run of runs 37 and 40 found its figures within bounds of
+it, the rectangle's after its routed wire was renewed.
 
 ## Open
 
-- No whole `make signoff` since the pivot clamp's change. Run 37 started
-  from an empty build folder but ran its steps from scripts beside the
-  build, and mended two causes of failure on the way (the outline basis and
-  release 1.3's chain search). Run 38 rebuilt only the layouts from a fresh
-  clone (every DEF byte for byte as run 37's), not the whole runs, own
-  checks and views. Run 36, the last whole clean rebuild, took 340 minutes
-  against an aim of about four hours (`runs/r36_release_1_7.rst`).
 - The tables of [doc/releases.md](doc/releases.md) are from run 37 and
   its cause reports (run 39, `make cause-reports`), but for the rows that
   name an earlier run: the rectangle's placed-wire comparison (run 24), the
@@ -100,8 +93,10 @@ rectangle's after its routed wire was renewed.
   unexplained signal the float MMSE with no loading is no reference. Three
   and four users on one direction and two pairs are tried in the model
   alone (`make model-check`), not at the RTL's ports, and with four users
-  or two pairs only L's range is judged, which a clamp at 2^-14 passes too. The other weaknesses of every release, first of
-  all the hold margins of 3.4 to 4.4 ps at FF of releases 1.2 to 1.6, are listed in
+  or two pairs only L's range is judged, which a clamp at 2^-14 passes
+  too.
+- The other weaknesses of every release, first of all the hold margins of
+  3.4 to 4.4 ps at FF of releases 1.2 to 1.6, are listed in
   [doc/releases.md](doc/releases.md#known-weaknesses).
 
 ## Building

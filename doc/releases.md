@@ -43,16 +43,19 @@ dependent users fail on the old clamp (`make model-check`, `make
 test-dependent`), and every configuration's own checks run the RTL test on
 its own RTL. The change is in the shared RTL, so all six layouts were made
 again and all eleven levels signed off with the release bars in run 37
-(`runs/r37_pivot_clamp.rst`), in the working build. Run 38 made the same
-layouts byte for byte from a fresh clone. The outline basis is now a figure kept in the flow, the frozen
-RTL's, since the mended RTL synthesizes 30.8 um2 larger and would have
-moved every outline by a step. Release 1.3 is the metal-only ECO on the
+(`runs/r37_pivot_clamp.rst`), in the working build. Run 40, `make
+signoff` of commit c6e3b8c in a fresh clone with an empty build and home,
+rebuilt all eleven levels in 175 minutes with every step passing, and its
+layouts and sign-off figures equal run 37's (`runs/r40_clean_rebuild.rst`).
+The outline basis is now a figure kept in the flow, the frozen RTL's,
+since the mended RTL synthesizes 30.8 um2 larger and would have moved
+every outline by a step. Release 1.3 is the metal-only ECO on the
 new recovered layout of release 1.2, and its DRC draws five seeds chosen
 for its new change. The low-power derivative's standard cells draw
 12.506 mW at the workload against release 1.3's 15.024 mW, 16.8% below
-(`runs/r37_lp_power.txt`). The figures below this section and in the
-sections on cost and gain are those of the runs that they name, before the
-change. Run 37's figures of every level are in the README.
+(`runs/r37_lp_power.txt`). The release entries below give the figures of
+the runs that they name, before the change; the tables of targets and
+results are from run 37.
 
 ### Release 1.7 (commit 46ad6ec, run 36)
 
@@ -141,10 +144,11 @@ is `runs/r15_metal_eco_trial.rst`.
 ## Targets and results
 
 Every figure of this section is from run 37 (flow of commit 4692ba6, the
-working build), on the layouts whose DEFs run 38 made again byte for byte,
-unless another run is named. Sign-off's figures are from each level's
-whole run with `--release`; the own checks' from the same run's own checks and views
-(`make vt-mix`, `make scan-shift`, `make spare-report`, `make
+working build), on the layouts whose DEFs runs 38 and 40 made again byte
+for byte, unless another run is named; run 40's sign-off repeated every
+figure of run 37's. Sign-off's figures are from each level's whole run
+with `--release`; the own checks' from the same run's own checks and
+views (`make vt-mix`, `make scan-shift`, `make spare-report`, `make
 equiv-layout`, `make handoff-timing`); and the cause reports (`make
 hold-report`, `make tree-report`, `make power-report`, `make group-slack`,
 `make pin-edge-congestion`) were run on those layouts afterwards (run 39).
@@ -379,13 +383,13 @@ to 259.0 ps and cut the skew from 54.3 to 37.5 ps on the layouts of run 16
 
 ## Known weaknesses
 
-The pivot clamp's change (run 37):
+The pivot clamp's change (run 37) and the clean rebuild (run 40):
 
-- The layouts were made and signed off in the working build (run 37). Run
-  38 made the same eleven layouts byte for byte from a fresh clone of commit
-  16c0c77, but ran no whole run, own check or view there. The last whole
-  clean rebuild, `make signoff` of commit 46ad6ec (run 36), predates the
-  change.
+- The clean rebuild of all eleven levels (run 40, 175 minutes) runs a
+  whole run at about 12 cores with release 1.3's two four-core DRC draws
+  beside it for their first 46 minutes, and the own checks and views
+  beside the later runs; the machine's load stood over its 15 cores for 107
+  of 183 minutes, up to 24.8.
 - The bound on nearly dependent users rests on the model check's and the
   RTL test's cases (a pair at any two positions, one user 2 to 4096 times
   the other, no loading, and a received vector that the estimates explain
@@ -400,15 +404,6 @@ The pivot clamp's change (run 37):
 
 The low-power derivative:
 
-- Its clean rebuild with the other ten configurations (run 36) took
-  340 minutes against the aim of about four hours. Eleven whole runs one
-  at a time need about 4.2 hours alone, and release 1.3's DRC draws, two
-  four-core seeds for 144 minutes, oversubscribe the machine beside them
-  (load 20.5 on 15 cores): a schedule of about four hours needs the draws
-  to take fewer cores beside the runs (fewer seeds or windows a seed), the
-  own checks to run two at a time (each takes about one core; they ended
-  39 minutes after the last whole run), and the runs themselves to
-  shorten.
 - The power target rests on the project's own breakdown. Its activity is
   the simulator's four-state run without cell delays, so glitches are left
   out, and 404 nets that stay X for the whole run (registers never loaded)

@@ -35,8 +35,8 @@ estimates explain the received vector up to little noise (`make
 model-check`, `make test-dependent`). The low-power derivative's standard
 cells draw 12.506 mW at the workload against release 1.3's 15.024 mW,
 16.8% below, against the target of at least 15% (`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh clone, empty home) passed
-on commit b87ab07 in 926 s, and later commits change records, documents
-and comments only. The pictures of every layout, the cost and gain of
+on commit 4dcbb34 in 707 s, and later commits change records and
+documents only. The pictures of every layout, the cost and gain of
 each grade and derivative and the weaknesses of each release are in
 [doc/releases.md](doc/releases.md).
 

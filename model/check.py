@@ -104,7 +104,7 @@ DEPENDENT_GROUP_REPEATS = 200  # REs for each shape of the groups
 DEPENDENT_GROUP_RATIOS = (2, 8, 64, 256, 1024)
 
 
-def group_estimates(rng, shape):
+def group_estimates(rng, shape, ratios=DEPENDENT_GROUP_RATIOS):
     """e[u][a] pairs with users on one direction: "three", "four" or "two pairs".
 
     On each direction the weakest user is the strongest divided by the
@@ -123,10 +123,10 @@ def group_estimates(rng, shape):
         size = 3 if shape == "three" else 4
         groups, outside = (users[:size],), (int(users[3]) if size == 3 else None)
     for group in groups:
-        ratios = rng.choice(DEPENDENT_GROUP_RATIOS, len(group) - 1)
-        weak = np.floor(e[group[-1]] / ratios.max() + 0.5)
+        drawn = rng.choice(ratios, len(group) - 1)
+        weak = np.floor(e[group[-1]] / drawn.max() + 0.5)
         e[group[0]] = weak
-        for user, ratio in zip(group[1:], ratios):
+        for user, ratio in zip(group[1:], drawn):
             e[user] = np.clip(ratio * weak + rng.integers(-4, 5, shape_of[1:]), -32768, 32767)
     return scenario.to_pairs(e), outside
 

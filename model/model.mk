@@ -13,3 +13,11 @@ model-check:
 
 model-loss:
 	$(PYTHON) $(MODEL_DIR)/loss.py
+
+# Nearly dependent users over millions of REs; a few minutes on twelve processes
+MODEL_SWEEP_JOBS ?= 12
+
+.PHONY: model-sweep
+
+model-sweep:
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON) $(MODEL_DIR)/dependent_sweep.py --jobs $(MODEL_SWEEP_JOBS)

@@ -213,13 +213,18 @@ def dependent_estimates(rng, weak, strong, ratio, extra):
     return to_pairs(e)
 
 
-def dependent_received(rng, estimates):
-    """y[a] pairs of QPSK from every user through the estimates, with a little noise."""
+def dependent_sent_received(rng, estimates):
+    """QPSK s[u] of every user, y[a] pairs through the estimates with a little noise, clip count."""
     channel = np.array([[complex(*pair) for pair in row] for row in estimates]).T / 2**15
     sent = DEPENDENT_SYMBOL * (rng.choice([-1, 1], model.USERS) + 1j * rng.choice([-1, 1], model.USERS))
     noise = DEPENDENT_NOISE * (rng.standard_normal(model.ANTENNAS) + 1j * rng.standard_normal(model.ANTENNAS))
-    integers, _ = quantize(channel @ sent + noise)
-    return to_pairs(integers)
+    integers, clipped = quantize(channel @ sent + noise)
+    return sent, to_pairs(integers), clipped
+
+
+def dependent_received(rng, estimates):
+    """y[a] pairs of QPSK from every user through the estimates, with a little noise."""
+    return dependent_sent_received(rng, estimates)[1]
 
 
 def dependent_prb(seq, estimates, received):

@@ -92,17 +92,27 @@ normalized scale. In exact arithmetic ``|A[i][j]|^2 <= A[i][i] d[j]``, so
 ``|L| < 2^5.5``. Rounding leaves an error in ``A``: where two users are nearly
 dependent, the pivot that the pair leaves is of the size of that error, and
 the ``A[i][j]`` beside it exceed the bound. The clamp lies above that error
-in the cases that ``model-check`` tries: a pair at any two positions, one
-user 2 to 4096 times the other, no loading, channels of 0.2 rms per part,
-and a received vector that the estimates explain up to noise of 0.003 rms
-per part. No entry of ``L`` saturates there, and the users outside the pair
-come within 400 LSB (Q3.13) of the float MMSE's estimate, which in the same
-cases moves by up to 345 LSB when only the channel is rounded to Q2.14.
-The same holds for a user outside three users on one direction (ratios 2
-to 1024), and no entry of ``L`` saturates with four users on one direction
-or with two pairs. With more signal that the estimates do not explain, the
-float MMSE with no loading amplifies it along the pair's nearly null
-direction, and is no reference for the users outside the pair.
+in the cases that ``model-check`` and ``model-sweep`` draw: a pair at any two
+positions, one user 2 to 4096 times the other, no loading, channels of 0.2
+rms per part, and a received vector that the estimates explain up to noise of
+0.003 rms per part. No entry of ``L`` saturated in 2 million REs of the pair
+with the model check's ratios, 2 million with real ratios, 2 million with
+three users on one direction (ratios 2 to 1024), and half a million each with
+four users on one direction and with two pairs (run 41). These are figures
+seen over those REs, not bounds. The users outside the pair, or outside the
+three, came within 400 LSB (Q3.13) of the float MMSE's estimate in all but
+0.5 to 1.5 REs per million, and within 498 LSB over the samples. Three REs of
+the same constructions found beyond them lie 433, 447 and 513 LSB off (538
+with a direct solve in place of the pseudo-inverse, since the float Gram
+matrix is then near the limit of double precision). There the float MMSE with
+no loading is itself the worse estimate: rounding only the channel to Q2.14
+moves it by up to 555 LSB over the same samples, and in every RE over 400 LSB
+the design lay within 83 LSB of the sent symbols and the float MMSE over 345
+LSB from them. The model check and the RTL test at the ports judge these
+users to 400 LSB on their own REs: that is their tolerance, not a bound of
+the design. With more signal that the estimates do not explain, the float
+MMSE with no loading amplifies it along the pair's nearly null direction, and
+is no reference for the users outside the pair.
 
 Reciprocal
 ----------

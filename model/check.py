@@ -17,12 +17,14 @@ import scenario
 IDFT_TOLERANCE = 1.5          # LSB of Q1.15
 RECIP_TOLERANCE = 40          # LSB of Q1.23, one Newton step from an 8-bit seed
 FILTER_SNR_LIMIT = 50.0       # dB, fixed against float per data symbol at 40 dB SNR
-# Users outside a nearly dependent pair, in LSB of Q3.13, for received
-# vectors that the estimates explain up to scenario.DEPENDENT_NOISE. The
-# float MMSE of such a pair with no loading is itself sensitive, and moves by
-# up to 345 LSB when only the channel is rounded to Q2.14, so the bound is
-# set well above the 277 LSB seen in 96,000 parts and far below the full
-# scale that a clamp at 2^-14 gives (the planted fault below).
+# The check's tolerance for users outside a nearly dependent pair, in LSB of
+# Q3.13, for received vectors that the estimates explain up to
+# scenario.DEPENDENT_NOISE. It is no bound of the design: over 2 million REs
+# of the same construction (dependent_sweep.py) about one RE per million lies
+# beyond it, up to 457.8 LSB, where the float MMSE with no loading is itself
+# the worse estimate and moves by up to 452.6 LSB when only the channel is
+# rounded to Q2.14. The check's own REs stay within 267.1 LSB, and a clamp at
+# 2^-14 (the planted fault below) gives full scale.
 DEPENDENT_TOLERANCE = 400
 DEPENDENT_REPEATS = 20        # REs for each position and ratio of the pair
 

@@ -58,6 +58,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 38     16c0c77    layouts, clean clone    --         --          --           --        --     9,368     `r37_pivot_clamp <r37_pivot_clamp.rst>`_
 39     c6e3b8c    cause reports           --         --          --           --        --     --        `r39_cause_reports <r39_cause_reports.rst>`_ (flow)
 40     c6e3b8c    11 levels, clean        +31.1      0           +3.4         20        0      9,368     `r40_clean_rebuild <r40_clean_rebuild.rst>`_
+41     0a63af1    model sweep             --         --          --           --        --     --        `r41_dependent_sweep <r41_dependent_sweep.rst>`_
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -161,3 +162,9 @@ Run 40 rebuilt all eleven levels from a clean checkout of commit c6e3b8c
 with the release bars (``make signoff``, 175 minutes); every DEF and every
 sign-off figure came out as run 37's. Its row gives release 1.2's closed
 level.
+
+Run 41 drew the model check's constructions of nearly dependent users for
+millions of REs in the model (``make model-sweep`` of commit 0a63af1,
+``r41_dependent_sweep.rst``): no entry of L saturated, and the users
+outside came within 400 LSB of the float MMSE in all but 0.5 to 1.5 REs per
+million. No layout or sign-off run was made.

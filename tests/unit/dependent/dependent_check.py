@@ -12,8 +12,9 @@ sys.path.insert(0, os.path.join(REPOSITORY, "model"))
 import pucch_model as model  # noqa: E402
 import reference  # noqa: E402
 
-# The arithmetic document holds the users outside the pair within 400 LSB
-# of Q3.13 per part before the IDFT. Only subcarrier 0 of a data symbol
+# The test's tolerance for the users outside the pair is model-check's, 400
+# LSB of Q3.13 per part before the IDFT; it is no bound of the design (the
+# arithmetic document, LDL^H factorization). Only subcarrier 0 of a data symbol
 # carries an RE, so every output sample is o / sqrt(12) in Q1.15, whose LSB
 # is a quarter of Q3.13's: 400 * 4 / sqrt(12) = 461.9 LSB, plus the IDFT's
 # own rounding of at most 1.5 LSB.

@@ -28,10 +28,11 @@ fresh clone with an empty build and home (175 minutes, every step
 passed), whose layouts and sign-off figures equal run 37's
 (`runs/r40_clean_rebuild.rst`).** The LDL^H factorization of every
 configuration clamps its pivots at 2^-10 of the normalized scale
-([doc/numerics.rst](doc/numerics.rst), LDL^H factorization), so two nearly
-dependent users with no loading saturate no entry of L, and the other
-users' estimates come within 400 LSB of the float MMSE's where the
-estimates explain the received vector up to little noise (`make
+([doc/numerics.rst](doc/numerics.rst), LDL^H factorization): with nearly
+dependent users and no loading, no entry of L saturated in 7 million REs,
+and where the estimates explain the received vector up to little noise the
+other users' estimates came within 400 LSB of the float MMSE's in all but
+0.5 to 1.5 REs per million (`make model-sweep`, run 41; `make
 model-check`, `make test-dependent`). The low-power derivative's standard
 cells draw 12.506 mW at the workload against release 1.3's 15.024 mW,
 16.8% below, against the target of at least 15% (`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh clone, empty home) passed
@@ -87,14 +88,19 @@ it, the rectangle's after its routed wire was renewed.
   run 37's layout, 1,880 more than release 1.3's base layers; the rise was
   not traced.
 - The tests of nearly dependent users judge the users outside the pair to
-  400 LSB of Q3.13, since the float estimate itself moves by up to 345 LSB
-  when only the channel is rounded, and only with received vectors that
-  the estimates explain up to noise of 0.003 rms per part: with more
-  unexplained signal the float MMSE with no loading is no reference. Three
-  and four users on one direction and two pairs are tried in the model
-  alone (`make model-check`), not at the RTL's ports, and with four users
-  or two pairs only L's range is judged, which a clamp at 2^-14 passes
-  too.
+  400 LSB of Q3.13 on their own REs. That is their tolerance, not a bound
+  of the design: over 2 million REs of each construction 0.5 to 1.5 REs
+  per million lie beyond it (worst 497.4 LSB, run 41), and three REs found
+  beyond the samples lie 433, 447 and 513 LSB off (538 with a direct solve
+  of the float MMSE). There the float MMSE is the worse estimate, and
+  rounding only the channel to Q2.14 moves it by up to 555 LSB. All of it
+  holds only for received vectors that the estimates explain up to noise
+  of 0.003 rms per part: with more unexplained signal the float MMSE with
+  no loading is no reference. Three and four users on one direction and
+  two pairs are tried in the model alone (`make model-check`, `make
+  model-sweep`), not at the RTL's ports. With four users or two pairs only
+  L's range is judged, and the model check's 200 REs of each pass a clamp
+  at 2^-14 too; the sweep's draws do not.
 - The other weaknesses of every release, first of all the hold margins of
   3.4 to 4.4 ps at FF of releases 1.2 to 1.6, are listed in
   [doc/releases.md](doc/releases.md#known-weaknesses).
@@ -113,6 +119,7 @@ it, the rectangle's after its routed wire was renewed.
 | `make cause-reports` | Hold buffers by class, clock tree latency, power and leakage, slack by path group and the congestion beside the RAMs' pin edges, on every configuration's layouts: the sources of the release page's cost tables |
 | `make issue-profile` | Clock gate and RAM enables in each cycle of an issue, on the RTL |
 | `make test-lp-lockstep test-lp-lockstep-mutant power-tests` | Release 1.3 and the derivative side by side on every output and cycle, and the checks of the power scripts, each seen to fail on a bad input |
+| `make model-sweep` | Nearly dependent users with no loading in the model over millions of REs: saturations of L, and the users outside against the float MMSE and the sent symbols (`doc/numerics.rst`, LDL^H factorization) |
 | `make test-dependent test-dependent-mutant` | Nearly dependent users with no loading at the ports (`tests/cases/dependent`): the RTL against the model bit for bit, the users outside the pair against the float MMSE and L in range, and the same run on a copy with the pivot clamp at 2^-14, which must fail |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the

@@ -390,17 +390,26 @@ The pivot clamp's change (run 37) and the clean rebuild (run 40):
   beside it for their first 46 minutes, and the own checks and views
   beside the later runs; the machine's load stood over its 15 cores for 107
   of 183 minutes, up to 24.8.
-- The bound on nearly dependent users rests on the model check's and the
-  RTL test's cases (a pair at any two positions, one user 2 to 4096 times
-  the other, no loading, and a received vector that the estimates explain
-  up to noise of 0.003 rms per part). Three and four users on one
-  direction and two pairs are tried in the model alone, 200 REs of each
-  (`make model-check`), not at the RTL's ports; with four users or two
-  pairs only L's range is judged, which a clamp at 2^-14 passes too.
-  Channels that differ between DMRS symbols were not tried.
+- What is known of nearly dependent users rests on drawn cases (a pair at
+  any two positions, one user 2 to 4096 times the other, no loading, and a
+  received vector that the estimates explain up to noise of 0.003 rms per
+  part): the model check's 1,602 REs and the RTL test's 9 PRBs, and the
+  model sweep's 2 million REs each of pairs, pairs with real ratios and
+  three users on one direction (run 41). No entry of L saturated, but
+  nothing bounds the users outside: 0.5 to 1.5 REs per million of each
+  sweep lie over 400 LSB of Q3.13 from the float MMSE (worst 497.4), and
+  three REs found beyond the samples lie 433, 447 and 513 LSB off. Three
+  and four users on one direction and two pairs are tried in the model
+  alone, not at the RTL's ports; with four users or two pairs only L's
+  range is judged, which the model check's 200 REs of each pass with a
+  clamp at 2^-14 too (the sweep's 20,000 REs of each do not). Channels that
+  differ between DMRS symbols were not tried.
 - The float MMSE of a nearly dependent pair with no loading moves by up to
-  345 LSB of Q3.13 when only the channel is rounded to Q2.14, so the tests
-  judge the other users to 400 LSB and the pair itself not at all.
+  555 LSB of Q3.13 over the sweep's REs when only the channel is rounded to
+  Q2.14, and in the REs over 400 LSB the design lay within 83 LSB of the
+  sent symbols and the float MMSE over 345 LSB from them. The tests judge
+  the other users to 400 LSB, their tolerance and not a bound, and the pair
+  itself not at all.
 
 The low-power derivative:
 

@@ -100,7 +100,7 @@ views-lp: lp-recover
 
 # Cause reports for the cost and gain against release 1.3
 lp-reports: views-lp
-	$(LP_MAKE) hold-report tree-report power-report group-slack
+	$(LP_MAKE) hold-report tree-report power-report group-slack gate-report
 
 # The enables in each cycle of an issue, on release 1.3's RTL and on the
 # derivative's, with the gates of each one's recovered layout

@@ -80,6 +80,23 @@ $(REPORTS_DIR)/tree_$(REPORT_TREE_NAME)_%.txt: $(REPORT_TREE_STEM).odb flow/tree
 
 tree-report: $(foreach name,$(REPORT_NAME) $(REPORT_TREE_NAME),$(foreach corner,$(REPORT_CORNERS),$(REPORTS_DIR)/tree_$(name)_$(corner).txt))
 
+# The tree below named clock gates on the final layout, from the database
+# alone (cells, places, fanout and net spans)
+REPORT_GATES ?= u_ce_ingest.u_beat_gate.u_icg u_re_ingest.u_beat_gate.u_icg
+REPORT_GATES_OUT ?= $(REPORTS_DIR)/gates_$(REPORT_NAME).txt
+
+.PHONY: gate-report
+
+$(REPORT_GATES_OUT): $(REPORT_STEM).odb flow/gate_report.tcl
+	@mkdir -p $(REPORT_LOGS)
+	@REPORT_DB=$< REPORT_GATES="$(REPORT_GATES)" REPORT_OUT_FILE=$@ \
+	  $(PNR) -exit flow/gate_report.tcl > $(REPORT_LOGS)/gates_$(REPORT_NAME).log 2>&1 \
+	  || { tail -n 20 $(REPORT_LOGS)/gates_$(REPORT_NAME).log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	@echo "gate report: $@"
+
+gate-report: $(REPORT_GATES_OUT)
+
 # Power by group, clock tree and leakage, at TT and at SS
 # The hand-off netlist and SPEF by default; POWER_NETLIST and POWER_SPEF
 # name another layout's.

@@ -59,6 +59,7 @@ Run    Commit     Stage reached           WNS        TNS         Hold WNS     Ov
 39     c6e3b8c    cause reports           --         --          --           --        --     --        `r39_cause_reports <r39_cause_reports.rst>`_ (flow)
 40     c6e3b8c    11 levels, clean        +31.1      0           +3.4         20        0      9,368     `r40_clean_rebuild <r40_clean_rebuild.rst>`_
 41     0a63af1    model sweep             --         --          --           --        --     --        `r41_dependent_sweep <r41_dependent_sweep.rst>`_
+42     46ad6ec    low power, hold trace   --         --          --           --        --     --        `r42_lp_hold_trace <r42_lp_hold_trace.rst>`_ (flow)
 =====  =========  ======================  =========  ==========  ===========  ========  =====  ========  =======================================
 
 For run 1 the area is the synthesized standard-cell area at ``ISSUE_CYCLES``
@@ -168,3 +169,9 @@ millions of REs in the model (``make model-sweep`` of commit 0a63af1,
 ``r41_dependent_sweep.rst``): no entry of L saturated, and the users
 outside came within 400 LSB of the float MMSE in all but 0.5 to 1.5 REs per
 million. No layout or sign-off run was made.
+
+Run 42 made the low-power derivative's layout of run 34 again (``make lp``
+of commit 46ad6ec, ``6_final.def`` d5b0faa1 as run 34's) and ran the hold,
+tree and gate reports on it and on run 37's layout
+(``r42_lp_hold_trace.rst``); ``r42_gates_run34.txt`` and
+``r42_gates_run37.txt`` are the gate reports (``make gate-report``).

@@ -85,8 +85,10 @@ it, the rectangle's after its routed wire was renewed.
   tree trials (run 11) and the band trials (run 26) were made on the
   layouts before the pivot clamp's change and not made again. The
   low-power derivative's hold buffers rose from 2,848 (run 34) to 3,874 on
-  run 37's layout, 1,880 more than release 1.3's base layers; the rise was
-  not traced.
+  run 37's layout, 1,880 more than release 1.3's base layers. 795 of the
+  1,026 more are on the ports' paths, whose gated ingest registers the
+  tree clocks 12 to 20 ps later (run 42); why the tree builder did so was
+  not traced, and no remedy was tried.
 - The tests of nearly dependent users judge the users outside the pair to
   400 LSB of Q3.13 on their own REs. That is their tolerance, not a bound
   of the design: over 2 million REs of each construction 0.5 to 1.5 REs
@@ -116,7 +118,7 @@ it, the rectangle's after its routed wire was renewed.
 | `make r13`, `make fast`, `make rect`, `make wide`, `make lp` | Each release's layout in its own build folder, with `-recover`, `signoff-`, `own-checks-` and `views-` targets of the same stem |
 | `make lp-trial` | The low-power derivative's placement trial beside release 1.2's placement |
 | `make power-r13 power-lp-rec power-compare` | Power at the workload by class and unit, and the two side by side (`flow/power.mk`) |
-| `make cause-reports` | Hold buffers by class, clock tree latency, power and leakage, slack by path group and the congestion beside the RAMs' pin edges, on every configuration's layouts: the sources of the release page's cost tables |
+| `make cause-reports` | Hold buffers by class, clock tree latency, power and leakage, slack by path group and the congestion beside the RAMs' pin edges, on every configuration's layouts, and the tree below the low-power derivative's ingest gates (`make gate-report`): the sources of the release page's cost tables |
 | `make issue-profile` | Clock gate and RAM enables in each cycle of an issue, on the RTL |
 | `make test-lp-lockstep test-lp-lockstep-mutant power-tests` | Release 1.3 and the derivative side by side on every output and cycle, and the checks of the power scripts, each seen to fail on a bad input |
 | `make model-sweep` | Nearly dependent users with no loading in the model over millions of REs: saturations of L, and the users outside against the float MMSE and the sent symbols (`doc/numerics.rst`, LDL^H factorization) |

@@ -424,8 +424,14 @@ The low-power derivative:
 - The gated port registers and the ECO's 9 ps margin cost 1,880 more hold
   buffers than release 1.3's base layers have (3,874 against 1,994 on run
   37's layouts), 1,626 more in the margin and port classes. Run 34's layout
-  of the derivative had 2,848; the rise to 3,874 (most of it in the ECO's
-  margin buffers, 1,198 of the 1,299) was not traced.
+  of the derivative had 2,848. Of the rise to 3,874, 795 buffers are on the
+  ports' paths: in run 37's tree the ingests' gated beat registers capture
+  12 to 20 ps later on average at FF, since the tree builder drove the
+  `ce` ingest's beat gate with BUFx4 leaves in place of BUFx6f, from a root
+  placed toward seven `start_seq` registers that placement had put in the
+  lower leg (run 42, `runs/r42_lp_hold_trace.rst`). Why the builder chose
+  those leaves, and the rises of the other classes, were not traced, and
+  no remedy was tried.
 - The paired RAMs keep a read gate and a `ce_q` register each, three of
   each more than the shared enables need.
 - The closed level's setup at SS is +15.4 ps on run 37's layout, on the

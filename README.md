@@ -36,8 +36,9 @@ other users' estimates came within 400 LSB of the float MMSE's in all but
 model-check`, `make test-dependent`). The low-power derivative's standard
 cells draw 12.506 mW at the workload against release 1.3's 15.024 mW,
 16.8% below, against the target of at least 15% (`runs/r37_lp_power.txt`). CI (`.ci/run`, fresh clone, empty home) passed
-on commit 4dcbb34 in 707 s, and later commits change records and
-documents only. The pictures of every layout, the cost and gain of
+on commit 08585eb in 765 s. The commits after run 40 change no RTL,
+constraint or layout script: they add model checks, the model sweep,
+report targets, records and documents. The pictures of every layout, the cost and gain of
 each grade and derivative and the weaknesses of each release are in
 [doc/releases.md](doc/releases.md).
 
